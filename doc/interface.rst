@@ -219,9 +219,10 @@ Bits     Field
 [47:40]  CTU column ``cx``
 [39:32]  CTU row ``cy``
 [31]     ``split64``: the CTU is split into four 32x32 blocks
-[30:27]  ``split32[3:0]``: 32x32 block ``q`` is split into 16x16
+[30:27]  ``split32[3:0]``: 32x32 block ``q`` is split into 16x16,
+         as decided even when the CTU is not split, 0 when absent
 [26:24]  Index of the search centre in the merge list
-[23:21]  Number of entries in the merge list (1 to 5)
+[23:21]  Number of entries in the merge list (4 or 5)
 [20:16]  Scored mask: bit ``i`` is 1 when entry ``i`` passed the
          window test
 others   Zero

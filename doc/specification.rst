@@ -71,7 +71,13 @@ An available source enters the list when its record differs from every
 record already in it. The list is then filled with zero records
 (``ref`` = 0, 1, 2, 3 in turn, vector (0, 0)), each added only when not
 already present, until it holds five entries or the zero records are used
-up. The list therefore holds 1 to 5 entries.
+up. The list therefore holds 4 or 5 entries.
+
+B1, B0 and B2 always take the values that the CTU row above (row
+``cy`` - 1) left in the above-row memory, even where a CTU of row ``cy`` has
+since rewritten the entry (B2 after the left CTU's decision) or where the
+writing CTU decided just before (B0 and B1 at a row start in a picture of one
+or two CTUs' width).
 
 The final motion of a block is the motion of the chosen partition that
 covers it (section 3.6). The bottom present block row is block row 3, or 1
@@ -195,3 +201,263 @@ A pass reads the current CTU in 16x16-block Z order, one 16-pixel row a
 cycle, so a lane closes a 16x16 SAD every 16 cycles, a 32x32 every 64 and
 the 64x64 every 256. A partial row's pass reads the 8 present 16x16 blocks
 only, in 128 cycles.
+
+4 Units
+=======
+
+The units below make up the block. Every unit runs on ``clk`` except where
+the table says otherwise.
+
+=========================== =============== ===================================
+Module                      Instance        Job
+=========================== =============== ===================================
+``mdu_window_loader``       u_window_loader Writes ``ref_`` beats into the
+                                            field windows, one bank at a time
+``mdu_ctu_buffer``          u_ctu_buffer    Ping-pong current-CTU buffers, one
+                                            loaded while the other is searched
+``mdu_merge_builder``       u_merge_builder Merge list, above-row memory,
+                                            collocated input and scaling
+``mdu_bank_select``         u_bank_select   Field select of each bank index,
+                                            word rotation and aligner
+``mdu_sad_array``           u_sad_array     ``LANES`` x ``mdu_sad_lane``, block
+                                            sums, costs and the minimum over
+                                            lanes
+``mdu_decision``            u_decision      Best record per partition, split
+                                            choice, result buffer and beats
+``mdu_sequencer``           u_sequencer     CTU phases, pass addresses, centre
+                                            clamping, shadow sets
+``mdu_registers``           u_registers     AXI4-Lite slave and configuration
+                                            on ``aclk``, status and counters on
+                                            ``clk``
+``mdu_sensor_interface``    u_sensor_       Readout handshake across
+                            interface       ``sensor_clk`` and ``clk``, alert
+``thermal_sensor``          u_thermal_      Thermal sensor black box
+                            sensor
+=========================== =============== ===================================
+
+SRAMs, clock gates and synchronizers sit behind the wrappers
+``mdu_sram_256x128``, ``mdu_sram_128x64``, ``mdu_clock_gate``,
+``mdu_synchronizer`` and ``mdu_reset_synchronizer``.
+
+5 Memories
+==========
+
+All macros are kit SRAMs, single port, with a single typical timing view.
+Their timing is derated by 10%, and every figure that rests on them is an
+estimate. The following table gives the groups.
+
+=========================== ================== ===== ==========================
+Group                       Macro              Count Address
+=========================== ================== ===== ==========================
+``ref_field[f].ref_bank[b]`` fakeram_256x128   16    {slot / 4, window row}
+``ctu_buffer[p]``           fakeram_256x128    2     {row[5:0], word[1:0]}
+``u_above_row``             fakeram7_128x64    1     16-pixel column, 0 to 119
+=========================== ================== ===== ==========================
+
+A field window is a ring of eight 16-pixel column slots. Window column
+``u`` (0 to 127) of the CTU at column ``cx`` sits in slot
+``s`` = (``u``/16 + 4*``cx``) mod 8, held by bank ``s`` mod 4. A CTU
+therefore overwrites only the four slots that the previous CTU no longer
+needs, and a row start rewrites all eight. A read enables the four banks of
+the field being scored or searched. The loader enables the one bank that it
+writes, which always belongs to a field that is not being read, so each
+macro has its own address, enable and write select.
+
+A pass reads window row 32 + 16*``by`` + ``r`` + ``vy`` for block row ``r``
+of block (``bx``, ``by``), from start pixel ``p`` = 32 + 16*``bx`` + ``vx``
+- floor(``LANES``/2) in a search and ``p`` = 32 + 16*``bx`` + ``vx`` when a
+candidate is scored (lane 0 alone). The four banks give words ``p``/16 to
+``p``/16 + 3, which are rotated into order and shifted by ``p`` mod 16 to
+give ``LANES`` + 15 pixels. Pixels beyond the window are never compared, so
+the wrapped words there do not matter.
+
+The kit ships no model of fakeram7_128x64, so the project provides one with
+the kit's ports. The sensor's supply current and the SRAM power figures are
+estimates: 6 mW per 256x128 macro, 3 mW for the 128x64 macro and 1.05 mW
+(1.5 mA) for the sensor.
+
+6 Clocks, resets and test
+=========================
+
+6.1 Clocks
+----------
+
+The clocks are listed below.
+
+============== ========= ========================================== ========
+Clock          Period    Drives                                     Relation
+============== ========= ========================================== ========
+``clk``        941 ps    Datapath, control, SRAMs, status and       master
+                         counters
+``aclk``       1,882 ps  AXI4-Lite slave and configuration          synchronous,
+                         registers                                  rising on
+                                                                    every other
+                                                                    ``clk``
+                                                                    rising edge
+``sensor_clk`` 20 ns     About 30 flops beside the sensor, and the  asynchronous
+                         sensor through a clock gate
+============== ========= ========================================== ========
+
+Paths between ``aclk`` and ``clk`` are timed as synchronous paths, with the
+10 ps port arrival difference added to their uncertainty. An event crosses
+from ``aclk`` to ``clk`` as a toggle that ``clk`` turns into a one-cycle
+pulse, so a one-``aclk`` strobe is never seen twice. The clear of ``COMMIT``
+at a picture start crosses back, and the ``clk`` side masks the set until
+the clear has been seen, so one set is never taken twice.
+
+The crossings between ``sensor_clk`` and ``clk`` use a toggle handshake
+through two-flop synchronizers, and the 12-bit result is held stable until
+the ``clk`` side has taken it. The constraints bound them by set_max_delay
+and remove their hold checks.
+
+6.2 Resets
+----------
+
+Each reset is asserted asynchronously at the reset synchronizer and reaches
+the logic through two further plain flops, so the logic enters and leaves
+reset on a clock edge with all its bits together. The logic behind it uses
+synchronous reset, because the kit's scan flops have no asynchronous reset.
+The asynchronous stages are the only non-scan flops. In test mode the
+synchronizers are bypassed from the reset ports.
+
+``rst_n`` also resets the sensor interface through a ``sensor_clk``
+synchronizer. The whole ``clk`` domain stays in reset until the sensor
+side's release has been synchronized back, so no stale toggle is seen after
+a short reset. ``sensor_clk`` must therefore run while ``rst_n`` is
+released. While a domain is in reset its ports accept nothing. What each
+reset does alone is given in the interface document, section 5.3.
+
+6.3 Test
+--------
+
+The design is fully scanned. Every flop other than the asynchronous reset
+stages is a scan flop, stitched into 16 chains by placement order after
+global placement: 14 in ``clk``, one in ``aclk`` and one in ``sensor_clk``,
+so no chain crosses a clock domain. No chain ends on a synchronizer's first
+stage. The kit's scan flop has only an inverted output, so chains invert
+between stages.
+
+Clock gating uses the kit ICG behind ``mdu_clock_gate``, one per unit and
+per lane, with further gates inferred by synthesis from register enables.
+The ICG test enable is driven by ``scan_en``. The sensor's own clock gate is
+closed by ``test_mode`` and has its test enable tied low, and the sensor's
+``start`` is held low in test mode, so the sensor never sees the 10 ns shift
+clock.
+
+In mode ``shift`` the sign-off constraints set ``scan_en`` and ``test_mode``
+to 1 and drive each clock at 10 ns. The flow's constraints leave both free,
+because an ICG whose test enable is held at 1 passes no edge in OpenSTA and
+its flops would get no hold repair.
+
+7 Floorplan
+===========
+
+7.1 Size
+--------
+
+Starting utilization is counted as synthesized standard-cell area plus
+macro and sensor area over the core area. The macros take 25,642 um2
+(18 x 16.72 x 84 um plus 16.72 x 21.6 um) and the sensor 576 um2. At 53%
+and 1.6:1 the core width is sqrt(1.6 x area / 0.53) and the height a 1.6th
+of it. The floorplan script computes both from the synthesized netlist.
+With the planned 6,500 um2 of cells this gives about 314 x 196 um. The
+measured figures are in the README, with the run that produced them.
+
+7.2 Placement
+-------------
+
+The sensor's centre is at 40% of the die width and 55% of its height, with
+a 5 um placement halo in which no standard cell may sit. The SAD array
+surrounds it in a region of about 75 x 110 um, lanes north and south of the
+hole, and its cell centroid must lie within 25 um of the sensor centre. The
+sensor blocks M1 to M5 only, so M6 (east-west) and M7 (north-south) cross
+it.
+
+The macros stand upright (84 um tall) in two tiers, south and north, flush
+with the core edges, and never in the SAD array's columns. Their pins are on
+one long edge on M4, so each macro keeps orientation R0 or MY with its pins
+facing the array, with a 3.3 um pin-access gap to its neighbour. The zones
+below are given at the planned size, from west to east.
+
+============= =============== ===============================================
+Zone          x (um)          Contents
+============= =============== ===============================================
+West          0 to 100        10 macros, 5 a tier, MY (pins east). South:
+                              bank 0 of fields 0 to 3 and ``ctu_buffer[0]``.
+                              North: bank 1 of fields 0 to 3 and
+                              ``ctu_buffer[1]``
+West channel  0 to 100,       ``ref_`` and ``cur_`` pins, window loader,
+              between tiers   current-CTU write, field select of banks 0 and
+                              1, aligner, current-word register
+Centre        100 to 175      SAD array around the sensor. Registers, clock
+                              roots and AXI logic south of it, collocated
+                              input north of it
+East strip    175 to 232      Decision unit, merge builder, sequencer,
+                              above-row SRAM, result buffer
+East          232 to 314      8 macros, 4 a tier, R0 (pins west). South:
+                              bank 2. North: bank 3
+East channel  232 to 314,     Field select of banks 2 and 3, ``res_`` pins
+              between tiers
+============= =============== ===============================================
+
+Each tier group holds bank ``b`` of all four fields, so the 4:1 field select
+and its register sit in the group's channel and only 4 x 128 bits travel to
+the aligner rather than 2,048. The 256 bits from the east groups are the
+only bus that crosses the sensor's band, on M6 over it and around it. The
+loader's write bus to the east banks runs through the south strip, and the
+window and current word reach the lanes from the west channel without
+crossing the hole.
+
+Pins are placed by interface: ``ref_*`` and ``cur_*`` west, ``res_*`` east,
+``col_*`` and ``thermal_alert`` north, ``s_axi_*``, clocks, resets and scan
+south.
+
+7.3 Power grid
+--------------
+
+The grid has M1 and M2 rails, M5 and M6 straps, M7 straps over the whole
+core (densest over the macro tiers, since M7 is the only vertical layer
+between M6 and M8), and M8 and M9 straps that carry chip power, with the
+block's supply pins on M9. Signals use M1 to M7 only. Macro supply pins
+(M4) are reached by M5 straps in a macro grid and joined up through M6 and
+M7.
+
+Power is estimated at 111 mW of macros, 1.05 mW for the sensor and 40 to
+80 mW of logic, 152 to 192 mW in all: 2.5 to 3.1 W/mm2 on average and about
+3.6 W/mm2 over a macro tier. The IR-drop analysis takes the chip's bumps as
+sources, each a 16 um pad footprint of points on the M9 straps, on a 50 um
+pitch per rail. The integration notes state this as the block's bump
+requirement. The limits are 3% per rail and 1% at the sensor supply pins.
+
+The sensor cannot reach 1% on the shared mesh inside the hot array. Its
+supply pins (M5 stripes) are fed by their own M6 and M7 straps, kept apart
+from the array's mesh and joined to the nearest VDD and VSS bump sites
+through their own M8 and M9 branches, sized so that 1.5 mA drops at most
+0.5%.
+
+8 Timing
+========
+
+The clock is 941 ps at SS, 0.63 V, 100 C with 5% OCV and 28 ps setup
+uncertainty. Hold is checked at SS and FF with 8 ps. Every path ends in a
+register within one cycle except the crossings. An SRAM read (218 ps,
+240 ps derated) is registered after at most the 4:1 field select. The
+aligner, the broadcast to the lanes, the absolute differences and each two
+adder levels are separate stages. Flops and clock buffers are LVT, and RVT
+and SLVT serve repair, with SLVT at most 32% of the cells.
+
+The external delays count from the mean clock arrival at the port
+registers, and are given in the interface document, section 1.3. Inputs
+are driven by BUFx2 of the LVT library and outputs see 5 fF.
+
+9 Verification
+==============
+
+The reference model predicts every result beat of a picture from its
+configuration and its input streams. The self-checking testbench plays
+pictures generated by the model, checks each result beat and the
+registers, and runs in at most 12 runs under 40 s together on RTL. Its
+sustained workload prints ``FIGURE ctu_cycles N``, the longest interval
+between the last result beats of successive CTUs after the first, and
+``FIGURE merge_loop_cycles N`` from ``MERGE_LOOP_MAX``. The design review
+table lists the run that covers each finding.
