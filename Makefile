@@ -1,0 +1,140 @@
+# ==============================================================================
+# Makefile
+# Implementation flow of Ashcroft-MDU on ORFS
+# ==============================================================================
+
+ROOT          := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+FLOW_HOME     ?= /opt/orfs/flow
+NUM_CORES     ?= 8
+VARIANT       ?= base
+WORK_HOME     ?= $(ROOT)/build/ashcroft_mdu
+FLOW_ARGS     ?=
+OPENROAD      ?= openroad
+
+SHELL         := /bin/bash
+.SHELLFLAGS   := -eo pipefail -c
+
+DESIGN_CONFIG := $(ROOT)/flow/config.mk
+RESULTS       := $(WORK_HOME)/results/asap7/ashcroft_mdu/$(VARIANT)
+REPORTS       := $(WORK_HOME)/reports/asap7/ashcroft_mdu/$(VARIANT)
+LOGS          := $(WORK_HOME)/logs/asap7/ashcroft_mdu/$(VARIANT)
+STAMPS        := $(WORK_HOME)/stamps/$(VARIANT)
+CHECKS        := $(WORK_HOME)/checks/$(VARIANT)
+
+# The platform overwrites DONT_USE_CELLS, so it is given on the command line.
+# DFFHQx4 has no scan twin, so the flops map to DFFHQNx1.
+DONT_USE      := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
+  DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(VARIANT) \
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' $(FLOW_ARGS)
+
+# ------------------------------------------------------------------------------
+# Stage inputs
+# ------------------------------------------------------------------------------
+
+# Paths as the design configuration resolves them, command-line overrides included
+flow_value = $(shell $(ORFS) print-$(1) 2>/dev/null | sed -n 's/^$(1): //p')
+
+SYNTH_INPUTS      = $(call flow_value,VERILOG_FILES) $(call flow_value,SDC_FILE) \
+                    $(call flow_value,SENSOR_SLOW_LIB) $(DESIGN_CONFIG) $(ROOT)/flow/synth.tcl
+FLOORPLAN_INPUTS  = $(call flow_value,SENSOR_LEF) $(call flow_value,SENSOR_FAST_LIB) \
+                    $(addprefix $(ROOT)/flow/,floorplan.tcl scan_insert.tcl macros.tcl \
+                      blockages.tcl pdn.tcl bumps.tcl)
+GLOBAL_INPUTS     = $(addprefix $(ROOT)/flow/,pins.tcl global_place.tcl scan_stitch.tcl)
+PLACE_INPUTS      = $(DESIGN_CONFIG)
+
+# ------------------------------------------------------------------------------
+# Stage reuse
+# ------------------------------------------------------------------------------
+
+# A stage is stamped with a hash of its input files' content, its settings and
+# the stamp of the stage before it, so that a fresh checkout reuses the build
+# cache while any change of content redoes the stage and all after it.
+# $(1) stage, $(2) input files, $(3) previous stage, $(4) ORFS targets, $(5) result
+define stage
+.PHONY: $(1)
+$(1): $(3)
+	@mkdir -p $(STAMPS)
+	@hash=$$$$( { sha256sum $(2) | cut -d' ' -f1; \
+	  cat $(if $(3),$(STAMPS)/$(3).hash) /dev/null; \
+	  echo '$(DONT_USE) $(FLOW_ARGS)'; } | sha256sum | cut -c1-16 ); \
+	if [ -f $(5) ] && [ "$$$$(cat $(STAMPS)/$(1).hash 2>/dev/null)" = "$$$$hash" ]; then \
+	  echo "$(1): inputs unchanged ($$$$hash), reusing $(5)"; \
+	else \
+	  rm -f $(STAMPS)/$(1).hash; \
+	  $(ORFS) $(4); \
+	  echo "$$$$hash" > $(STAMPS)/$(1).hash; \
+	fi
+endef
+
+$(eval $(call stage,synth,$(SYNTH_INPUTS),,clean_synth do-yosys-canonicalize do-yosys do-1_synth,$(RESULTS)/1_synth.odb))
+$(eval $(call stage,floorplan,$(FLOORPLAN_INPUTS),synth,do-floorplan,$(RESULTS)/2_floorplan.odb))
+$(eval $(call stage,global-place,$(GLOBAL_INPUTS),floorplan,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,$(RESULTS)/3_3_place_gp.odb))
+$(eval $(call stage,place,$(PLACE_INPUTS),global-place,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,$(RESULTS)/3_place.odb))
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+CHECK = env MAX_ROUTING_LAYER=$(call flow_value,MAX_ROUTING_LAYER) \
+  START_UTILIZATION=$(call flow_value,START_UTILIZATION) \
+  DIE_ASPECT=$(call flow_value,DIE_ASPECT) \
+  SENSOR_CENTRE='$(call flow_value,SENSOR_CENTRE)' \
+  SENSOR_HALO=$(call flow_value,SENSOR_HALO) \
+  SYNTH_STAT=$(REPORTS)/synth_stat.txt \
+  $(OPENROAD) -exit -no_init -no_splash -threads 1 $(ROOT)/flow/check_floorplan.tcl
+
+.PHONY: check-floorplan
+check-floorplan: global-place
+	CHECK_DB=$(RESULTS)/3_3_place_gp.odb $(CHECK)
+
+# A database with one west-zone macro turned to R0 must fail the check.
+.PHONY: check-floorplan-bad
+check-floorplan-bad: global-place
+	@mkdir -p $(CHECKS)
+	echo 'read_db $(RESULTS)/3_3_place_gp.odb; \
+	  set inst [[ord::get_db_block] findInst {ref_field[0].ref_bank[0].u_sram.u_macro}]; \
+	  $$inst setOrient R0; write_db $(CHECKS)/flipped_macro.odb' | $(OPENROAD) -exit -no_init -no_splash
+	if CHECK_DB=$(CHECKS)/flipped_macro.odb $(CHECK) > $(CHECKS)/flipped_macro.log 2>&1; then \
+	  cat $(CHECKS)/flipped_macro.log; echo "check passed a flipped macro"; exit 1; fi
+	cat $(CHECKS)/flipped_macro.log
+	grep -q '^FAIL *macro_orientation' $(CHECKS)/flipped_macro.log
+	@echo "check failed on the flipped macro as it should"
+
+.PHONY: ci-flow
+ci-flow: check-floorplan check-floorplan-bad
+
+# ------------------------------------------------------------------------------
+# Views of the placed design
+# ------------------------------------------------------------------------------
+
+.PHONY: layout-image
+layout-image: place
+	RESULTS_DIR=$(RESULTS) IMAGE=$(REPORTS)/3_place.png \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -no_splash -gui $(ROOT)/flow/layout_image.tcl
+	@echo "layout picture: $(REPORTS)/3_place.png"
+
+# Bump sources of the sign-off IR check, from the die and its M9 straps
+POWER_SOURCES ?= $(if $(filter base,$(VARIANT)),$(ROOT)/flow/power_sources.toml,$(REPORTS)/power_sources.toml)
+
+.PHONY: power-sources
+power-sources: floorplan
+	ODB=$(RESULTS)/2_floorplan.odb OUT=$(POWER_SOURCES) FLOW_DIR=$(ROOT)/flow \
+	  $(OPENROAD) -exit -no_init -no_splash $(ROOT)/flow/power_sources.tcl
+
+# ------------------------------------------------------------------------------
+# Later stages
+# ------------------------------------------------------------------------------
+
+.PHONY: cts route final views signoff
+cts route final views signoff:
+	@echo "$@: not part of this flow yet" >&2; exit 1
+
+.PHONY: orfs-%
+orfs-%:
+	$(ORFS) $*
+
+.PHONY: print-%
+print-%:
+	@echo '$*: $(call flow_value,$*)'

@@ -1,0 +1,97 @@
+# ==============================================================================
+# config.mk
+# ORFS design settings of Ashcroft-MDU
+# ==============================================================================
+
+FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+REPO_DIR := $(patsubst %/,%,$(dir $(FLOW_DIR)))
+
+export PLATFORM         = asap7
+export DESIGN_NAME      = ashcroft_mdu
+export DESIGN_NICKNAME  = ashcroft_mdu
+
+# ------------------------------------------------------------------------------
+# Sources and views
+# ------------------------------------------------------------------------------
+
+# The sensor stub is left out because its Liberty view is the black box.
+RTL_FILES         ?= $(filter-out %/thermal_sensor.sv,$(sort $(wildcard $(REPO_DIR)/rtl/*.sv)))
+FLOW_SDC          ?= $(REPO_DIR)/constraints/ashcroft_mdu_flow.sdc
+SENSOR_LEF        ?= $(REPO_DIR)/views/thermal_sensor.lef
+SENSOR_SLOW_LIB   ?= $(REPO_DIR)/views/thermal_sensor_ss.lib
+SENSOR_FAST_LIB   ?= $(REPO_DIR)/views/thermal_sensor_ff.lib
+
+export VERILOG_FILES      = $(RTL_FILES)
+export SDC_FILE           = $(FLOW_SDC)
+export FLOW_SDC_FILE      = $(FLOW_SDC)
+export VERILOG_TOP_PARAMS = LANES $(LANES)
+LANES                    ?= 16
+
+SRAM_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+            $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+            $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+
+export ADDITIONAL_LEFS  = $(SRAM_LEFS) $(SENSOR_LEF)
+export ADDITIONAL_LIBS  = $(SRAM_LIBS) $(SENSOR_SLOW_LIB)
+
+# ------------------------------------------------------------------------------
+# Corners and threshold voltages
+# ------------------------------------------------------------------------------
+
+# The first flavour gives the flops and the clock buffers.
+export ASAP7_USE_VT     = LVT RVT SLVT
+export CORNER           = WC
+export CORNERS          = slow fast
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(SENSOR_SLOW_LIB)
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(SENSOR_FAST_LIB)
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+export SYNTH_SCRIPT         = $(FLOW_DIR)/synth.tcl
+export SYNTH_ARGS           = -noabc
+export ABC_AREA             = 0
+export ADDER_MAP_FILE       =
+export SYNTH_HIERARCHICAL   = 0
+export SYNTH_KEEP_MODULES   = mdu_sad_array mdu_sad_lane
+export CLOCK_GATE_CELL      = ICGx1_ASAP7_75t_L
+export CLOCK_GATE_MIN_FLOPS = 8
+
+# ------------------------------------------------------------------------------
+# Floorplan and power grid
+# ------------------------------------------------------------------------------
+
+export START_UTILIZATION    = 0.53
+export DIE_ASPECT           = 1.6
+export SENSOR_CENTRE        = 0.40 0.55
+export SENSOR_HALO          = 5.0
+export MACRO_GAP            = 3.3
+export SAD_REGION_RIGHT     = 0.557
+
+export PRE_FLOORPLAN_TCL    = $(FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL   = $(FLOW_DIR)/scan_insert.tcl
+export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/macros.tcl
+export POST_TAPCELL_TCL     = $(FLOW_DIR)/blockages.tcl
+export PDN_TCL              = $(FLOW_DIR)/pdn.tcl
+export MACRO_ROWS_HALO_X    = 1.0
+export MACRO_ROWS_HALO_Y    = 1.0
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+export PRE_IO_PLACEMENT_TCL  = $(FLOW_DIR)/pins.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PLACE_DENSITY         = 0.62
+export SKIP_REPORT_METRICS   = 0
+
+# ------------------------------------------------------------------------------
+# Clock tree and routing
+# ------------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER      = M2
+export MAX_ROUTING_LAYER      = M7
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN      = 10

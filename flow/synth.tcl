@@ -1,0 +1,65 @@
+# ==============================================================================
+# synth.tcl
+# Yosys synthesis with kept SAD hierarchy and clock gates
+# ==============================================================================
+
+source $::env(SCRIPTS_DIR)/synth_preamble.tcl
+read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
+hierarchy -check -top $::env(DESIGN_NAME)
+
+# Kept hierarchy
+# The SAD array and its lanes are synthesized as their own modules, so that
+# flat optimization cannot merge the per-lane register copies, and they are
+# flattened only once mapping is done.
+foreach module $::env(SYNTH_KEEP_MODULES) {
+  setattr -mod -set keep_hierarchy 1 $module "\$paramod\\$module\\*"
+}
+
+# Coarse and fine synthesis
+set synth_args [concat [env_var_or_empty SYNTH_ARGS] \
+  -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
+synth -top $::env(DESIGN_NAME) -flatten -run :fine {*}$synth_args
+synth -top $::env(DESIGN_NAME) -run fine: {*}$synth_args
+
+chformal -remove
+delete t:\$print
+yosys rename -wire
+opt -purge
+
+# Latches
+techmap -map $::env(LATCH_MAP_FILE)
+
+# Inferred clock gates
+# Their test enable is tied low here and joined to scan_en after floorplan,
+# together with the scan flop swap.
+clockgate -pos $::env(CLOCK_GATE_CELL) ENA:CLK:GCLK -tie_lo SE \
+  -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
+
+# Flops
+dfflibmap {*}$lib_args {*}$lib_dont_use_args
+opt
+setundef -zero
+
+# Logic mapping
+log_cmd abc {*}$abc_args
+splitnets
+opt_clean -purge
+
+# Flatten kept modules
+setattr -mod -unset keep_hierarchy
+flatten
+opt_clean -purge
+
+# Ties and port buffers
+hilomap -singleton \
+  -hicell {*}$::env(TIEHI_CELL_AND_PORT) \
+  -locell {*}$::env(TIELO_CELL_AND_PORT)
+insbuf -buf {*}$::env(MIN_BUF_CELL_AND_PORTS)
+
+# Reports
+tee -o $::env(REPORTS_DIR)/synth_check.txt check
+tee -o $::env(REPORTS_DIR)/synth_stat.txt stat {*}$lib_args
+check -assert -mapped
+
+write_verilog -nohex -nodec $::env(RESULTS_DIR)/1_2_yosys.v
+log_cmd exec cp $::env(SDC_FILE) $::env(RESULTS_DIR)/1_synth.sdc

@@ -1,0 +1,86 @@
+// ============================================================================
+// mdu_bank_select.sv
+// Field select, word rotation and pixel aligner
+// ============================================================================
+
+module mdu_bank_select #(
+  parameter int LANES = 16
+) (
+  input  logic                     clk,
+  input  logic                     test_enable,
+
+  // Read request, in the cycle the address is at the banks
+  input  logic                     read_valid,
+  input  logic [1:0]               read_field,
+  input  logic [1:0]               read_rotate,
+  input  logic [3:0]               read_shift,
+
+  // Bank outputs, index 4*field + bank
+  input  logic [15:0][127:0]       bank_rdata,
+
+  output logic [8*(LANES+15)-1:0]  ref_window
+);
+
+  localparam int PIXELS = LANES + 15;
+  localparam int WIDTH  = 8 * PIXELS;
+
+  logic gclk;
+  logic valid_q;
+  logic valid_qq;
+  logic [1:0] field_q;
+  logic [1:0] rotate_q;
+  logic [1:0] rotate_qq;
+  logic [3:0] shift_q;
+  logic [3:0] shift_qq;
+
+  mdu_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (read_valid | valid_q | valid_qq),
+    .test_enable (test_enable),
+    .gclk        (gclk)
+  );
+
+  always_ff @(posedge clk) begin
+    valid_q  <= read_valid;
+    valid_qq <= valid_q;
+  end
+
+  always_ff @(posedge gclk) begin
+    field_q   <= read_field;
+    rotate_q  <= read_rotate;
+    rotate_qq <= rotate_q;
+    shift_q   <= read_shift;
+    shift_qq  <= shift_q;
+  end
+
+  // --------------------------------------------------------------------------
+  // Field select
+  // --------------------------------------------------------------------------
+
+  logic [3:0][127:0] field_words_q;
+
+  always_ff @(posedge gclk) begin
+    for (int b = 0; b < 4; b++) begin
+      field_words_q[b] <= bank_rdata[4*field_q + b];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Rotation and aligner
+  // --------------------------------------------------------------------------
+
+  logic [511:0]          rotated;
+  logic [WIDTH-1:0]      aligned;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      rotated[128*i +: 128] = field_words_q[2'(i + rotate_qq)];
+    end
+    aligned = WIDTH'(rotated >> {shift_qq, 3'b000});
+  end
+
+  always_ff @(posedge gclk) begin
+    ref_window <= aligned;
+  end
+
+endmodule

@@ -1,0 +1,15 @@
+// ============================================================================
+// thermal_sensor.sv
+// Port stub of the thermal sensor black box
+// ============================================================================
+
+(* blackbox *)
+module thermal_sensor (
+  input  logic        clk,
+  input  logic        start,
+  input  logic [3:0]  mode,
+  output logic [11:0] result,
+  output logic        done
+);
+
+endmodule
