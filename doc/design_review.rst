@@ -23,17 +23,17 @@ The first review's findings are listed in the following table.
 ===== ======== ================================ ================================ ======================= ========
 Id    Severity Failing case                     Fix                              Covered by              Status
 ===== ======== ================================ ================================ ======================= ========
-DR-1  serious  A 544-line field's ninth CTU row Picture height register. In a    ``partial``, ``stalls`` pending
+DR-1  serious  A 544-line field's ninth CTU row Picture height register. In a    ``partial``, ``stalls`` passed
                has 32 coded lines, so a 64x64   partial row the CTU split is
                or lower 32x32 result could be   forced, the lower blocks are
                emitted with costs summed over   absent from all sums and marked
                padding                          absent, and ``cur_`` carries 128
                                                 beats per CTU
-DR-2  serious  A candidate of (+40, 0) reads 8  Window test on every candidate;  ``pan``                 pending
+DR-2  serious  A candidate of (+40, 0) reads 8  Window test on every candidate;  ``pan``                 passed
                pixels past the window and the   one outside keeps its list place
                ring returns wrapped pixels      but is never scored or made the
                                                 centre
-DR-3  moderate Refills hidden behind the search Reads enable the searched       ``workload``            pending
+DR-3  moderate Refills hidden behind the search Reads enable the searched       ``workload``            measured
                need the loader to write one     field's four banks; the loader  (``ctu_cycles`` over a
                field while another is read      enables the one bank it writes; CTU row start)
                                                 each macro has its own address

@@ -313,7 +313,8 @@ Register              Bits      Field
 ``TEMPORAL_DIST``     [7:0]     Signed POC distance from the current field to
                                 reference field slot 0
 ``STATUS``            [0]       Busy: a picture is being loaded or searched
-``STATUS``            [1]       Waiting: a stream waits for a committed set
+``STATUS``            [1]       Waiting: a source offers a header beat that
+                                is held for lack of a committed set
 ``STATUS``            [8]       Sensor request refused (sticky, W1C)
 ``STATUS``            [16]      Copy of ``thermal_alert``
 ``PICTURES``          [31:0]    Pictures started since ``rst_n``

@@ -15,6 +15,7 @@ below lists them. A dash means that the run did not reach that stage.
 Run                       Stage        WNS   TNS   Hold  Overflow DRC   Area
 ========================= ============ ===== ===== ===== ======== ===== =====
 ``rtl-bench-first``       RTL bench    -     -     -     -        -     -
+``rtl-bench-9d72937``     RTL bench    -     -     -     -        -     -
 ``quick-synth``           synthesis    -     -     -     -        -     8,089
 ========================= ============ ===== ===== ===== ======== ===== =====
 
