@@ -208,32 +208,42 @@ only, in 128 cycles.
 The units below make up the block. Every unit runs on ``clk`` except where
 the table says otherwise.
 
-=========================== =============== ===================================
-Module                      Instance        Job
-=========================== =============== ===================================
-``mdu_window_loader``       u_window_loader Writes ``ref_`` beats into the
-                                            field windows, one bank at a time
-``mdu_ctu_buffer``          u_ctu_buffer    Ping-pong current-CTU buffers, one
-                                            loaded while the other is searched
-``mdu_merge_builder``       u_merge_builder Merge list, above-row memory,
-                                            collocated input and scaling
-``mdu_bank_select``         u_bank_select   Field select of each bank index,
-                                            word rotation and aligner
-``mdu_sad_array``           u_sad_array     ``LANES`` x ``mdu_sad_lane``, block
-                                            sums, costs and the minimum over
-                                            lanes
-``mdu_decision``            u_decision      Best record per partition, split
-                                            choice, result buffer and beats
-``mdu_sequencer``           u_sequencer     CTU phases, pass addresses, centre
-                                            clamping, shadow sets
-``mdu_registers``           u_registers     AXI4-Lite slave and configuration
-                                            on ``aclk``, status and counters on
-                                            ``clk``
-``mdu_sensor_interface``    u_sensor_       Readout handshake across
-                            interface       ``sensor_clk`` and ``clk``, alert
-``thermal_sensor``          u_thermal_      Thermal sensor black box
-                            sensor
-=========================== =============== ===================================
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Instance
+     - Job
+   * - ``mdu_window_loader``
+     - ``u_window_loader``
+     - Writes ``ref_`` beats into the field windows, one bank at a time
+   * - ``mdu_ctu_buffer``
+     - ``u_ctu_buffer``
+     - Ping-pong current-CTU buffers, one loaded while the other is searched
+   * - ``mdu_merge_builder``
+     - ``u_merge_builder``
+     - Merge list, above-row memory, collocated input and scaling
+   * - ``mdu_bank_select``
+     - ``u_bank_select``
+     - Field select of each bank index, word rotation and aligner
+   * - ``mdu_sad_array``
+     - ``u_sad_array``
+     - ``LANES`` x ``mdu_sad_lane``, block sums, costs and the minimum over lanes
+   * - ``mdu_decision``
+     - ``u_decision``
+     - Best record per partition, split choice, result buffer and beats
+   * - ``mdu_sequencer``
+     - ``u_sequencer``
+     - CTU phases, pass addresses, centre clamping, shadow sets
+   * - ``mdu_registers``
+     - ``u_registers``
+     - AXI4-Lite slave and configuration on ``aclk``, status and counters on ``clk``
+   * - ``mdu_sensor_interface``
+     - ``u_sensor_interface``
+     - Readout handshake across ``sensor_clk`` and ``clk``, alert
+   * - ``thermal_sensor``
+     - ``u_thermal_sensor``
+     - Thermal sensor black box
 
 SRAMs, clock gates and synchronizers sit behind the wrappers
 ``mdu_sram_256x128``, ``mdu_sram_128x64``, ``mdu_clock_gate``,
@@ -246,13 +256,25 @@ All macros are kit SRAMs, single port, with a single typical timing view.
 Their timing is derated by 10%, and every figure that rests on them is an
 estimate. The following table gives the groups.
 
-=========================== ================== ===== ==========================
-Group                       Macro              Count Address
-=========================== ================== ===== ==========================
-``ref_field[f].ref_bank[b]`` fakeram_256x128   16    {slot / 4, window row}
-``ctu_buffer[p]``           fakeram_256x128    2     {row[5:0], word[1:0]}
-``u_above_row``             fakeram7_128x64    1     16-pixel column, 0 to 119
-=========================== ================== ===== ==========================
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Macro
+     - Count
+     - Address
+   * - ``ref_field[f].ref_bank[b]``
+     - fakeram_256x128
+     - 16
+     - {slot / 4, window row}
+   * - ``ctu_buffer[p]``
+     - fakeram_256x128
+     - 2
+     - {row[5:0], word[1:0]}
+   * - ``u_above_row``
+     - fakeram7_128x64
+     - 1
+     - 16-pixel column, 0 to 119
 
 A field window is a ring of eight 16-pixel column slots. Window column
 ``u`` (0 to 127) of the CTU at column ``cx`` sits in slot
