@@ -539,6 +539,7 @@ module ashcroft_mdu #(
   ) u_sequencer (
     .clk                 (clk),
     .rst                 (rst_core),
+    .test_enable         (scan_en),
     .committed           (committed),
     .cfg_width           (cfg_width),
     .cfg_height          (cfg_height),
@@ -619,7 +620,9 @@ module ashcroft_mdu #(
     end else begin
       status_busy    <= !(ref_idle & cur_idle & col_idle) | sequencer_busy | decision_busy
                         | array_busy | ctu_busy | (|field_loaded);
-      status_waiting <= ref_idle | cur_idle | col_idle;
+      // A header offered to a stream that waits for a committed set
+      status_waiting <= (ref_idle & ref_valid & ref_first) | (cur_idle & cur_valid & cur_first)
+                        | (col_idle & col_valid & col_first);
     end
   end
 

@@ -43,40 +43,52 @@ module mdu_ctu_buffer (
   typedef enum logic [1:0] {
     WAIT_SET,
     WAIT_HEADER,
-    CHECK_HEADER,
     LOAD
   } state_t;
 
   state_t state;
   state_t state_next;
 
-  logic gclk;
-  logic accept;
-  logic read_valid_q;
-  logic read_select_q;
-
-  assign accept = cur_valid & cur_ready;
-
   // ==========================================================================
   // Boundary registers
   // ==========================================================================
 
+  // A beat offered at an edge with cur_ready high is taken at that edge and
+  // handled in the next cycle, when the registered valid confirms it.
+  logic         gclk;
+  logic         in_valid;
+  logic         in_ready;
   logic         in_first;
   logic [127:0] in_data;
+  logic         taken;
+  logic         read_valid_q;
+  logic         read_select_q;
 
   mdu_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (accept | read_valid_q),
+    .enable      (cur_ready | read_valid_q),
     .test_enable (test_enable),
     .gclk        (gclk)
   );
 
   // The boundary registers also load on read cycles. A beat is used only in
-  // the cycle after its acceptance, before any later load.
+  // the cycle after it was taken, before any later load.
   always_ff @(posedge gclk) begin
     in_first <= cur_first;
     in_data  <= cur_data;
   end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_valid <= 1'b0;
+      in_ready <= 1'b0;
+    end else begin
+      in_valid <= cur_valid;
+      in_ready <= cur_ready;
+    end
+  end
+
+  assign taken = in_valid & in_ready;
 
   // ==========================================================================
   // Beat position
@@ -88,19 +100,27 @@ module mdu_ctu_buffer (
   logic       write_buffer;
 
   logic partial_ctu;
+  logic last_ctu;
   logic ctu_end;
+  logic ctu_end_next;
   logic picture_end;
+  logic picture_end_next;
+  logic load_beat;
 
-  assign partial_ctu = load_partial && ctu_y == load_rows - 4'd1;
-  assign ctu_end     = beat == {~partial_ctu, 7'h7F};
-  assign picture_end = ctu_end && ctu_x == load_width - 5'd1 && ctu_y == load_rows - 4'd1;
+  assign partial_ctu      = load_partial && ctu_y == load_rows - 4'd1;
+  assign last_ctu         = ctu_x == load_width - 5'd1 && ctu_y == load_rows - 4'd1;
+  assign ctu_end          = beat == {~partial_ctu, 7'h7F};
+  assign ctu_end_next     = beat == {~partial_ctu, 7'h7E};
+  assign picture_end      = last_ctu && ctu_end;
+  assign picture_end_next = last_ctu && ctu_end_next;
+  assign load_beat        = state == LOAD && taken;
 
   always_ff @(posedge clk) begin
-    if (state == CHECK_HEADER) begin
+    if (state == WAIT_HEADER) begin
       ctu_x <= '0;
       ctu_y <= '0;
       beat  <= '0;
-    end else if (state == LOAD && accept) begin
+    end else if (load_beat) begin
       beat <= ctu_end ? 8'd0 : beat + 8'd1;
       if (ctu_end) begin
         if (ctu_x == load_width - 5'd1) begin
@@ -120,11 +140,10 @@ module mdu_ctu_buffer (
   always_comb begin
     state_next = state;
     case (state)
-      WAIT_SET:     if (picture_start) state_next = WAIT_HEADER;
-      WAIT_HEADER:  if (accept) state_next = CHECK_HEADER;
-      CHECK_HEADER: state_next = (in_first && in_data[7:0] == load_tag) ? LOAD : WAIT_HEADER;
-      LOAD:         if (accept && picture_end) state_next = WAIT_SET;
-      default:      state_next = WAIT_SET;
+      WAIT_SET:    if (picture_start) state_next = WAIT_HEADER;
+      WAIT_HEADER: if (taken && in_first && in_data[7:0] == load_tag) state_next = LOAD;
+      LOAD:        if (taken && picture_end) state_next = WAIT_SET;
+      default:     state_next = WAIT_SET;
     endcase
   end
 
@@ -132,32 +151,34 @@ module mdu_ctu_buffer (
   // Buffer writes and ping-pong state
   // ==========================================================================
 
-  logic       write_valid;
-  logic       write_select;
-  logic [7:0] write_addr;
-  logic       write_ctu_end;
   logic       read_buffer;
   logic [1:0] loaded;
   logic [1:0] loaded_next;
-  logic       write_buffer_next;
-
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      write_select  <= write_buffer;
-      write_addr    <= beat;
-      write_ctu_end <= ctu_end;
-    end
-  end
-
-  assign write_buffer_next = write_buffer ^ (state == LOAD && accept && ctu_end);
 
   always_comb begin
     loaded_next = loaded;
     if (ctu_release) begin
       loaded_next[read_buffer] = 1'b0;
     end
-    if (write_valid && write_ctu_end) begin
-      loaded_next[write_select] = 1'b1;
+    if (load_beat && ctu_end) begin
+      loaded_next[write_buffer] = 1'b1;
+    end
+  end
+
+  // Buffers of the next two beats, counted after this cycle's beat
+  logic buffer_first;
+  logic buffer_second;
+  logic end_first;
+
+  always_comb begin
+    if (load_beat) begin
+      buffer_first  = write_buffer ^ ctu_end;
+      buffer_second = write_buffer ^ (ctu_end | ctu_end_next);
+      end_first     = picture_end_next;
+    end else begin
+      buffer_first  = write_buffer;
+      buffer_second = write_buffer ^ ctu_end;
+      end_first     = picture_end;
     end
   end
 
@@ -165,22 +186,28 @@ module mdu_ctu_buffer (
     if (rst) begin
       state        <= WAIT_SET;
       cur_ready    <= 1'b0;
-      write_valid  <= 1'b0;
       write_buffer <= 1'b0;
       read_buffer  <= 1'b0;
       loaded       <= '0;
       read_valid_q <= 1'b0;
     end else begin
       state        <= state_next;
-      write_valid  <= accept && state == LOAD;
-      write_buffer <= write_buffer_next;
+      write_buffer <= write_buffer ^ (load_beat && ctu_end);
       read_buffer  <= read_buffer ^ ctu_release;
       loaded       <= loaded_next;
       read_valid_q <= read_valid;
       case (state_next)
-        WAIT_HEADER: cur_ready <= 1'b1;
-        LOAD:        cur_ready <= ~loaded_next[write_buffer_next];
-        default:     cur_ready <= 1'b0;
+        WAIT_HEADER: cur_ready <= ~cur_ready;
+        LOAD: begin
+          if (state != LOAD) begin
+            cur_ready <= ~loaded_next[write_buffer];
+          end else if (cur_ready) begin
+            cur_ready <= ~end_first && ~loaded_next[buffer_second];
+          end else begin
+            cur_ready <= ~loaded_next[buffer_first];
+          end
+        end
+        default: cur_ready <= 1'b0;
       endcase
     end
   end
@@ -197,9 +224,9 @@ module mdu_ctu_buffer (
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      buffer_we[p]   = write_valid && write_select == 1'(p);
+      buffer_we[p]   = load_beat && write_buffer == 1'(p);
       buffer_ce[p]   = buffer_we[p] || (read_valid && read_buffer == 1'(p));
-      buffer_addr[p] = buffer_we[p] ? write_addr : read_addr;
+      buffer_addr[p] = buffer_we[p] ? beat : read_addr;
     end
   end
 

@@ -60,9 +60,8 @@ module mdu_decision (
 
   typedef enum logic [2:0] {
     FINISH_IDLE,
-    FINISH_SUM,
-    FINISH_CHOOSE,
-    FINISH_TOTAL,
+    FINISH_LOOKUP,
+    FINISH_FOLD,
     FINISH_SPLIT,
     FINISH_MOTION
   } finish_t;
@@ -123,6 +122,7 @@ module mdu_decision (
   logic [20:0] stage_cost;
   logic [4:0]  stage_lane;
   logic [20:0] stage_kept;
+  logic [4:0]  lookup;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -137,7 +137,7 @@ module mdu_decision (
     stage_parity    <= min_parity;
     stage_cost      <= min_cost;
     stage_lane      <= min_lane;
-    stage_kept      <= best_cost[min_partition];
+    stage_kept      <= best_cost[lookup];
   end
 
   // Update, only on a strictly lower cost
@@ -204,39 +204,55 @@ module mdu_decision (
   // Split choice
   // ==========================================================================
 
-  logic [3:0][22:0] quad_sum;
-  logic [3:0][22:0] choice;
-  logic [3:0]       split32;
-  logic [24:0]      choice_total;
-  logic             split64;
+  // The kept costs are read one a cycle through the lookup above: for each
+  // 32x32 block its four 16x16 costs and then its own, and last the 64x64
+  // cost. One adder and one comparator serve the whole choice.
+  logic [1:0]  finish_quad;
+  logic [2:0]  finish_item;
+  logic        fold_valid;
+  logic [1:0]  fold_quad;
+  logic [2:0]  fold_item;
+  logic [22:0] quad_sum;
+  logic [24:0] choice_total;
+  logic [22:0] choice;
+  logic        quad_split;
+  logic [3:0]  split32;
+  logic        split64;
 
-  always_ff @(posedge gclk) begin
-    for (int q = 0; q < 4; q++) begin
-      quad_sum[q] <= 23'(best_cost[5+4*q]) + 23'(best_cost[6+4*q])
-                   + 23'(best_cost[7+4*q]) + 23'(best_cost[8+4*q]);
+  always_comb begin
+    if (finish != FINISH_LOOKUP) begin
+      lookup = min_partition;
+    end else if (finish_item == 3'd5) begin
+      lookup = 5'd0;
+    end else if (finish_item == 3'd4) begin
+      lookup = 5'd1 + 5'(finish_quad);
+    end else begin
+      lookup = 5'd5 + {1'b0, finish_quad, finish_item[1:0]};
     end
   end
 
+  assign quad_split = quad_sum < 23'(stage_kept);
+  assign choice     = quad_split ? quad_sum : 23'(stage_kept);
+
   always_ff @(posedge gclk) begin
-    for (int q = 0; q < 4; q++) begin
-      if (header_partial && q >= 2) begin
-        split32[q] <= 1'b0;
-        choice[q]  <= '0;
-      end else if (quad_sum[q] < 23'(best_cost[1+q])) begin
-        split32[q] <= 1'b1;
-        choice[q]  <= quad_sum[q];
-      end else begin
-        split32[q] <= 1'b0;
-        choice[q]  <= 23'(best_cost[1+q]);
-      end
+    fold_quad <= finish_quad;
+    fold_item <= finish_item;
+    if (fold_valid) begin
+      case (fold_item)
+        3'd0: quad_sum <= 23'(stage_kept);
+        3'd4: begin
+          if (header_partial && fold_quad[1]) begin
+            split32[fold_quad] <= 1'b0;
+          end else begin
+            split32[fold_quad] <= quad_split;
+            choice_total       <= ((fold_quad == 2'd0) ? 25'd0 : choice_total) + 25'(choice);
+          end
+        end
+        3'd5:    split64 <= header_partial || choice_total < 25'(stage_kept);
+        default: quad_sum <= quad_sum + 23'(stage_kept);
+      endcase
     end
   end
-
-  always_ff @(posedge gclk) begin
-    choice_total <= 25'(choice[0]) + 25'(choice[1]) + 25'(choice[2]) + 25'(choice[3]);
-  end
-
-  assign split64 = header_partial || choice_total < 25'(best_cost[0]);
 
   // A CTU's decision waits until the result buffer has sent the one before
   assign snapshot = finish == FINISH_SPLIT && !buffer_full;
@@ -246,14 +262,19 @@ module mdu_decision (
       finish      <= FINISH_IDLE;
       split_done  <= 1'b0;
       final_valid <= 1'b0;
+      fold_valid  <= 1'b0;
     end else begin
       split_done  <= snapshot;
       final_valid <= finish == FINISH_MOTION;
+      fold_valid  <= finish == FINISH_LOOKUP;
       case (finish)
-        FINISH_IDLE:   if (pass_done && pass_last_q[stage_parity]) finish <= FINISH_SUM;
-        FINISH_SUM:    finish <= FINISH_CHOOSE;
-        FINISH_CHOOSE: finish <= FINISH_TOTAL;
-        FINISH_TOTAL:  finish <= FINISH_SPLIT;
+        FINISH_IDLE: begin
+          if (pass_done && pass_last_q[stage_parity]) begin
+            finish <= FINISH_LOOKUP;
+          end
+        end
+        FINISH_LOOKUP: if (finish_item == 3'd5) finish <= FINISH_FOLD;
+        FINISH_FOLD:   finish <= FINISH_SPLIT;
         FINISH_SPLIT:  if (snapshot) finish <= FINISH_MOTION;
         default:       finish <= FINISH_IDLE;
       endcase
@@ -385,6 +406,18 @@ module mdu_decision (
   always_ff @(posedge clk) begin
     if (load_beat) begin
       res_data <= beat_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (finish != FINISH_LOOKUP) begin
+      finish_quad <= '0;
+      finish_item <= '0;
+    end else if (finish_item == 3'd4 && finish_quad != 2'd3) begin
+      finish_quad <= finish_quad + 2'd1;
+      finish_item <= '0;
+    end else begin
+      finish_item <= finish_item + 3'd1;
     end
   end
 

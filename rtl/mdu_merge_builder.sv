@@ -65,7 +65,6 @@ module mdu_merge_builder (
   typedef enum logic [1:0] {
     WAIT_SET,
     WAIT_HEADER,
-    CHECK_HEADER,
     LOAD
   } stream_t;
 
@@ -73,6 +72,7 @@ module mdu_merge_builder (
     COL_EMPTY,
     COL_DIVIDE,
     COL_FACTOR,
+    COL_ROUND,
     COL_CLIP,
     COL_SCALE_X,
     COL_STORE_X,
@@ -93,16 +93,16 @@ module mdu_merge_builder (
   list_t   list_state;
 
   logic gclk;
-  logic accept;
   logic in_valid;
+  logic in_ready;
+  logic taken;
+  logic load_beat;
   logic compare;
   logic consume;
 
-  assign accept = col_valid & col_ready;
-
   mdu_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (accept | in_valid | (col_state != COL_EMPTY && col_state != COL_READY)
+    .enable      (col_ready | load_beat | (col_state != COL_EMPTY && col_state != COL_READY)
                   | compare | list_state == LIST_BUILD),
     .test_enable (test_enable),
     .gclk        (gclk)
@@ -118,14 +118,19 @@ module mdu_merge_builder (
   logic [7:0]  in_td;
   logic [31:0] in_motion;
 
+  // A beat offered at an edge with col_ready high is taken at that edge and
+  // handled in the next cycle, when the registered valid confirms it.
   always_ff @(posedge gclk) begin
-    if (accept) begin
+    if (col_ready) begin
       in_first     <= col_first;
       in_available <= col_data[63];
       in_td        <= col_data[55:48];
       in_motion    <= col_data[31:0];
     end
   end
+
+  assign taken     = in_valid & in_ready;
+  assign load_beat = stream == LOAD && taken;
 
   logic [4:0] ctu_x;
   logic [3:0] ctu_y;
@@ -134,10 +139,10 @@ module mdu_merge_builder (
   assign picture_end = ctu_x == load_width - 5'd1 && ctu_y == load_rows - 4'd1;
 
   always_ff @(posedge clk) begin
-    if (stream == CHECK_HEADER) begin
+    if (stream == WAIT_HEADER) begin
       ctu_x <= '0;
       ctu_y <= '0;
-    end else if (stream == LOAD && accept) begin
+    end else if (load_beat) begin
       if (ctu_x == load_width - 5'd1) begin
         ctu_x <= '0;
         ctu_y <= ctu_y + 4'd1;
@@ -151,9 +156,8 @@ module mdu_merge_builder (
     stream_next = stream;
     case (stream)
       WAIT_SET:     if (picture_start) stream_next = WAIT_HEADER;
-      WAIT_HEADER:  if (accept) stream_next = CHECK_HEADER;
-      CHECK_HEADER: stream_next = (in_first && in_motion[7:0] == load_tag) ? LOAD : WAIT_HEADER;
-      LOAD:         if (accept && picture_end) stream_next = WAIT_SET;
+      WAIT_HEADER:  if (taken && in_first && in_motion[7:0] == load_tag) stream_next = LOAD;
+      LOAD:         if (load_beat && picture_end) stream_next = WAIT_SET;
       default:      stream_next = WAIT_SET;
     endcase
   end
@@ -161,19 +165,21 @@ module mdu_merge_builder (
   // The slot holds one beat from its acceptance until a list takes it
   logic slot_next;
 
-  assign slot_next = (col_state != COL_EMPTY || in_valid) && !consume;
+  assign slot_next = (col_state != COL_EMPTY || load_beat) && !consume;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       stream    <= WAIT_SET;
       col_ready <= 1'b0;
       in_valid  <= 1'b0;
+      in_ready  <= 1'b0;
     end else begin
       stream   <= stream_next;
-      in_valid <= accept && stream == LOAD;
+      in_valid <= col_valid;
+      in_ready <= col_ready;
       case (stream_next)
-        WAIT_HEADER: col_ready <= 1'b1;
-        LOAD:        col_ready <= !accept && !slot_next;
+        WAIT_HEADER: col_ready <= !col_ready;
+        LOAD:        col_ready <= !col_ready && !slot_next;
         default:     col_ready <= 1'b0;
       endcase
     end
@@ -213,6 +219,7 @@ module mdu_merge_builder (
   // dsf = Clip3(-4096, 4095, (tb * tx + 32) >> 6)
   logic signed [23:0] factor_product;
   logic signed [17:0] factor_shifted;
+  logic signed [17:0] factor_rounded;
   logic signed [12:0] dsf;
 
   assign factor_product = (tb[7] ^ td_negative) ? -$signed({1'b0, product[22:0]})
@@ -220,12 +227,12 @@ module mdu_merge_builder (
   assign factor_shifted = 18'((factor_product + 24'sd32) >>> 6);
 
   always_comb begin
-    if (factor_shifted > 18'sd4095) begin
+    if (factor_rounded > 18'sd4095) begin
       dsf = 13'sd4095;
-    end else if (factor_shifted < -18'sd4096) begin
+    end else if (factor_rounded < -18'sd4096) begin
       dsf = -13'sd4096;
     end else begin
-      dsf = 13'(factor_shifted);
+      dsf = 13'(factor_rounded);
     end
   end
 
@@ -253,12 +260,13 @@ module mdu_merge_builder (
     end else begin
       case (col_state)
         COL_EMPTY: begin
-          if (in_valid) begin
+          if (load_beat) begin
             col_state <= (in_available && in_td != 8'd0) ? COL_DIVIDE : COL_READY;
           end
         end
         COL_DIVIDE:  if (step == 4'd14) col_state <= COL_FACTOR;
-        COL_FACTOR:  if (step == 4'd12) col_state <= COL_CLIP;
+        COL_FACTOR:  if (step == 4'd12) col_state <= COL_ROUND;
+        COL_ROUND:   col_state <= COL_CLIP;
         COL_CLIP:    col_state <= COL_SCALE_X;
         COL_SCALE_X: if (step == 4'd12) col_state <= COL_STORE_X;
         COL_STORE_X: col_state <= COL_SCALE_Y;
@@ -272,7 +280,7 @@ module mdu_merge_builder (
   always_ff @(posedge gclk) begin
     case (col_state)
       COL_EMPTY: begin
-        if (in_valid) begin
+        if (load_beat) begin
           col_available <= in_available && in_td != 8'd0;
           tb            <= load_temporal_dist;
           td_negative   <= in_td[7];
@@ -310,6 +318,8 @@ module mdu_merge_builder (
         multiplier   <= multiplier >> 1;
         step         <= (step == 4'd12) ? 4'd0 : step + 4'd1;
       end
+
+      COL_ROUND: factor_rounded <= factor_shifted;
 
       COL_CLIP: begin
         dsf_negative  <= dsf[12];

@@ -138,10 +138,12 @@ module mdu_sad_array #(
   logic [GROUPS*128-1:0]            cur_copies;
 
   // One copy for every four lanes, kept apart so that synthesis does not
-  // merge them back into one net with the full fan-out.
+  // merge them back into one net with the full fan-out. The attribute sits
+  // on the processes, because Yosys merges equal flops behind a kept net.
   for (genvar g = 0; g < GROUPS; g++) begin : group
-    (* keep *) logic [127:0] cur_q;
+    logic [127:0] cur_q;
 
+    (* keep *)
     always_ff @(posedge gclk) begin
       cur_q <= cur_word;
     end
@@ -150,8 +152,9 @@ module mdu_sad_array #(
 
     for (genvar i = 0; i < GROUP_PIXELS; i++) begin : pixel
       if (4*g + i < PIXELS) begin : used
-        (* keep *) logic [7:0] ref_q;
+        logic [7:0] ref_q;
 
+        (* keep *)
         always_ff @(posedge gclk) begin
           ref_q <= ref_window[8*(4*g+i) +: 8];
         end

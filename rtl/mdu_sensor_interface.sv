@@ -103,9 +103,9 @@ module mdu_sensor_interface (
   end
 
   // Mode is loaded while idle and frozen from the request to the end of the
-  // conversion. The clk side holds mode_held from the readout start, before
-  // its toggle moves, so the value taken on the edge that raises
-  // request_pending is stable when the sensor samples it.
+  // conversion. mode_held changes only at a readout start, together with the
+  // request toggle, so it has been stable for a whole sensor_clk period by the
+  // last load, on the edge that raises request_pending.
   always_ff @(posedge sensor_clk) begin
     if (!request_pending && !converting) begin
       mode_sensor <= mode_held;

@@ -8,6 +8,7 @@ module mdu_sequencer #(
 ) (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  test_enable,
 
   // Committed configuration
   input  logic                  committed,
@@ -134,7 +135,8 @@ module mdu_sequencer #(
 
   logic       take_set;
 
-  assign picture_start = committed && streams_idle && !load_pending;
+  // No set is taken while the core is held in reset, so a commit survives it
+  assign picture_start = committed && streams_idle && !load_pending && !rst;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -233,6 +235,20 @@ module mdu_sequencer #(
   // Pass sequence
   // ==========================================================================
 
+  // Row addresses and weight products load only while a pass or a weight
+  // sweep is under way
+  logic gclk;
+  logic weights_active;
+  logic bits_valid;
+  logic weights_start;
+
+  mdu_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (issue_active | read_valid | weights_start | weights_active | bits_valid),
+    .test_enable (test_enable),
+    .gclk        (gclk)
+  );
+
   // Next pass, with its weights written to the lanes before it starts
   logic              next_candidate;
   logic [2:0]        next_index;
@@ -253,7 +269,6 @@ module mdu_sequencer #(
   logic signed [7:0] mv_x;
   logic signed [7:0] mv_y;
 
-  logic              weights_start;
   logic              weights_done;
 
   // Issue
@@ -467,10 +482,8 @@ module mdu_sequencer #(
     end
   endfunction
 
-  logic                     weights_active;
   logic [4:0]               weights_lane;
   logic signed [7:0]        weights_mvd_x;
-  logic                     bits_valid;
   logic                     bits_all;
   logic                     bits_last;
   logic [4:0]               bits_lane;
@@ -513,7 +526,7 @@ module mdu_sequencer #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (weights_start) begin
       weights_lane  <= '0;
       weights_mvd_x <= search_x - mv_x;
@@ -597,7 +610,7 @@ module mdu_sequencer #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     read_field    <= issue_field;
     read_row      <= window_row;
     read_column   <= column;

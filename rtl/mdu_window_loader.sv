@@ -41,28 +41,28 @@ module mdu_window_loader (
   typedef enum logic [1:0] {
     WAIT_SET,
     WAIT_HEADER,
-    CHECK_HEADER,
     LOAD
   } state_t;
 
   state_t state;
   state_t state_next;
 
-  logic gclk;
-  logic accept;
-
-  assign accept = ref_valid & ref_ready;
-
   // ==========================================================================
   // Boundary registers
   // ==========================================================================
 
+  // A beat offered at an edge with ref_ready high is taken at that edge and
+  // handled in the next cycle, when the registered valid confirms it.
+  logic         gclk;
+  logic         in_valid;
+  logic         in_ready;
   logic         in_first;
   logic [127:0] in_data;
+  logic         taken;
 
   mdu_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (accept),
+    .enable      (ref_ready),
     .test_enable (test_enable),
     .gclk        (gclk)
   );
@@ -71,6 +71,18 @@ module mdu_window_loader (
     in_first <= ref_first;
     in_data  <= ref_data;
   end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_valid <= 1'b0;
+      in_ready <= 1'b0;
+    end else begin
+      in_valid <= ref_valid;
+      in_ready <= ref_ready;
+    end
+  end
+
+  assign taken = in_valid & in_ready;
 
   // ==========================================================================
   // Beat position
@@ -82,24 +94,30 @@ module mdu_window_loader (
   logic [2:0] word;
   logic [6:0] row;
 
+  logic last_ctu;
   logic field_end;
-  logic ctu_end;
+  logic field_end_next;
   logic picture_end;
-  logic [1:0] field_after;
+  logic picture_end_next;
 
-  assign field_end   = row == 7'd127 && word == 3'd7;
-  assign ctu_end     = field_end && field == 2'd3;
-  assign picture_end = ctu_end && ctu_x == load_width - 5'd1 && ctu_y == load_rows - 4'd1;
-  assign field_after = field_end ? field + 2'd1 : field;
+  assign last_ctu         = ctu_x == load_width - 5'd1 && ctu_y == load_rows - 4'd1;
+  assign field_end        = word == 3'd7 && row == 7'd127;
+  assign field_end_next   = word == 3'd7 && row == 7'd126;
+  assign picture_end      = last_ctu && field == 2'd3 && field_end;
+  assign picture_end_next = last_ctu && field == 2'd3 && field_end_next;
+
+  logic load_beat;
+
+  assign load_beat = state == LOAD && taken;
 
   always_ff @(posedge clk) begin
-    if (state == CHECK_HEADER) begin
+    if (state == WAIT_HEADER) begin
       ctu_x <= '0;
       ctu_y <= '0;
       field <= '0;
       word  <= '0;
       row   <= '0;
-    end else if (state == LOAD && accept) begin
+    end else if (load_beat) begin
       row <= row + 7'd1;
       if (row == 7'd127) begin
         word <= word + 3'd1;
@@ -129,11 +147,10 @@ module mdu_window_loader (
   always_comb begin
     state_next = state;
     case (state)
-      WAIT_SET:     if (picture_start) state_next = WAIT_HEADER;
-      WAIT_HEADER:  if (accept) state_next = CHECK_HEADER;
-      CHECK_HEADER: state_next = (in_first && in_data[7:0] == load_tag) ? LOAD : WAIT_HEADER;
-      LOAD:         if (accept && picture_end) state_next = WAIT_SET;
-      default:      state_next = WAIT_SET;
+      WAIT_SET:    if (picture_start) state_next = WAIT_HEADER;
+      WAIT_HEADER: if (taken && in_first && in_data[7:0] == load_tag) state_next = LOAD;
+      LOAD:        if (taken && picture_end) state_next = WAIT_SET;
+      default:     state_next = WAIT_SET;
     endcase
   end
 
@@ -141,37 +158,31 @@ module mdu_window_loader (
   // Bank writes
   // ==========================================================================
 
-  logic       write_valid;
-  logic [1:0] write_field;
-  logic [1:0] write_bank;
-  logic       write_column;
-  logic [6:0] write_row;
-  logic       write_field_end;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      write_valid <= 1'b0;
-    end else begin
-      write_valid <= accept && state == LOAD;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      write_field     <= field;
-      write_bank      <= word[1:0];
-      write_column    <= word[2] ^ ctu_x[0];
-      write_row       <= row;
-      write_field_end <= field_end;
-    end
-  end
-
   logic [3:0] loaded_next;
 
   always_comb begin
     loaded_next = field_loaded & ~field_release;
-    if (write_valid && write_field_end) begin
-      loaded_next[write_field] = 1'b1;
+    if (load_beat && field_end) begin
+      loaded_next[field] = 1'b1;
+    end
+  end
+
+  // Fields of the next two beats, counted after this cycle's beat. While
+  // ready is high a beat may be taken at the coming edge, so ready then
+  // looks one beat further.
+  logic [1:0] field_first;
+  logic [1:0] field_second;
+  logic       end_first;
+
+  always_comb begin
+    if (load_beat) begin
+      field_first  = field_end ? field + 2'd1 : field;
+      field_second = (field_end || field_end_next) ? field + 2'd1 : field;
+      end_first    = picture_end_next;
+    end else begin
+      field_first  = field;
+      field_second = field_end ? field + 2'd1 : field;
+      end_first    = picture_end;
     end
   end
 
@@ -184,15 +195,17 @@ module mdu_window_loader (
       state        <= state_next;
       field_loaded <= loaded_next;
       case (state_next)
-        WAIT_HEADER: ref_ready <= 1'b1;
+        WAIT_HEADER: ref_ready <= ~ref_ready;
         LOAD: begin
           if (state != LOAD) begin
             ref_ready <= ~loaded_next[0];
+          end else if (ref_ready) begin
+            ref_ready <= ~end_first && ~loaded_next[field_second];
           end else begin
-            ref_ready <= ~loaded_next[accept ? field_after : field];
+            ref_ready <= ~loaded_next[field_first];
           end
         end
-        default:     ref_ready <= 1'b0;
+        default: ref_ready <= 1'b0;
       endcase
     end
   end
@@ -209,11 +222,11 @@ module mdu_window_loader (
 
   always_comb begin
     for (int f = 0; f < 4; f++) begin
-      field_write[f] = write_valid && write_field == 2'(f);
+      field_write[f] = load_beat && field == 2'(f);
       for (int b = 0; b < 4; b++) begin
-        bank_we[4*f+b]   = field_write[f] && write_bank == 2'(b);
+        bank_we[4*f+b]   = field_write[f] && word[1:0] == 2'(b);
         bank_ce[4*f+b]   = bank_we[4*f+b] || (read_valid && read_field == 2'(f));
-        bank_addr[4*f+b] = field_write[f] ? {write_column, write_row}
+        bank_addr[4*f+b] = field_write[f] ? {word[2] ^ ctu_x[0], row}
                                           : {read_column[b], read_row};
       end
     end

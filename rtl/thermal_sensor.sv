@@ -3,6 +3,8 @@
 // Port stub of the thermal sensor black box
 // ============================================================================
 
+/* verilator lint_off UNUSEDSIGNAL */
+/* verilator lint_off UNDRIVEN */
 (* blackbox *)
 module thermal_sensor (
   input  logic        clk,
@@ -13,3 +15,5 @@ module thermal_sensor (
 );
 
 endmodule
+/* verilator lint_on UNDRIVEN */
+/* verilator lint_on UNUSEDSIGNAL */

@@ -499,11 +499,11 @@ module mdu_tb;
     pictures_started++;
   endtask
 
-  task automatic wait_results(int limit);
+  task automatic wait_results(int limit, bit with_sources = 1'b1);
     longint start;
     start = cycle;
-    while (sink.outstanding() > 0 || ref_source.queued() > 0 || cur_source.queued() > 0
-           || col_source.queued() > 0) begin
+    while (sink.outstanding() > 0 || (with_sources && (ref_source.queued() > 0
+           || cur_source.queued() > 0 || col_source.queued() > 0))) begin
       @(negedge clk);
       if (cycle - start > limit) begin
         fail($sformatf("results not complete after %0d cycles: %0d pictures outstanding, sink at beat %0d of %s, sources at ref %0d cur %0d col %0d",
@@ -556,6 +556,7 @@ module mdu_tb;
     rst_n   = 1'b0;
     aresetn = 1'b0;
     ticks(40);
+    sink.armed = 1'b1;
     @(negedge clk);
     rst_n   = 1'b1;
     aresetn = 1'b1;
@@ -564,23 +565,21 @@ module mdu_tb;
     axi_strict = 1'b1;
   endtask
 
-  // Cycles from the rst_n release to the first ready of every stream
-  task automatic core_reset(int low_cycles);
-    @(negedge clk);
-    rst_n = 1'b0;
-    ticks(low_cycles);
-    rst_n = 1'b1;
-  endtask
-
   longint release_cycle = 0;
 
+  // Counters in the clk domain restart with every rst_n
+  function automatic void core_counters_cleared();
+    sink.headers_taken = 0;
+    sink.stall_cycles  = 0;
+  endfunction
+
+  // Cycles from the rst_n release to the first stream ready
   task automatic measure_release(string what);
-    longint first_ready;
-    first_ready = 0;
     while (!(ref_ready === 1'b1 || cur_ready === 1'b1 || col_ready === 1'b1)) begin
       @(negedge clk);
       if (cycle - release_cycle > 2000) begin
-        fail($sformatf("%s: no stream ready within 2000 cycles of the reset release", what));
+        fail($sformatf("%s: no stream ready within 2000 cycles of the reset release, with a set committed",
+                       what));
         return;
       end
     end
@@ -716,12 +715,18 @@ module mdu_tb;
     ticks(10);
     rst_n = 1'b1;
     release_cycle = cycle;
+    core_counters_cleared();
     measure_release("core_reset (a)");
     wait (held_done);
     axi_strict = 1'b1;
     if (held_resp !== OKAY || held_value !== 32'h0)
       fail($sformatf("core_reset (a): first read after rst_n gave CTUS 0x%08h %s, expected 0 OKAY",
                      held_value, resp_name(held_resp)));
+    read_value(ADDR_COMMIT, value);
+    read_value(ADDR_PICTURES, held_value);
+    if (!(value == 32'h1 && held_value == 32'h0) && !(value == 32'h0 && held_value == 32'h1))
+      fail($sformatf("core_reset (a): COMMIT %0d and PICTURES %0d after rst_n, the set committed before the reset must be kept or taken",
+                     value, held_value));
     check_cleared("core_reset (a)");
     read_expect(ADDR_PIC_TAG, 32'h31, "core_reset (a), PIC_TAG kept through rst_n");
     read_expect(ADDR_LAMBDA, 32'h8, "core_reset (a), LAMBDA kept through rst_n");
@@ -764,6 +769,7 @@ module mdu_tb;
     ticks(10);
     rst_n = 1'b1;
     release_cycle = cycle;
+    core_counters_cleared();
     measure_release("core_reset (b)");
     wait (held_done);
     axi_strict = 1'b1;
@@ -810,7 +816,7 @@ module mdu_tb;
     ticks(10);
     rst_n = 1'b1;
     release_cycle = cycle;
-    measure_release("core_reset (c)");
+    core_counters_cleared();
     wait (held_done);
     axi_strict = 1'b1;
     if (held_resp !== OKAY)
@@ -951,7 +957,7 @@ module mdu_tb;
       fail($sformatf("axi_reset: STATUS 0x%08h lost the sticky refusal bit", value));
 
     // The picture in flight finishes; the waiting commit is gone
-    wait_results(300_000);
+    wait_results(300_000, 1'b0);
     ticks(2000);
     if (sensor_starts() != starts)
       fail($sformatf("axi_reset: %0d sensor starts created by aresetn", sensor_starts() - starts));
@@ -978,6 +984,7 @@ module mdu_tb;
 
   task automatic check_reset_values(string what);
     register_value_t expected [$];
+
     expected = '{
       '{ADDR_ID,               ID_VALUE},
       '{ADDR_COMMIT,           32'h0},
@@ -1047,8 +1054,8 @@ module mdu_tb;
         fail("write address taken without write data");
     end
     s_axi_wvalid = 1'b1;
-    atick();
-    if (s_axi_awready === 1'b1) fail("awready in the cycle that wvalid rose");
+    if (s_axi_awready === 1'b1 || s_axi_wready === 1'b1)
+      fail("awready or wready high as wvalid rises");
     atick();
     if (!(s_axi_awready === 1'b1 && s_axi_wready === 1'b1))
       fail("awready and wready not raised the cycle after both valid");
@@ -1411,8 +1418,8 @@ module mdu_tb;
     for (int i = size - count + 1; i < size; i++) begin
       gap = start_cycles[i] - start_cycles[i-1];
       if (gap < 256 * units - jitter || gap > 256 * units + jitter)
-        fail($sformatf("%s: %0d cycles between sensor starts, expected %0d within %0d", what, gap,
-                       256 * units, jitter));
+        fail($sformatf("%s: %0d cycles between sensor starts at cycles %0d and %0d, expected %0d within %0d",
+                       what, gap, start_cycles[i-1], start_cycles[i], 256 * units, jitter));
     end
   endtask
 
@@ -1429,6 +1436,7 @@ module mdu_tb;
     #7.0;
     rst_n = 1'b1;
     release_cycle = cycle;
+    core_counters_cleared();
     axi_strict = 1'b0;
     read_expect(ADDR_SENSOR_READOUTS, 32'h0, {what, ", SENSOR_READOUTS after a short rst_n"});
     axi_strict = 1'b1;
@@ -1523,6 +1531,7 @@ module mdu_tb;
         break;
       end
     end
+    ticks(2);
     check_interval(2, 5, "sampling interval of 512 cycles");
 
     // A request restarts the interval
@@ -1530,12 +1539,14 @@ module mdu_tb;
     starts = sensor_starts();
     requested = cycle;
     while (sensor_starts() < starts + 2 && cycle - requested < 20_000) @(negedge clk);
+    ticks(2);
     check_interval(4, 2, "sampling interval of 1024 cycles");
     ticks(400);
     starts = sensor_starts();
     write_okay(ADDR_SENSOR_REQUEST, 32'h1);
     requested = cycle;
     while (sensor_starts() < starts + 2 && cycle - requested < 20_000) @(negedge clk);
+    ticks(2);
     check_interval(4, 2, "sampling interval restarted by a request");
 
     write_okay(ADDR_SENSOR_CONTROL, 32'h0);

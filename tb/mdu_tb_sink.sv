@@ -45,6 +45,9 @@ module mdu_tb_sink #(
   longint      stall_cycles   = 0;
   longint      ctu_end_cycles [$];
 
+  // Beats count only once the power-on reset has cleared the port
+  bit          armed          = 1'b0;
+
   // Protocol state
   bit          offered_held   = 1'b0;
   logic [63:0] offered_data   = '0;
@@ -173,7 +176,8 @@ module mdu_tb_sink #(
     if (rst_n !== 1'b1) since_reset = 0;
     else if (since_reset < 8) since_reset++;
 
-    if (offered_held && since_reset >= 8) begin
+    if (offered_held && since_reset >= 8 && (valid !== 1'b1 || data !== offered_data)) begin
+      errors++;
       if (valid !== 1'b1)
         $error("sink: cycle %0d: res_valid fell before the beat %h was accepted", cycle, offered_data);
       else if (data !== offered_data)
@@ -198,13 +202,13 @@ module mdu_tb_sink #(
       ready = 1'b1;
     end
 
-    if (valid === 1'b1 && ready) begin
+    if (armed && valid === 1'b1 && ready) begin
       beats_taken++;
       check_beat(data);
     end
-    if (valid === 1'b1 && !ready) stall_cycles++;
+    if (armed && valid === 1'b1 && !ready) stall_cycles++;
 
-    offered_held = (valid === 1'b1) && !ready;
+    offered_held = armed && (valid === 1'b1) && !ready;
     offered_data = data;
   end
 
