@@ -24,8 +24,9 @@ SENSOR_FAST_LIB   ?= $(REPO_DIR)/views/thermal_sensor_ff.lib
 export VERILOG_FILES      = $(RTL_FILES)
 export SDC_FILE           = $(FLOW_SDC)
 export FLOW_SDC_FILE      = $(FLOW_SDC)
+export MDU_CONSTRAINTS_DIR = $(dir $(FLOW_SDC))
 export VERILOG_TOP_PARAMS = LANES $(LANES)
-LANES                    ?= 16
+LANES                    ?= 8
 
 SRAM_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
             $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
@@ -75,15 +76,13 @@ export POST_FLOORPLAN_TCL   = $(FLOW_DIR)/scan_insert.tcl
 export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/macros.tcl
 export POST_TAPCELL_TCL     = $(FLOW_DIR)/blockages.tcl
 export PDN_TCL              = $(FLOW_DIR)/pdn.tcl
-export MACRO_ROWS_HALO_X    = 1.0
-export MACRO_ROWS_HALO_Y    = 1.0
 
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
 
 export PRE_IO_PLACEMENT_TCL  = $(FLOW_DIR)/pins.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 export PLACE_DENSITY         = 0.62
 export SKIP_REPORT_METRICS   = 0
 

@@ -298,7 +298,7 @@ seeds. Do not edit them by hand. Regenerate them from the repository root
 with ``python3 model/make_cases.py``, and check them against the reference
 model with ``python3 model/mdu_model.py tests/cases/*/``.
 
-Each folder holds one picture at ``LANES`` = 16. The files hold one value a
+Each folder holds one picture at ``LANES`` = 8. The files hold one value a
 line in hexadecimal, without comments, so that ``$readmemh`` reads them
 plainly. The first line of each stream file is the picture header beat.
 

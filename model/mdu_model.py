@@ -12,7 +12,7 @@ from dataclasses import dataclass
 import numpy as np
 from numpy.lib.stride_tricks import sliding_window_view
 
-LANES = 16
+LANES = 8
 CTU_SIZE = 64
 BLOCK_SIZE = 16
 WINDOW_SIZE = 128

@@ -4,7 +4,7 @@
 // ============================================================================
 
 module ashcroft_mdu #(
-  parameter int LANES = 16
+  parameter int LANES = 8
 ) (
   // Clocks, resets and test
   input  logic         clk,

@@ -4,7 +4,7 @@
 // ============================================================================
 
 module mdu_bank_select #(
-  parameter int LANES = 16
+  parameter int LANES = 8
 ) (
   input  logic                     clk,
   input  logic                     test_enable,

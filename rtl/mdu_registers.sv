@@ -4,7 +4,7 @@
 // ============================================================================
 
 module mdu_registers #(
-  parameter int LANES = 16
+  parameter int LANES = 8
 ) (
   input  logic        aclk,
   input  logic        arst,

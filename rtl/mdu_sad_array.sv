@@ -4,7 +4,7 @@
 // ============================================================================
 
 module mdu_sad_array #(
-  parameter int LANES = 16
+  parameter int LANES = 8
 ) (
   input  logic                      clk,
   input  logic                      rst,

@@ -4,7 +4,7 @@
 // ============================================================================
 
 module mdu_sequencer #(
-  parameter int LANES = 16
+  parameter int LANES = 8
 ) (
   input  logic                  clk,
   input  logic                  rst,

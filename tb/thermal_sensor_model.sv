@@ -13,8 +13,7 @@ module thermal_sensor (
 
   import thermal_sensor_pkg::*;
 
-  localparam time OUTPUT_DELAY = 3ns;
-
+  // Outputs change 3 ns after the clock edge, as the sheet gives
   logic        converting;
   int unsigned remaining;
 
@@ -32,11 +31,11 @@ module thermal_sensor (
       remaining--;
       if (remaining == 0) begin
         converting = 1'b0;
-        result <= #OUTPUT_DELAY result_code;
-        done   <= #OUTPUT_DELAY 1'b1;
+        result <= #3ns result_code;
+        done   <= #3ns 1'b1;
       end
     end else begin
-      done <= #OUTPUT_DELAY 1'b0;
+      done <= #3ns 1'b0;
       if (start === 1'b1) begin
         converting = 1'b1;
         remaining  = (conversion_cycles == 0) ? 1 : conversion_cycles;
