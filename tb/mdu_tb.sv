@@ -30,7 +30,7 @@ module mdu_tb;
   localparam logic [11:0] ADDR_SENSOR_RESULT    = 12'h04C;
   localparam logic [11:0] ADDR_SENSOR_READOUTS  = 12'h050;
 
-  localparam logic [31:0] ID_VALUE              = 32'h4D44_0110;
+  localparam logic [31:0] ID_VALUE              = 32'h4D44_0108;
   localparam logic [1:0]  OKAY                  = 2'b00;
   localparam logic [1:0]  SLVERR                = 2'b10;
 
@@ -827,6 +827,63 @@ module mdu_tb;
     commit_picture("sm_c");
     wait_results(300_000);
     check_counters("core_reset (c)");
+
+    // (d) a read accepted before rst_n is answered after the release, even
+    // when the master already holds rready high during the reset
+    read_accepted_across_core_reset();
+  endtask
+
+  task automatic read_accepted_across_core_reset();
+    logic [31:0] lambda;
+    int          waited;
+    read_value(ADDR_LAMBDA, lambda);
+    atick();
+    s_axi_araddr  = ADDR_LAMBDA;
+    s_axi_arvalid = 1'b1;
+    s_axi_rready  = 1'b0;
+    waited = 0;
+    while (s_axi_arready !== 1'b1 && waited <= AXI_TIMEOUT) begin
+      atick();
+      waited++;
+    end
+    if (waited > AXI_TIMEOUT)
+      fail("core_reset (d): read not accepted before the reset");
+    atick();
+    s_axi_arvalid = 1'b0;
+    while (s_axi_rvalid !== 1'b1 && waited <= AXI_TIMEOUT) begin
+      atick();
+      waited++;
+    end
+    if (s_axi_rvalid !== 1'b1)
+      fail("core_reset (d): no read data offered before the reset");
+
+    @(negedge clk);
+    rst_n = 1'b0;
+    axi_strict = 1'b0;
+    ticks(4 * RESET_SETTLE);
+    s_axi_rready = 1'b1;
+    ticks(20);
+    rst_n = 1'b1;
+    release_cycle = cycle;
+    core_counters_cleared();
+
+    waited = 0;
+    while (s_axi_rvalid !== 1'b1) begin
+      atick();
+      waited++;
+      if (waited > 200) begin
+        fail("core_reset (d): the read accepted before rst_n was never answered");
+        break;
+      end
+    end
+    if (s_axi_rvalid === 1'b1 && (s_axi_rdata !== lambda || s_axi_rresp !== OKAY))
+      fail($sformatf("core_reset (d): read answered 0x%08h %s after rst_n, expected LAMBDA 0x%08h OKAY",
+                     s_axi_rdata, resp_name(s_axi_rresp), lambda));
+    atick();
+    s_axi_rready = 1'b0;
+    axi_strict   = 1'b1;
+    if (s_axi_rvalid === 1'b1)
+      fail("core_reset (d): rvalid still high after the data was taken");
   endtask
 
   // ---------------------------------------------------------------------------
