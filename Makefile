@@ -22,27 +22,44 @@ STAMPS        := $(WORK_HOME)/stamps/$(VARIANT)
 CHECKS        := $(WORK_HOME)/checks/$(VARIANT)
 
 # The platform overwrites DONT_USE_CELLS, so it is given on the command line.
-# DFFHQx4 has no scan twin, so the flops map to DFFHQNx1.
-DONT_USE      := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+# In synthesis, DFFHQx4 has no scan twin, so the flops map to DFFHQNx1, which
+# the scan map then swaps for SDFHx1; no scan flop is inferred directly. After
+# synthesis the scan flops may be resized among SDFHx1 to SDFHx4.
+DONT_USE_SYNTH := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+DONT_USE       := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7*
 
-ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
+ORFS_WITH = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
   DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(VARIANT) \
-  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' $(FLOW_ARGS)
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(1)' $(FLOW_ARGS)
+ORFS       = $(call ORFS_WITH,$(DONT_USE))
+ORFS_SYNTH = $(call ORFS_WITH,$(DONT_USE_SYNTH))
 
 # ------------------------------------------------------------------------------
 # Stage inputs
 # ------------------------------------------------------------------------------
 
-# Paths as the design configuration resolves them, command-line overrides included
-flow_value = $(shell $(ORFS) print-$(1) 2>/dev/null | sed -n 's/^$(1): //p')
+# Values as the design configuration resolves them, command-line overrides included
+flow_values = $(shell $(ORFS) $(addprefix print-,$(1)) 2>/dev/null)
+flow_value  = $(strip $(patsubst $(1):%,%,$(call flow_values,$(1))))
 
-SYNTH_INPUTS      = $(call flow_value,VERILOG_FILES) $(call flow_value,SDC_FILE) \
-                    $(call flow_value,SENSOR_SLOW_LIB) $(DESIGN_CONFIG) $(ROOT)/flow/synth.tcl
-FLOORPLAN_INPUTS  = $(call flow_value,SENSOR_LEF) $(call flow_value,SENSOR_FAST_LIB) \
-                    $(addprefix $(ROOT)/flow/,floorplan.tcl scan_insert.tcl macros.tcl \
-                      blockages.tcl pdn.tcl bumps.tcl)
-GLOBAL_INPUTS     = $(addprefix $(ROOT)/flow/,pins.tcl global_place.tcl scan_stitch.tcl)
-PLACE_INPUTS      = $(DESIGN_CONFIG)
+SYNTH_SETTINGS     = VERILOG_FILES SDC_FILE SENSOR_SLOW_LIB SYNTH_ARGS ABC_AREA ADDER_MAP_FILE \
+                     SYNTH_KEEP_MODULES CLOCK_GATE_CELL CLOCK_GATE_MIN_FLOPS ASAP7_USE_VT CORNER \
+                     VERILOG_TOP_PARAMS MDU_CONSTRAINTS_DIR
+FLOORPLAN_SETTINGS = START_UTILIZATION DIE_ASPECT SENSOR_CENTRE SENSOR_HALO MACRO_GAP \
+                     SAD_REGION_RIGHT SAD_REGION_HEIGHT ADDITIONAL_LEFS SLOW_LIB_FILES FAST_LIB_FILES \
+                     MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y
+GLOBAL_SETTINGS    = PLACE_DENSITY GLOBAL_PLACEMENT_ARGS IO_PLACER_H IO_PLACER_V GPL_TIMING_DRIVEN \
+                     GPL_ROUTABILITY_DRIVEN CELL_PAD_IN_SITES_GLOBAL_PLACEMENT
+PLACE_SETTINGS     = CELL_PAD_IN_SITES_DETAIL_PLACEMENT ENABLE_DPO DETAIL_PLACEMENT_ARGS
+
+SYNTH_INPUTS       = $(call flow_value,VERILOG_FILES) $(call flow_value,SDC_FILE) \
+                     $(wildcard $(dir $(call flow_value,SDC_FILE))*.tcl) \
+                     $(call flow_value,SENSOR_SLOW_LIB) $(ROOT)/flow/synth.tcl $(ROOT)/flow/scan_map.v
+FLOORPLAN_INPUTS   = $(call flow_value,SENSOR_LEF) $(call flow_value,SENSOR_FAST_LIB) \
+                     $(addprefix $(ROOT)/flow/,floorplan.tcl scan_insert.tcl macros.tcl \
+                       blockages.tcl pdn.tcl pdn_branches.tcl bumps.tcl)
+GLOBAL_INPUTS      = $(addprefix $(ROOT)/flow/,pins.tcl global_place.tcl scan_stitch.tcl flow_checks.tcl)
+PLACE_INPUTS       =
 
 # ------------------------------------------------------------------------------
 # Stage reuse
@@ -51,27 +68,34 @@ PLACE_INPUTS      = $(DESIGN_CONFIG)
 # A stage is stamped with a hash of its input files' content, its settings and
 # the stamp of the stage before it, so that a fresh checkout reuses the build
 # cache while any change of content redoes the stage and all after it.
-# $(1) stage, $(2) input files, $(3) previous stage, $(4) ORFS targets, $(5) result
+# $(1) stage, $(2) and $(3) names of its input file and setting lists,
+# $(4) previous stage, $(5) ORFS targets, $(6) result
+stage_hash = $$( { sha256sum /dev/null $($(1)) | cut -d' ' -f1; \
+  cat $(if $(3),$(STAMPS)/$(3).hash) /dev/null; \
+  echo '$(DONT_USE_SYNTH) $(DONT_USE) $(call flow_values,$($(2)))'; } | sha256sum | cut -c1-16 )
+
 define stage
 .PHONY: $(1)
-$(1): $(3)
+$(1): $(4)
 	@mkdir -p $(STAMPS)
-	@hash=$$$$( { sha256sum $(2) | cut -d' ' -f1; \
-	  cat $(if $(3),$(STAMPS)/$(3).hash) /dev/null; \
-	  echo '$(DONT_USE) $(FLOW_ARGS)'; } | sha256sum | cut -c1-16 ); \
-	if [ -f $(5) ] && [ "$$$$(cat $(STAMPS)/$(1).hash 2>/dev/null)" = "$$$$hash" ]; then \
-	  echo "$(1): inputs unchanged ($$$$hash), reusing $(5)"; \
+	@hash=$$(call stage_hash,$(2),$(3),$(4)); \
+	if [ -f $(6) ] && [ "$$$$(cat $(STAMPS)/$(1).hash 2>/dev/null)" = "$$$$hash" ]; then \
+	  echo "$(1): inputs unchanged ($$$$hash), reusing $(6)"; \
 	else \
 	  rm -f $(STAMPS)/$(1).hash; \
-	  $(ORFS) $(4); \
+	  $(if $(7),$(7),$(ORFS)) $(5); \
 	  echo "$$$$hash" > $(STAMPS)/$(1).hash; \
 	fi
+
+.PHONY: hash-$(1)
+hash-$(1):
+	@echo $$(call stage_hash,$(2),$(3),$(4))
 endef
 
-$(eval $(call stage,synth,$(SYNTH_INPUTS),,clean_synth do-yosys-canonicalize do-yosys do-1_synth,$(RESULTS)/1_synth.odb))
-$(eval $(call stage,floorplan,$(FLOORPLAN_INPUTS),synth,do-floorplan,$(RESULTS)/2_floorplan.odb))
-$(eval $(call stage,global-place,$(GLOBAL_INPUTS),floorplan,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,$(RESULTS)/3_3_place_gp.odb))
-$(eval $(call stage,place,$(PLACE_INPUTS),global-place,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,$(RESULTS)/3_place.odb))
+$(eval $(call stage,synth,SYNTH_INPUTS,SYNTH_SETTINGS,,clean_synth do-yosys-canonicalize do-yosys do-1_synth,$(RESULTS)/1_synth.odb,$(ORFS_SYNTH)))
+$(eval $(call stage,floorplan,FLOORPLAN_INPUTS,FLOORPLAN_SETTINGS,synth,do-floorplan,$(RESULTS)/2_floorplan.odb))
+$(eval $(call stage,global-place,GLOBAL_INPUTS,GLOBAL_SETTINGS,floorplan,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,$(RESULTS)/3_3_place_gp.odb))
+$(eval $(call stage,place,PLACE_INPUTS,PLACE_SETTINGS,global-place,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,$(RESULTS)/3_place.odb))
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -86,14 +110,14 @@ CHECK = env MAX_ROUTING_LAYER=$(call flow_value,MAX_ROUTING_LAYER) \
   $(OPENROAD) -exit -no_init -no_splash -threads 1 $(ROOT)/flow/check_floorplan.tcl
 
 .PHONY: check-floorplan
-check-floorplan: global-place
-	CHECK_DB=$(RESULTS)/3_3_place_gp.odb $(CHECK)
+check-floorplan: place
+	CHECK_DB=$(RESULTS)/3_place.odb $(CHECK)
 
 # A database with one west-zone macro turned to R0 must fail the check.
 .PHONY: check-floorplan-bad
-check-floorplan-bad: global-place
+check-floorplan-bad: place
 	@mkdir -p $(CHECKS)
-	echo 'read_db $(RESULTS)/3_3_place_gp.odb; \
+	echo 'read_db $(RESULTS)/3_place.odb; \
 	  set inst [[ord::get_db_block] findInst {ref_field[0].ref_bank[0].u_sram.u_macro}]; \
 	  $$inst setOrient R0; write_db $(CHECKS)/flipped_macro.odb' | $(OPENROAD) -exit -no_init -no_splash
 	if CHECK_DB=$(CHECKS)/flipped_macro.odb $(CHECK) > $(CHECKS)/flipped_macro.log 2>&1; then \
@@ -104,6 +128,11 @@ check-floorplan-bad: global-place
 
 .PHONY: ci-flow
 ci-flow: check-floorplan check-floorplan-bad
+
+# Setup and hold at both corners after detailed placement
+.PHONY: place-timing
+place-timing: place
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/place_timing.tcl RUN_LOG_NAME_STEM=3_place_timing
 
 # ------------------------------------------------------------------------------
 # Views of the placed design

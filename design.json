@@ -85,7 +85,12 @@
     "thermal_sensor"
   ],
   "platform": "asap7",
-  "flow": null,
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/ashcroft_mdu_flow.sdc"
+    ]
+  },
   "goal": {
     "figure": "bench_ctu_cycles",
     "claimed": null

@@ -11,17 +11,22 @@ Design review results
 1 Findings
 ==========
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan, and who reported faults with a failing case. A
-second reading of the plan added the cases of section 2. Each row gives the
-failing case, its severity, the fix that the specification adopted and the
-bench run or flow run that covers it. Bench runs are named by their
-``+test`` plusarg. The last column says whether that coverage has run.
+The plan was reviewed once before design work. Each finding below is
+restated in the project's terms with its failing case, its severity, the fix
+that the specification adopted, and the bench run or flow run that covers
+it. Bench runs are named by their ``+test`` plusarg; records of the runs are
+in ``runs/``. The status says whether the covering run has been made and what
+it gave:
 
-The first review's findings are listed in the following table.
+* passed: the run was made on the stated commit and passed;
+* measured: the run gives a figure, stated with its limit;
+* built, not run: the fix is in the design, and the run that would show it
+  is not part of the flow yet;
+* open: the run was made and misses, or the fix is not complete.
 
 .. list-table::
    :header-rows: 1
+   :widths: 6 8 28 28 16 14
 
    * - Id
      - Severity
@@ -31,91 +36,139 @@ The first review's findings are listed in the following table.
      - Status
    * - DR-1
      - serious
-     - A 544-line field's ninth CTU row has 32 coded lines, so a 64x64 or lower 32x32 result could be emitted with costs summed over padding
-     - Picture height register. In a partial row the CTU split is forced, the lower blocks are absent from all sums and marked absent, and ``cur_`` carries 128 beats per CTU
-     - ``partial``, ``stalls``
+     - The ninth CTU row of a 544-line field holds 32 coded lines. A 64x64
+       result, or a lower 32x32 one, could be emitted with costs summed over
+       padding.
+     - Picture height register. In a partial row the 64x64 split is forced,
+       the lower 32x32 blocks and their 16x16 blocks are left out of all sums
+       and marked absent, and ``cur_`` carries 128 beats per CTU.
+     - ``partial``, ``stalls``: results of a picture with a partial last row
+       checked beat by beat against the model
      - passed
    * - DR-2
      - serious
-     - A candidate of (+40, 0) reads 8 pixels past the window and the ring returns wrapped pixels
-     - Window test on every candidate; one outside keeps its list place but is never scored or made the centre
-     - ``pan``
+     - A candidate of (+40, 0) into an older field reads 8 pixels past the
+       window, the bank ring returns wrapped pixels, and the wrong cost can
+       make it the search centre.
+     - Every candidate gets the window test. One outside the window keeps
+       its list place, is never scored and never becomes the centre.
+     - ``pan``: a pan of more than 32 pixels a field
      - passed
    * - DR-3
      - moderate
-     - Refills hidden behind the search need the loader to write one field while another is read
-     - Reads enable the searched       ` field's four banks; the loader  ( enables the one bank it writes; C each macro has its own address
-     - `workload``            m ``ctu_cycles`` over a TU row start)
-     - easured
+     - Refills hidden behind the search need the loader to write one field
+       while another field is read; enabling only the searched field's banks
+       makes a row start take about 30,000 cycles.
+     - Reads enable the searched field's four banks, the loader enables the
+       one bank that it writes, and each macro has its own address.
+     - ``workload``: ``ctu_cycles`` over a CTU row start
+     - measured: 26,916 cycles against 30,000
    * - DR-4
      - moderate
-     - Current-CTU buffers east of the array send every ``cur_`` beat across the die and back
-     - Both buffers in the west tiers, P the aligner in the west channel p c
-     - lacement run, layout   p icture, floorplan heck
-     - ending
+     - Current-CTU buffers east of the array send every ``cur_`` beat across
+       the die and back as the current word.
+     - Both current-CTU buffers sit in the west tiers; the aligner and the
+       current word come from the west.
+     - Placement run, its layout picture, and the floorplan check (macro
+       zones, tiers, orientations, pin sides)
+     - passed
    * - DR-5
      - serious
-     - ``rst_n`` in mid-CTU with sources that keep streaming: beat 101 is taken as beat 0
-     - ``*_first`` header beats with a ` picture tag; after a core reset streams discard to the next matching header
-     - `core_reset``          p
-     - ending
+     - ``rst_n`` pulses in mid-CTU while the sources keep streaming; after the
+       reset a CTU's beat 101 is taken as beat 0.
+     - Header beats marked by ``*_first`` carry a picture tag. After a core
+       reset every stream discards beats up to the header whose tag matches
+       the set taken.
+     - ``core_reset`` (a) and (b): ``rst_n`` alone in mid-traffic with sources
+       that are not reset, results checked from the next picture
+     - passed
    * - DR-6
      - serious
-     - A picture start between two configuration writes mixes two services' settings
-     - Commit bit, two shadow sets,    ` picture counter; ``aresetn``    ` clears the commit bit
-     - `registers``,          p `axi_reset``
-     - ending
+     - A picture start between two configuration writes mixes two services'
+       settings; ``aresetn`` in mid-picture lets the next picture take reset
+       values.
+     - Commit bit; only a committed set is taken at a picture start, into two
+       shadow sets. ``aresetn`` clears the commit bit.
+     - ``registers`` (writes straddling a picture start, commit sweep),
+       ``axi_reset``
+     - passed
    * - DR-7
      - moderate
-     - A short ``rst_n`` after an odd number of readouts reports a stale readout; a second request cancels the first toggle
-     - The ``clk`` domain stays in     ` reset until the sensor side's reset is synchronized back; a request while busy is refused
-     - `sensor``              p
-     - ending
+     - A ``rst_n`` shorter than one ``sensor_clk`` period after an odd number
+       of readouts reports a stale readout; a second request in flight
+       cancels the first toggle.
+     - The ``clk`` domain stays in reset until the sensor side's reset is
+       synchronized back. A request while busy is refused and flagged.
+     - ``sensor``: short ``rst_n`` after an odd readout count, request while
+       busy
+     - passed
    * - DR-8
      - moderate
-     - ICG test enable held at 1 in the flow SDC leaves shift paths without hold repair; the sensor would see a 10 ns clock
-     - Flow SDC leaves ``scan_en`` and ` ``test_mode`` free; sign-off    f holds them; ``test_mode``       s closes the sensor clock gate
-     - `shift`` timing at the ast corner, scan shift imulation, ``sensor``
-     - pending
+     - With the clock gates' test enable on ``scan_en`` held at 1 in the flow
+       SDC, shift paths get no hold repair; ``sensor_clk`` would clock the
+       sensor at 10 ns in shift.
+     - The flow SDC leaves ``scan_en`` and ``test_mode`` free; the sign-off
+       modes hold them. ``test_mode`` stops the sensor clock and holds
+       ``start`` low.
+     - ``sensor`` (sensor clock stopped in test mode); sign-off timing in
+       ``shift`` at the fast corner and the scan shift simulation
+     - bench part passed; the ``shift`` timing and the shift simulation need
+       the clock tree and are not run yet
    * - DR-9
      - moderate
-     - A one-``aclk`` strobe is seen on two ``clk`` edges; ``aclk`` counters miss one-cycle events
-     - Events cross as toggles made    ` into one-cycle pulses; counters ` live in ``clk``
-     - `sensor``,             p `counters``
-     - ending
+     - A one-``aclk`` strobe is high on two ``clk`` edges, so a
+       toggle-on-strobe flips twice; counters in ``aclk`` miss one-cycle
+       events.
+     - ``aclk`` events cross as toggles made into one-``clk`` pulses;
+       counters and sticky status live in ``clk``.
+     - ``sensor`` (one readout from one register write), ``counters`` (a
+       stall counter against the bench's own count)
+     - passed
    * - DR-10
      - moderate
-     - The window needs ``LANES`` + 15 pixels; offset tables were wrong for odd lane counts
-     - Window of ``LANES`` + 15        L pixels, offsets from            ` -floor(``LANES``/2)             t
-     - int and elaboration at p `LANES`` 8, 9, 24 and he model's offset table
-     - ending
+     - The window needs ``LANES`` + 15 pixels; offset tables were wrong at 9
+       and 24 lanes.
+     - Window of ``LANES`` + 15 pixels, offsets from -floor(``LANES``/2) to
+       ``LANES`` - 1 - floor(``LANES``/2).
+     - Lint and elaboration at ``LANES`` 8, 9, 16 and 24 in CI, and the
+       model's self-test of the offsets at those values
+     - passed
    * - DR-11
      - serious
-     - M7 straps only over the array leave the macro tiers fed sideways along M6 (9% drop)
-     - M7 straps over the whole core,  I densest over the tiers          f
-     - R run of the first     p ull pass, per rail
-     - ending
+     - M7 straps only over the array leave the macro tiers fed sideways along
+       M6, with 9% drop or more on the east side.
+     - M7 straps over the whole core, densest over the tiers, joined to M6
+       and M8 with the kit's cut pitches.
+     - IR run of the first full pass, per rail, with the stated bump model
+     - built, not run: the grid is in the flow; no IR run exists yet
    * - DR-12
      - serious
-     - The sensor on the shared mesh in the hot array drops 2.3 to 2.9% against 1%
-     - Own M6 and M7 straps and M8/M9  P branches to the nearest bumps,  t sized for 0.5%
-     - roject IR script at    p he sensor supply pins
-     - ending
+     - The sensor on the shared mesh in the hot array drops 2.3 to 2.9%
+       against 1%.
+     - The sensor's own M6 and M7 straps, kept apart from the array's mesh,
+       joined to the nearest bumps by their own M8 and M9 branches.
+     - The project's IR script at the sensor supply pins
+     - built, not run: the branches are in the flow; no IR run exists yet
    * - DR-13
      - moderate
-     - About 690 east-west wires in line with the sensor, where only M6 crosses it
-     - Only the east groups' 256 read  G bits cross its band; loader     m writes use the south strip
-     - lobal route congestion p ap around the sensor
-     - ending
+     - About 690 east-west wires run in line with the sensor, where only M6
+       crosses it.
+     - Only the east groups' read bits cross the sensor's band; loader writes
+       to the east banks use the south strip.
+     - Congestion map around the sensor
+     - open: the placement's estimated congestion picture is committed; the
+       global route congestion map needs a routing run that does not exist
+       yet
 
 2 Second reading
 ================
 
-The cases below were found by reading the plan. Each is settled in the
-interface document or the specification, and covered as shown.
+A second reading of the plan found the cases below. Each is settled in the
+interface document or the specification and covered as shown.
 
 .. list-table::
    :header-rows: 1
+   :widths: 6 8 28 28 16 14
 
    * - Id
      - Severity
@@ -125,37 +178,53 @@ interface document or the specification, and covered as shown.
      - Status
    * - SR-1
      - serious
-     - One shadow set serves the last CTU of picture N and the prefetch for N+1, so either the tag and lambda or the temporal scaling is wrong
-     - A load set for the streams and  ` temporal scaling, a search set  ` for search and results, copied  2 after the old picture's last decision
-     - `registers``,          p `workload`` (tb 1 and in turn)
-     - ending
+     - One shadow set serves the last CTU of picture N and the preparation
+       of picture N+1, so either the tag and lambda or the temporal scaling
+       of one picture is wrong.
+     - Two shadow sets: a load set for the streams and the temporal scaling,
+       filled before any beat of the new picture is taken, and a search set
+       for search and results, copied after the old picture's last decision.
+     - ``registers``, ``workload`` (pictures of two services in turn)
+     - passed
    * - SR-2
      - serious
-     - After ``rst_n`` alone the input streams restart on different pictures and stay misaligned
-     - Header beats carry the picture  ` tag; each stream discards until its tag matches the set taken
-     - `core_reset`` (b)      p
-     - ending
+     - After ``rst_n`` alone the input streams restart on different pictures
+       and stay misaligned.
+     - Header beats carry the picture tag; each stream discards beats until
+       its header's tag matches the set taken.
+     - ``core_reset`` (b)
+     - passed
    * - SR-3
      - serious
-     - After ``rst_n`` alone the result receiver cannot tell a header from motion
-     - Bit 63 marks a header in every  ` result beat; a header ends any unfinished CTU
-     - `core_reset`` (c)      p
-     - ending
+     - After ``rst_n`` alone the result receiver cannot tell a header from a
+       motion beat.
+     - Bit 63 is 1 in a header beat only; a header ends any unfinished CTU.
+     - ``core_reset`` (c)
+     - passed
    * - SR-4
      - serious
-     - Resetting one of ``aclk`` and ``clk`` alone creates or loses toggle events
-     - While either domain is in reset ` the ``clk`` copy follows the    ` toggle and no pulse is made; AXI ready is low while the ``clk`` domain is in reset
-     - `axi_reset``,          p `core_reset``
-     - ending
+     - Resetting one of the ``aclk`` and ``clk`` domains alone creates or
+       loses toggle events.
+     - While either domain is in reset the ``clk`` copy follows the toggle
+       and no pulse is made; AXI ready and responses are held while the
+       ``clk`` domain is in reset.
+     - ``axi_reset``, ``core_reset`` (d)
+     - passed
    * - SR-5
      - moderate
-     - No ``clk`` to ``aclk`` arrival difference is stated, so chip skew breaks hold between them
-     - At most 10 ps at the ports, an  S integration requirement, added  ` to their inter-clock            c uncertainty
-     - ign-off timing in      p `func`` at both orners
-     - ending
+     - No ``clk`` to ``aclk`` arrival difference is stated, so the chip's
+       clock skew breaks hold between them.
+     - At most 10 ps at the ports, stated as an integration requirement and
+       added to the uncertainty between the two clocks in every SDC.
+     - Sign-off timing in ``func`` at both corners
+     - built, not run: the constraints carry it; sign-off timing needs the
+       clock tree
    * - SR-6
      - serious
-     - Asynchronous reset assertion reaches synchronous-reset flops inside their setup window
-     - Reset synchronizers assert      S through two plain flops after   ` the asynchronous stages
-     - ign-off crossings,     p `axi_reset``
-     - ending
+     - Asynchronous reset assertion reaches synchronous-reset flops inside
+       their setup window.
+     - Each reset synchronizer drives its domain through two plain flops
+       after the asynchronous stages.
+     - ``axi_reset``; sign-off crossings
+     - bench part passed; the crossings check needs the final netlist and
+       has not run

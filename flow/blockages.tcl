@@ -1,6 +1,6 @@
 # ==============================================================================
 # blockages.tcl
-# Sensor halo, SRAM channel blockages and SAD array region
+# Sensor halo, above-row SRAM strip and SAD array region
 # ==============================================================================
 
 set block [ord::get_db_block]
@@ -8,11 +8,22 @@ set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
 
 # Sensor halo
+# Tapcell keeps only the common macro halo clear, so the taps and end caps
+# that it put inside the sensor's wider halo are removed again.
 set sensor [[$block findInst u_thermal_sensor] getBBox]
 set halo   [expr {round($::env(SENSOR_HALO) * $dbu)}]
-odb::dbBlockage_create $block \
+set keepout [odb::dbBlockage_create $block \
   [expr {[$sensor xMin] - $halo}] [expr {[$sensor yMin] - $halo}] \
-  [expr {[$sensor xMax] + $halo}] [expr {[$sensor yMax] + $halo}]
+  [expr {[$sensor xMax] + $halo}] [expr {[$sensor yMax] + $halo}]]
+set area [$keepout getBBox]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] getType] eq "CORE_WELLTAP" &&
+      [$box xMax] > [$area xMin] && [$box xMin] < [$area xMax] &&
+      [$box yMax] > [$area yMin] && [$box yMin] < [$area yMax]} {
+    odb::dbInst_destroy $inst
+  }
+}
 
 # SRAM zones
 set zones [dict create west {} east {}]
@@ -25,16 +36,14 @@ foreach inst [$block getInsts] {
   dict lappend zones $zone $box
 }
 
-# Channels between the tiers
-# Soft blockages keep global placement from packing logic between the SRAMs,
-# whose pins and input buffers need the room. Repair buffers may still go there.
+# Zone extents
+# The channels between the tiers stay open: the plan puts the stream pins,
+# the window loader and the field selects there.
 dict for {zone boxes} $zones {
   set left   [tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]]
   set right  [tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]]
   set bottom [tcl::mathfunc::max {*}[lmap box $boxes { expr {[$box yMin] == [$die yMin] ? [$box yMax] : [$die yMin]} }]]
   set top    [tcl::mathfunc::min {*}[lmap box $boxes { expr {[$box yMax] == [$die yMax] ? [$box yMin] : [$die yMax]} }]]
-  set channel [odb::dbBlockage_create $block $left $bottom $right $top]
-  $channel setSoft
   dict set zones $zone [list $left $bottom $right $top]
 }
 
@@ -46,11 +55,17 @@ $strip setSoft
 
 # SAD array region
 # From the west zone's edge, past the pin-access gap, to the set fraction of
-# the die width, over the whole height around the sensor.
-set region_left  [expr {[lindex [dict get $zones west] 2] + round($::env(MACRO_GAP) * $dbu)}]
-set region_right [expr {round($::env(SAD_REGION_RIGHT) * [$die xMax])}]
+# the die width, and the set height centred on the sensor. The placer counts
+# every blockage of the die against each region, so the region is kept clear
+# of channel blockages.
+set region_left   [expr {[lindex [dict get $zones west] 2] + round($::env(MACRO_GAP) * $dbu)}]
+set region_right  [expr {round($::env(SAD_REGION_RIGHT) * [$die xMax])}]
+set sensor_middle [expr {([$sensor yMin] + [$sensor yMax]) / 2}]
+set region_half   [expr {round($::env(SAD_REGION_HEIGHT) * $dbu / 2)}]
+set region_bottom [expr {max([$die yMin], $sensor_middle - $region_half)}]
+set region_top    [expr {min([$die yMax], $sensor_middle + $region_half)}]
 set region [odb::dbRegion_create $block sad_array]
-odb::dbBox_create $region $region_left [$die yMin] $region_right [$die yMax]
+odb::dbBox_create $region $region_left $region_bottom $region_right $region_top
 set group [odb::dbGroup_create $region sad_array]
 set members 0
 foreach inst [$block getInsts] {
@@ -59,5 +74,6 @@ foreach inst [$block getInsts] {
     incr members
   }
 }
-utl::info FLW 921 [format "SAD array region x %.2f to %.2f um, %d cells" \
-  [expr {$region_left / double($dbu)}] [expr {$region_right / double($dbu)}] $members]
+utl::info FLW 921 [format "SAD array region x %.2f to %.2f um, y %.2f to %.2f um, %d cells" \
+  [expr {$region_left / double($dbu)}] [expr {$region_right / double($dbu)}] \
+  [expr {$region_bottom / double($dbu)}] [expr {$region_top / double($dbu)}] $members]

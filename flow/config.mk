@@ -52,6 +52,7 @@ export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(SENSOR_FAST_LIB)
 # ------------------------------------------------------------------------------
 
 export SYNTH_SCRIPT         = $(FLOW_DIR)/synth.tcl
+export SCAN_MAP_FILE        = $(FLOW_DIR)/scan_map.v
 export SYNTH_ARGS           = -noabc
 export ABC_AREA             = 0
 export ADDER_MAP_FILE       =
@@ -70,12 +71,14 @@ export SENSOR_CENTRE        = 0.40 0.55
 export SENSOR_HALO          = 5.0
 export MACRO_GAP            = 3.3
 export SAD_REGION_RIGHT     = 0.557
+export SAD_REGION_HEIGHT    = 110
 
 export PRE_FLOORPLAN_TCL    = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL   = $(FLOW_DIR)/scan_insert.tcl
 export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/macros.tcl
 export POST_TAPCELL_TCL     = $(FLOW_DIR)/blockages.tcl
 export PDN_TCL              = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL         = $(FLOW_DIR)/pdn_branches.tcl
 
 # ------------------------------------------------------------------------------
 # Placement
@@ -84,6 +87,10 @@ export PDN_TCL              = $(FLOW_DIR)/pdn.tcl
 export PRE_IO_PLACEMENT_TCL  = $(FLOW_DIR)/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 export PLACE_DENSITY         = 0.62
+# With the SAD array's region, the placer diverged below about 15% overflow and
+# fell back to a snapshot at 21%; it stops at 20% and leaves the rest to
+# legalization.
+export GLOBAL_PLACEMENT_ARGS = -overflow 0.2
 export SKIP_REPORT_METRICS   = 0
 
 # ------------------------------------------------------------------------------

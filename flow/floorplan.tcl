@@ -48,10 +48,3 @@ puts $report [format "%-22s %10.3f um"  "height"             $height]
 puts $report [format "%-22s %10.3f"     "aspect"             [expr {$width / $height}]]
 close $report
 puts "Die and core: $::env(DIE_AREA)"
-
-# Flops keep their synthesized cell until the scan swap after floorplan.
-foreach inst [$block getInsts] {
-  if {[string match DFFHQN* [[$inst getMaster] getName]]} {
-    $inst setDoNotTouch 1
-  }
-}

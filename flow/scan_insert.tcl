@@ -1,36 +1,23 @@
 # ==============================================================================
 # scan_insert.tcl
-# Scan flop swap and clock gate test enables
+# Scan enables of the scan flops and clock gates
 # ==============================================================================
 
 set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
-set scan_master [[ord::get_db] findMaster SDFHx1_ASAP7_75t_L]
 
-# Scan flop swap
-# SDFHx1 has the pins of DFFHQNx1 plus SI and SE, so the flop is rebuilt
-# under its own name. SI loops back to the flop's QN until the chains are
-# stitched after global placement.
+# Scan enables
+# Synthesis swapped each flop that has a scan twin for SDFHx1 under its own
+# name, with SE tied low and SI on the flop's own QN. SE joins scan_en here;
+# the chains are stitched after global placement.
 set swapped 0
 foreach inst [$block getInsts] {
-  if {![string match DFFHQNx1_* [[$inst getMaster] getName]]} {
+  if {![string match SDFHx1_* [[$inst getMaster] getName]]} {
     continue
   }
-  set name [$inst getName]
-  set nets {}
-  foreach pin {D CLK QN} {
-    dict set nets $pin [[$inst findITerm $pin] getNet]
-  }
-  odb::dbInst_destroy $inst
-
-  set flop [odb::dbInst_create $block $scan_master $name]
-  dict for {pin net} $nets {
-    if {$net ne "NULL"} {
-      [$flop findITerm $pin] connect $net
-    }
-  }
-  [$flop findITerm SI] connect [dict get $nets QN]
-  [$flop findITerm SE] connect $scan_enable
+  set enable [$inst findITerm SE]
+  $enable disconnect
+  $enable connect $scan_enable
   incr swapped
 }
 
@@ -73,7 +60,7 @@ foreach inst [$block getInsts] {
     lappend plain "[$inst getName] ($master)"
   }
 }
-puts "Scan swap: $swapped flops to SDFHx1, $joined inferred clock gates on scan_en"
+puts "Scan enables: $swapped SDFHx1 flops and $joined inferred clock gates on scan_en"
 puts "Non-scan flops: [llength $plain]"
 foreach entry $plain {
   puts "  $entry"

@@ -36,7 +36,10 @@ clockgate -pos $::env(CLOCK_GATE_CELL) ENA:CLK:GCLK -tie_lo SE \
   -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
 
 # Flops
+# Each flop that has a scan twin is swapped for it here, under its own name,
+# so that the constraints read after synthesis name the flops that stay.
 dfflibmap {*}$lib_args {*}$lib_dont_use_args
+techmap -map $::env(SCAN_MAP_FILE)
 opt
 setundef -zero
 
@@ -46,6 +49,9 @@ splitnets
 opt_clean -purge
 
 # Flatten kept modules
+# Their cells get public names first, so that flattening prefixes them with
+# the instance path and the SAD array stays identifiable in the netlist.
+yosys rename -enumerate -pattern _%_ A:keep_hierarchy
 setattr -mod -unset keep_hierarchy
 flatten
 opt_clean -purge

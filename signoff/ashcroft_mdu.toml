@@ -1,10 +1,59 @@
 # ==============================================================================
 # ashcroft_mdu.toml
-# Sign-off configuration of the block
+# Sign-off configuration of Ashcroft-MDU
 # ==============================================================================
 
 include = "signoff/ashcroft_mdu.limits.toml"
 design  = "design.json"
+
+# clk and aclk come from one source, with aclk on every other clk edge
+related_clocks = [["clk", "aclk"]]
+
+# ------------------------------------------------------------------------------
+# Files
+# ------------------------------------------------------------------------------
+
+# Placeholder paths of the flow's base variant, to be confirmed once the flow
+# writes its final database and GDS
+[files]
+synth = "build/ashcroft_mdu/results/asap7/ashcroft_mdu/base/1_2_yosys.v"
+odb   = "build/ashcroft_mdu/results/asap7/ashcroft_mdu/base/6_final.odb"
+gds   = "build/ashcroft_mdu/results/asap7/ashcroft_mdu/base/6_final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/ashcroft_mdu_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ashcroft_mdu_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Port limits
+# ------------------------------------------------------------------------------
+
+# Each scan port has 40% of its chain's clock period outside the block
+[[timing.port]]
+name       = ["scan_in*", "scan_out*"]
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+# In shift the data ports keep their functional budgets, though nothing is
+# captured from them
+[[timing.port]]
+name      = ["ref_*", "cur_*", "col_*", "res_*", "s_axi_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.375]
+output_ns = [0.0, 0.375]
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
 
 # ------------------------------------------------------------------------------
 # Macros
@@ -13,11 +62,71 @@ design  = "design.json"
 [[macro]]
 name = "fakeram_256x128"
 
-# The kit ships only an empty stub of this macro.
+# The kit ships an empty model for this SRAM
 [[macro]]
 name  = "fakeram7_128x64"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeram7_128x64.lef"
+lib   = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_128x64.lib"
 model = ["tb/fakeram7_128x64_model.sv"]
 
 [[macro]]
 name  = "thermal_sensor"
+lef   = "views/thermal_sensor.lef"
+lib   = { slow = "views/thermal_sensor_ss.lib", typical = "views/thermal_sensor_tt.lib", fast = "views/thermal_sensor_ff.lib" }
 model = ["tb/thermal_sensor_pkg.sv", "tb/thermal_sensor_model.sv"]
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "aresetn"]
+modes  = ["func"]
+reason = "Asynchronous resets, each released through its own domain's reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "aresetn"]
+modes  = ["shift"]
+reason = "Test mode bypasses the reset synchronizers, so the tester drives the resets straight into the logic"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_sensor_interface*done_toggle", "u_sensor_interface*sensor_up"]
+reason = "Readout done toggle and sensor-side reset release, each into a two-flop synchronizer on clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_sensor_interface*request_toggle"]
+reason = "Readout request toggle into a two-flop synchronizer on sensor_clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_sensor_interface*result_sensor"]
+reason = "Result held in sensor_clk until the next conversion, taken by clk on the synchronized done toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_sensor_interface*mode_held"]
+reason = "Mode held in clk from the readout start, taken by sensor_clk on the synchronized request toggle"
+
+# ------------------------------------------------------------------------------
+# Inserted test logic
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "Scan flops are swapped in and stitched by the flow after synthesis"
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+# Placeholder: the bump feed points on the M9 straps come from the flow's bump
+# generator and replace these empty lists
+[power]
+sources.VDD = []
+sources.VSS = []

@@ -1,0 +1,135 @@
+# ==============================================================================
+# scan_stitch.tcl
+# Scan chains by clock domain and placement
+# ==============================================================================
+
+set block [ord::get_db_block]
+
+# Clock port behind a clock pin, through clock gates and single-input cells
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set inputs [lmap pin [$inst getITerms] {
+      expr {[$pin isInputSignal] ? $pin : [continue]}
+    }]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[llength $inputs] == 1} {
+      set net [[lindex $inputs 0] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Port net, created when synthesis left the port unconnected
+proc port_net {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "${name}_net"]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# Drive a scan output from a flop: the port buffer or the port itself moves
+# from the tie cell of the RTL to the flop's QN net.
+proc drive_scan_out {name qn_net} {
+  set net [port_net $name]
+  set load [[ord::get_db_block] findBTerm $name]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set load [[$iterm getInst] findITerm A]
+      set net [$load getNet]
+    }
+  }
+  $load disconnect
+  $load connect $qn_net
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]] &&
+        [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      odb::dbInst_destroy [$iterm getInst]
+      odb::dbNet_destroy $net
+      break
+    }
+  }
+}
+
+# Scan flops by domain
+set domains [dict create clk {} aclk {} sensor_clk {}]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set domain [clock_source [$inst findITerm CLK]]
+  if {![dict exists $domains $domain]} {
+    utl::error FLW 951 "scan flop [$inst getName] has no known clock ('$domain')"
+  }
+  lassign [$inst getLocation] x y
+  dict lappend domains $domain [list $inst $x $y]
+}
+
+# Chains
+# The clk flops are cut into 14 bands by x, and each band is walked up and
+# down by y. A chain never ends on a synchronizer's first stage, whose output
+# would then also reach a port.
+set chain_counts {clk 14 aclk 1 sensor_clk 1}
+set chain 0
+set band_width [expr {5000}]
+dict for {domain count} $chain_counts {
+  set flops [lsort -integer -index 1 [dict get $domains $domain]]
+  set total [llength $flops]
+  for {set part 0} {$part < $count} {incr part} {
+    set members [lrange $flops [expr {$part * $total / $count}] [expr {($part + 1) * $total / $count - 1}]]
+    set ordered {}
+    set columns [dict create]
+    foreach member $members {
+      dict lappend columns [expr {[lindex $member 1] / $band_width}] $member
+    }
+    set upward 1
+    foreach column [lsort -integer [dict keys $columns]] {
+      set sorted [lsort -integer -index 2 [dict get $columns $column]]
+      lappend ordered {*}[expr {$upward ? $sorted : [lreverse $sorted]}]
+      set upward [expr {!$upward}]
+    }
+    set ordered [lmap member $ordered { lindex $member 0 }]
+    if {[llength $ordered] == 0} {
+      utl::error FLW 952 "scan chain $chain ($domain) has no flops"
+    }
+
+    for {set last [expr {[llength $ordered] - 1}]} {$last > 0} {incr last -1} {
+      if {![regexp {stages\\\[0\\\]|stage1} [[lindex $ordered $last] getName]]} {
+        break
+      }
+    }
+    set ordered [concat [lreplace $ordered $last $last] [list [lindex $ordered $last]]]
+
+    set previous [port_net "scan_in\[$chain\]"]
+    foreach flop $ordered {
+      set scan_input [$flop findITerm SI]
+      $scan_input disconnect
+      $scan_input connect $previous
+      set previous [[$flop findITerm QN] getNet]
+    }
+    drive_scan_out "scan_out\[$chain\]" $previous
+    utl::info FLW 953 [format "scan chain %2d: %-10s %5d flops, ends on %s" \
+      $chain $domain [llength $ordered] [[lindex $ordered end] getName]]
+    incr chain
+  }
+}
