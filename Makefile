@@ -140,9 +140,11 @@ place-timing: place
 
 .PHONY: layout-image
 layout-image: place
-	RESULTS_DIR=$(RESULTS) IMAGE=$(REPORTS)/3_place.png \
-	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -no_splash -gui $(ROOT)/flow/layout_image.tcl
-	@echo "layout picture: $(REPORTS)/3_place.png"
+	CHECK_DB=$(RESULTS)/3_place.odb OUT=$(REPORTS)/3_place_dump.txt \
+	  $(OPENROAD) -exit -no_init -no_splash $(ROOT)/flow/layout_dump.tcl
+	python3 $(ROOT)/flow/draw_layout.py $(REPORTS)/3_place_dump.txt $(REPORTS)/3_place.png \
+	  $(REPORTS)/3_place_congestion.png | tee $(REPORTS)/3_place_congestion.txt
+	@echo "layout pictures: $(REPORTS)/3_place.png $(REPORTS)/3_place_congestion.png"
 
 # Bump sources of the sign-off IR check, from the die and its M9 straps
 POWER_SOURCES ?= $(if $(filter base,$(VARIANT)),$(ROOT)/flow/power_sources.toml,$(REPORTS)/power_sources.toml)

@@ -27,7 +27,6 @@ module mdu_bank_select #(
   logic gclk;
   logic valid_q;
   logic valid_qq;
-  logic [1:0] field_q;
   logic [1:0] rotate_q;
   logic [1:0] rotate_qq;
   logic [3:0] shift_q;
@@ -46,7 +45,6 @@ module mdu_bank_select #(
   end
 
   always_ff @(posedge gclk) begin
-    field_q   <= read_field;
     rotate_q  <= read_rotate;
     rotate_qq <= rotate_q;
     shift_q   <= read_shift;
@@ -57,11 +55,26 @@ module mdu_bank_select #(
   // Field select
   // --------------------------------------------------------------------------
 
+  // Each bank index is a tier group of its own, west or east of the array.
+  // The field select is copied for every 32-bit slice of each group, so that
+  // no one register drives the selects of all 2,048 bits across the die. The
+  // attribute sits on the processes, because Yosys merges equal flops.
+  localparam int SLICES = 4;
+
   logic [3:0][127:0] field_words_q;
 
-  always_ff @(posedge gclk) begin
-    for (int b = 0; b < 4; b++) begin
-      field_words_q[b] <= bank_rdata[4*field_q + b];
+  for (genvar b = 0; b < 4; b++) begin : group
+    for (genvar c = 0; c < SLICES; c++) begin : slice
+      logic [1:0] select_q;
+
+      (* keep *)
+      always_ff @(posedge gclk) begin
+        select_q <= read_field;
+      end
+
+      always_ff @(posedge gclk) begin
+        field_words_q[b][32*c +: 32] <= bank_rdata[4*select_q + b][32*c +: 32];
+      end
     end
   end
 
