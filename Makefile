@@ -118,8 +118,8 @@ check-floorplan: place
 check-floorplan-bad: place
 	@mkdir -p $(CHECKS)
 	echo 'read_db $(RESULTS)/3_place.odb; \
-	  set inst [[ord::get_db_block] findInst {ref_field[0].ref_bank[0].u_sram.u_macro}]; \
-	  $$inst setOrient R0; write_db $(CHECKS)/flipped_macro.odb' | $(OPENROAD) -exit -no_init -no_splash
+	  set inst [[ord::get_db_block] findInst {ref_field\[0\].ref_bank\[0\].u_sram.u_macro}]; \
+	  $$inst setPlacementStatus PLACED; $$inst setOrient R0; $$inst setPlacementStatus LOCKED; write_db $(CHECKS)/flipped_macro.odb' | $(OPENROAD) -exit -no_init -no_splash
 	if CHECK_DB=$(CHECKS)/flipped_macro.odb $(CHECK) > $(CHECKS)/flipped_macro.log 2>&1; then \
 	  cat $(CHECKS)/flipped_macro.log; echo "check passed a flipped macro"; exit 1; fi
 	cat $(CHECKS)/flipped_macro.log
