@@ -77,6 +77,9 @@ PICTURES = [
                               2: (True, -128, -32768, 32767)}),
     Picture("edge", 2, 64, 0x71, 0, 2, 2, content="edge",
             background=(2, 1)),
+    Picture("lam_max", 2, 64, 0x81, 255, 2, 1,
+            background=(-3, 2),
+            objects=[("rect", 30, 30, 70, 20, (2, -1))]),
 ]
 
 

@@ -1726,7 +1726,7 @@ module mdu_tb;
     case (test)
       "workload":   run_workload();
       "stalls":     run_stalls();
-      "partial":    run_pictures('{"partial", "edge"});
+      "partial":    run_pictures('{"partial", "edge", "lam_max"});
       "pan":        run_pictures('{"pan"});
       "temporal":   run_pictures('{"temporal"});
       "core_reset": run_core_reset();
