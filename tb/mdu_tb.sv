@@ -1728,7 +1728,7 @@ module mdu_tb;
       "stalls":     run_stalls();
       "partial":    run_pictures('{"partial", "edge", "lam_max"});
       "pan":        run_pictures('{"pan"});
-      "temporal":   run_pictures('{"temporal"});
+      "temporal":   run_pictures('{"temporal", "wide"});
       "core_reset": run_core_reset();
       "axi_reset":  run_axi_reset();
       "registers":  run_registers();
