@@ -395,6 +395,16 @@ hole, and its cell centroid must lie within 25 um of the sensor centre. The
 sensor blocks M1 to M5 only, so M6 (east-west) and M7 (north-south) cross
 it.
 
+The region steers global placement: from the west zone's pin gap to 55.7%
+of the die width, 110 um tall and centred on the sensor. It is removed
+before legalization, which would hold it as a fence against the other cells
+that global placement leaves inside it, so the floorplan check holds the
+centroid rule on the placed design. The SAD array's cells keep the prefix
+``u_sad_array.`` in the netlist, which is how the region and the check find
+them. The SRAMs' read data pins lie at the bottom of each macro in both
+tiers; without the region the array settles about 48 um south of the
+sensor.
+
 The macros stand upright (84 um tall) in two tiers, south and north, flush
 with the core edges, and never in the SAD array's columns. Their pins are on
 one long edge on M4, so each macro keeps orientation R0 or MY with its pins
@@ -431,8 +441,13 @@ window and current word reach the lanes from the west channel without
 crossing the hole.
 
 Pins are placed by interface: ``ref_*`` and ``cur_*`` west, ``res_*`` east,
-``col_*`` and ``thermal_alert`` north, ``s_axi_*``, clocks, resets and scan
-south.
+``col_*`` and ``thermal_alert`` north, ``s_axi_*``, clocks, resets, scan and
+``test_mode`` south. The channels between the tiers carry no placement
+blockage, since the logic above sits there; the strip between the
+above-row SRAM and the east zone has a soft one for the SRAM's pin access.
+
+The field select register is copied for every 32-bit slice of each tier
+group, so that each copy sits beside the multiplexers that it drives.
 
 7.3 Power grid
 --------------

@@ -8,17 +8,80 @@
 Runs
 ====
 
-Each run that decided something has a record in this folder. The table
-below lists them. A dash means that the run did not reach that stage.
+Each run that decided something has a record in this folder, failed ones
+too. The table below lists them. Slacks are in ps at the slow corner for
+setup and the worst corner for hold, with placement parasitics and ideal
+clocks; overflow is global placement's final overflow; area is the placed
+design area in um2 (cells, macros and sensor). A dash means that the run did
+not reach that stage or measure that figure.
 
-========================= ============ ===== ===== ===== ======== ===== =====
-Run                       Stage        WNS   TNS   Hold  Overflow DRC   Area
-========================= ============ ===== ===== ===== ======== ===== =====
-``rtl-bench-first``       RTL bench    -     -     -     -        -     -
-``rtl-bench-9d72937``     RTL bench    -     -     -     -        -     -
-``quick-synth``           synthesis    -     -     -     -        -     8,089
-========================= ============ ===== ===== ===== ======== ===== =====
+.. list-table::
+   :header-rows: 1
 
-The quick synthesis is a plain Yosys count outside the flow (area in um2,
-standard cells only). No flow synthesis, placement or routing run of the
-real RTL has been recorded yet.
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - ``rtl-bench-first``
+     - RTL bench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``rtl-bench-9d72937``
+     - RTL bench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``quick-synth``
+     - synthesis outside the flow
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 8,089 (cells only)
+   * - ``synth-lanes``
+     - flow synthesis at 8, 12, 16 lanes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 32,090 at 8 lanes (synthesized)
+   * - ``place-a5e248a``
+     - detailed placement
+     - -61.6
+     - -224.2
+     - -
+     - 0.20
+     - -
+     - -
+   * - ``place-811eebb``
+     - detailed placement
+     - +20.0
+     - 0
+     - -8.9
+     - 0.20
+     - -
+     - 33,381
+   * - ``bench-8f23462``
+     - RTL bench, coverage, mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+
+Layout pictures: ``place-811eebb.png`` and ``place-811eebb-congestion.png``.
+The routed stages have not been run yet, so no DRC count exists.
