@@ -51,6 +51,10 @@ FLOORPLAN_SETTINGS = START_UTILIZATION DIE_ASPECT SENSOR_CENTRE SENSOR_HALO MACR
 GLOBAL_SETTINGS    = PLACE_DENSITY GLOBAL_PLACEMENT_ARGS IO_PLACER_H IO_PLACER_V GPL_TIMING_DRIVEN \
                      GPL_ROUTABILITY_DRIVEN CELL_PAD_IN_SITES_GLOBAL_PLACEMENT
 PLACE_SETTINGS     = CELL_PAD_IN_SITES_DETAIL_PLACEMENT ENABLE_DPO DETAIL_PLACEMENT_ARGS
+CTS_SETTINGS       = SKIP_CTS_REPAIR_TIMING HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN CTS_BUF_LIST \
+                     CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE
+ROUTE_SETTINGS     = MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT \
+                     SKIP_ANTENNA_REPAIR DETAILED_ROUTE_ARGS
 
 SYNTH_INPUTS       = $(call flow_value,VERILOG_FILES) $(call flow_value,SDC_FILE) \
                      $(wildcard $(dir $(call flow_value,SDC_FILE))*.tcl) \
@@ -60,6 +64,9 @@ FLOORPLAN_INPUTS   = $(call flow_value,SENSOR_LEF) $(call flow_value,SENSOR_FAST
                        blockages.tcl pdn.tcl pdn_branches.tcl bumps.tcl)
 GLOBAL_INPUTS      = $(addprefix $(ROOT)/flow/,pins.tcl global_place.tcl scan_stitch.tcl flow_checks.tcl)
 PLACE_INPUTS       =
+CTS_INPUTS         = $(addprefix $(ROOT)/flow/,pre_cts.tcl post_cts.tcl) \
+                     $(call flow_value,SDC_FILE) $(wildcard $(dir $(call flow_value,SDC_FILE))*.tcl)
+ROUTE_INPUTS       =
 
 # ------------------------------------------------------------------------------
 # Stage reuse
@@ -96,6 +103,10 @@ $(eval $(call stage,synth,SYNTH_INPUTS,SYNTH_SETTINGS,,clean_synth do-yosys-cano
 $(eval $(call stage,floorplan,FLOORPLAN_INPUTS,FLOORPLAN_SETTINGS,synth,do-floorplan,$(RESULTS)/2_floorplan.odb))
 $(eval $(call stage,global-place,GLOBAL_INPUTS,GLOBAL_SETTINGS,floorplan,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,$(RESULTS)/3_3_place_gp.odb))
 $(eval $(call stage,place,PLACE_INPUTS,PLACE_SETTINGS,global-place,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,$(RESULTS)/3_place.odb))
+$(eval $(call stage,cts,CTS_INPUTS,CTS_SETTINGS,place,do-4_1_cts do-4_cts,$(RESULTS)/4_cts.odb))
+$(eval $(call stage,global-route,ROUTE_INPUTS,ROUTE_SETTINGS,cts,do-5_1_grt,$(RESULTS)/5_1_grt.odb))
+$(eval $(call stage,route,ROUTE_INPUTS,ROUTE_SETTINGS,global-route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(RESULTS)/5_route.odb))
+$(eval $(call stage,final,ROUTE_INPUTS,ROUTE_SETTINGS,route,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,$(RESULTS)/6_final.gds))
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -158,8 +169,8 @@ power-sources: floorplan
 # Later stages
 # ------------------------------------------------------------------------------
 
-.PHONY: cts route final views signoff
-cts route final views signoff:
+.PHONY: views signoff
+views signoff:
 	@echo "$@: not part of this flow yet" >&2; exit 1
 
 .PHONY: orfs-%

@@ -93,6 +93,20 @@ The worst setup endpoints are now inside the SAD lanes:
 Hold is not repaired before the clock tree; the misses above are with ideal
 clocks.
 
+Paths between ``clk`` and ``aclk``
+==================================
+
+The flow SDC adds the 10 ps allowed between the two clocks' arrivals at the
+ports to their inter-clock uncertainty (18 ps for hold, 38 ps for setup).
+The worst paths between them at placement (one run of flow/place_timing's
+setting, ideal clocks):
+
+.. code-block:: text
+
+   clk  -> aclk  hold, fast    +26.9 ps  u_registers.readouts[13] -> u_registers.read_data[13]
+   aclk -> clk   hold, fast    +22.6 ps  u_registers.status_clear_toggle -> u_registers.status_clear_copy
+   aclk -> clk   setup, slow  +278.5 ps  u_registers.interval[1] -> u_sensor_interface.interval_due
+
 Early sign-off
 ==============
 
