@@ -74,6 +74,14 @@ not reach that stage or measure that figure.
      - 0.20
      - -
      - 33,381
+   * - ``cts-trial-44ca193``
+     - clock tree, global route (stopped in the repair after it)
+     - -2.0
+     - -2.0
+     - -213
+     - 0 (global route)
+     - -
+     - -
    * - ``bench-8f23462``
      - RTL bench, coverage, mutants
      - -
@@ -84,4 +92,6 @@ not reach that stage or measure that figure.
      - -
 
 Layout pictures: ``place-811eebb.png`` and ``place-811eebb-congestion.png``.
-The routed stages have not been run yet, so no DRC count exists.
+The clock tree trial's slacks are with the tree built and placement
+parasitics; its overflow is the global router's. Detailed routing has not
+been run yet, so no DRC count exists.

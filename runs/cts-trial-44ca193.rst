@@ -1,0 +1,73 @@
+..
+   ==========================================================================
+   cts-trial-44ca193.rst
+   First clock tree and global route of the placed design
+   ==========================================================================
+
+=====================================
+First clock tree and global route
+=====================================
+
+``make global-route NUM_CORES=8`` at commit ``44ca193``, from the placed
+database of ``place-811eebb``: the flow's stock clock tree (one tree per
+clock, SRAMs and clock gates on their own macro branch), the flow SDC read
+again with the tree built, setup and hold repair, then global routing. It
+is a trial: it shows what the next pass has to change, and detailed
+routing was not started.
+
+Clock tree
+==========
+
+Latency at the registers, slow corner, with the tree built:
+
+.. code-block:: text
+
+   clk         334.8 to 827.9 ps, 493.1 ps skew (15 balancing buffers in
+               series at the root of the register branch)
+   aclk        about 84 ps at the registers
+   sensor_clk  151.0 to 304.0 ps
+
+The tree builder balanced the register branch of ``clk`` against the macro
+branch (19 SRAMs and the clock gates), which put a chain of 15 BUFx24
+delay buffers at the root of the register branch, while ``aclk``, whose
+registers have no macro branch, arrived about 250 to 350 ps earlier.
+
+Repair
+======
+
+After the tree the setup repair left a worst setup slack of -2.0 ps. Hold
+repair found 4,863 failing endpoints, inserted about 9,100 buffers (2.2%
+of the area) and stopped with one endpoint failing by 213 ps
+(``u_registers.interval[12]`` in ``aclk`` to
+``u_sensor_interface.interval_due`` in ``clk``): the ``aclk`` launch comes
+84 ps after the edge, the ``clk`` capture 427 ps after it, and no number of
+buffers on a path of a few gates closes that. It is the difference between
+the two trees, not the path.
+
+Global route
+============
+
+.. code-block:: text
+
+   Layer   Resource   Demand    Usage    Overflow
+   M2       980,500   221,952   22.64%   0
+   M3     1,245,662   326,231   26.19%   0
+   M4       971,608   175,873   18.10%   0
+   M5     1,186,088   181,332   15.29%   0
+   M6       981,302   193,408   19.71%   0
+   M7       986,088    52,000    5.27%   0
+   Total  6,351,248 1,150,796   18.12%   0
+   Total wirelength: 767,914 um
+
+No layer overflows anywhere, the sensor's band included.
+
+What the next pass changes
+==========================
+
+* Hang the SRAMs' clock pins on the register branch after the tree is
+  built, as the plan says, so that no macro branch forces the balancing
+  chain.
+* Balance ``aclk`` to ``clk`` at their roots: both enter synchronous, and
+  every path between them needs their insertion delays within the 10 ps
+  that the ports allow plus margin.
+* Then judge hold again before any detailed routing.
