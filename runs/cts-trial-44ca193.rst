@@ -61,6 +61,29 @@ Global route
 
 No layer overflows anywhere, the sensor's band included.
 
+Two scratch trees
+=================
+
+The tree alone was then built twice more in scratch sessions from the
+placed database (no repair, not saved), to see where the skew comes from:
+
+.. code-block:: text
+
+   stock tree                       clk 277.6 to 640.6 ps (363 ps skew);
+                                    before repair, worst setup -117.0 ps,
+                                    worst hold -423.4 ps (aclk to clk)
+   SRAM clock pins taken off before
+   the tree, each joined after it   clk 262.1 to 1,292.2 ps (1,030 ps skew),
+   to the nearest leaf buffer of    the SRAMs latest; worst hold -775.5 ps
+   its own branch                   at an SRAM data input
+
+Joining each SRAM to the nearest existing leaf loads that leaf with the
+SRAM's clock pin and a long wire to the macro's edge, so the SRAMs came
+last. Hanging them on the register branch needs buffers of their own, sized
+and placed at the pins, and balanced with the registers.
+
+In both, ``aclk`` reached its registers at 80 to 180 ps.
+
 What the next pass changes
 ==========================
 
