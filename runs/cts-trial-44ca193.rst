@@ -84,6 +84,21 @@ and placed at the pins, and balanced with the registers.
 
 In both, ``aclk`` reached its registers at 80 to 180 ps.
 
+Three more scratch trees, each from the same placed database:
+
+.. code-block:: text
+
+   -balance_levels                  clk 277.6 to 640.6 ps (363 ps skew),
+                                    the same tree as the stock one
+   -no_insertion_delay              clk 178.7 to 684.0 ps (505 ps skew)
+   all 73 clock gates ICGx1 -> x4   clk 251.3 to 590.6 ps (339 ps skew)
+   all 73 clock gates ICGx1 -> x8DC clk 258.3 to 606.9 ps (349 ps skew)
+
+The latest sinks sit behind clock gates (``u_ctu_buffer``,
+``u_bank_select``, the lanes' gates), the earliest on free branches: the
+tree builder balances the gated branches against the free ones only
+coarsely, and neither its options nor stronger gates change that much.
+
 What the next pass changes
 ==========================
 
@@ -93,4 +108,7 @@ What the next pass changes
 * Balance ``aclk`` to ``clk`` at their roots: both enter synchronous, and
   every path between them needs their insertion delays within the 10 ps
   that the ports allow plus margin.
+* Build the gated branches under control: a trunk of the project's own to
+  the clock gates and the free leaf clusters, with the tree builder run on
+  the leaf nets only, so that gated and free registers get the same depth.
 * Then judge hold again before any detailed routing.
