@@ -298,6 +298,39 @@ the kit's ports. The sensor's supply current and the SRAM power figures are
 estimates: 6 mW per 256x128 macro, 3 mW for the 128x64 macro and 1.05 mW
 (1.5 mA) for the sensor.
 
+5.1 Thermal sensor views
+------------------------
+
+The project writes the sensor's abstract and timing views from its sheet
+(24 x 24 um, blocks M1 to M5, 50 MHz clock, start and mode with 300 ps setup
+and 100 ps hold, result and done valid 3 ns after the clock edge, 1.5 mA
+from the core rails). They read the sheet as follows.
+
+* LEF (``views/thermal_sensor.lef``): a 24 x 24 um CLASS BLOCK whose
+  obstruction covers the whole outline on M1 to M5 and nothing above, so
+  that M6 and M7 cross it. The 19 signal pins lie on M4 on the west edge,
+  which faces the sensor interface's flops, 0.96 um apart on the M4 track
+  grid. VDD and VSS are full-height M5 stripes, alternating 1.2 um apart,
+  which the sensor's own M6 straps cross.
+* Liberty (``views/thermal_sensor_ss.lib``, ``_tt.lib``, ``_ff.lib``, at the
+  kit's 0.63, 0.70 and 0.77 V): ``clk`` is a clock pin. ``start`` and
+  ``mode[3:0]`` have setup and hold checks of 300 ps and 100 ps to the
+  rising clock at every slew. ``result[11:0]`` and ``done`` have one
+  rising-edge arc from ``clk`` of 3,000 ps at every slew and load up to
+  46 fF. "Valid 3 ns after the edge" is read as an output that changes no
+  earlier and settles no later than 3 ns, so 3,000 ps is both the maximum
+  and the minimum clock-to-output delay: the ``sensor_clk`` flops that take
+  ``result`` and ``done`` have no hold exposure, and 3 ns leaves most of the
+  20 ns period for setup. The sheet gives one figure for all corners, so the three views
+  hold the same delays, and every mode derates the sensor's cell delays by
+  10% each way.
+* Power: the views carry no power; the sensor's 1.05 mW (1.5 mA at
+  0.7 V) is stated to sign-off separately.
+
+``tests/views/check_sensor_views.py`` holds the views to these readings
+and runs in CI, together with a copy carrying a wrong setup value, which it
+must reject.
+
 6 Clocks, resets and test
 =========================
 
