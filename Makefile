@@ -145,6 +145,12 @@ ci-flow: check-floorplan check-floorplan-bad
 place-timing: place
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/place_timing.tcl RUN_LOG_NAME_STEM=3_place_timing
 
+# Scan shift through every chain of the placed netlist, and the same run
+# against one wrong chain length, which must fail
+.PHONY: scan-sim
+scan-sim: place
+	python3 $(ROOT)/tests/scan/run_scan_shift.py $(RESULTS)/3_place.odb $(CHECKS)/scan
+
 # ------------------------------------------------------------------------------
 # Views of the placed design
 # ------------------------------------------------------------------------------
