@@ -110,10 +110,12 @@ it gave:
      - The flow SDC leaves ``scan_en`` and ``test_mode`` free; the sign-off
        modes hold them. ``test_mode`` stops the sensor clock and holds
        ``start`` low.
-     - ``sensor`` (sensor clock stopped in test mode); sign-off timing in
-       ``shift`` at the fast corner and the scan shift simulation
-     - bench part passed; the ``shift`` timing and the shift simulation need
-       the clock tree and are not run yet
+     - ``sensor`` (sensor clock stopped in test mode); the scan shift
+       simulation through every chain; sign-off timing in ``shift`` at the
+       fast corner
+     - bench part passed; scan shift simulation of the placed netlist
+       passed (``runs/scan-shift-93eaad6``); ``shift`` timing needs the clock
+       tree and has not run
    * - DR-9
      - moderate
      - A one-``aclk`` strobe is high on two ``clk`` edges, so a

@@ -82,6 +82,14 @@ not reach that stage or measure that figure.
      - 0 (global route)
      - -
      - -
+   * - ``scan-shift-93eaad6``
+     - scan shift simulation of the placed netlist
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
    * - ``bench-8f23462``
      - RTL bench, coverage, mutants
      - -
