@@ -151,6 +151,12 @@ place-timing: place
 scan-sim: place
 	python3 $(ROOT)/tests/scan/run_scan_shift.py $(RESULTS)/3_place.odb $(CHECKS)/scan
 
+# Four-state run of the placed netlist: no control output unknown after the
+# resets, and the same run without reset must fail
+.PHONY: xcheck
+xcheck: place
+	python3 $(ROOT)/tests/xcheck/run_reset_x.py $(RESULTS)/3_place.odb $(CHECKS)/xcheck
+
 # ------------------------------------------------------------------------------
 # Views of the placed design
 # ------------------------------------------------------------------------------
