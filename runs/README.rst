@@ -90,6 +90,14 @@ not reach that stage or measure that figure.
      - -
      - -
      - -
+   * - ``xcheck-placed``
+     - four-state reset run of the placed netlist
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
    * - ``bench-8f23462``
      - RTL bench, coverage, mutants
      - -

@@ -25,5 +25,4 @@ edge, ``sensor_clk`` at 23 ns, and all inputs are idle.
 The control outputs are the three stream ready outputs, ``res_valid``,
 ``thermal_alert`` and the AXI4-Lite ready and valid outputs. Data outputs
 (``res_data``, ``s_axi_rdata``, responses) and ``scan_out`` are not judged.
-The run takes about half a minute; it was first made at commit ``6c1824b``
-plus the scripts that the next commit adds.
+The run takes about half a minute, at commit ``437edc6``.
