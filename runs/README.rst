@@ -82,6 +82,14 @@ not reach that stage or measure that figure.
      - 0 (global route)
      - -
      - -
+   * - ``cts-trial2-5d4473c``
+     - clock tree with ``aclk`` balanced, global route
+     - +0.08
+     - 0
+     - -7.8
+     - 0 (global route)
+     - -
+     - -
    * - ``scan-shift-93eaad6``
      - scan shift simulation of the placed netlist
      - -

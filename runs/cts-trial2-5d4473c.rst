@@ -1,0 +1,80 @@
+..
+   ==========================================================================
+   cts-trial2-5d4473c.rst
+   Clock tree with aclk balanced to clk, and global route
+   ==========================================================================
+
+============================================
+Clock tree with ``aclk`` balanced to ``clk``
+============================================
+
+``make cts`` then ``make global-route``, ``NUM_CORES=8``, at commit
+``5d4473c``, from the placed database of ``place-811eebb``.
+
+Where the latency goes
+======================
+
+Clock arrival at the register pins of the first trial's tree, grouped by
+the clock gate or port that drives each register (slow corner, after
+repair; ``arrival_max_rise`` at each clock pin):
+
+.. code-block:: text
+
+   clk, ungated registers          577   613 to 682 ps
+   clk, SRAM clock pins             19   585 to 700 ps
+   u_bank_select gate              740   677 to 763 ps
+   u_sad_array gate                630   650 to 722 ps
+   u_ctu_buffer gate               257   660 to 752 ps
+   lane gates (8 x 212)           1696   601 to 704 ps
+   u_decision gate                 507   569 to 589 ps
+   aclk registers                   93   156 to 166 ps
+   sensor_clk registers             14   290 ps
+
+The ``clk`` registers sit about 640 ps deep, ``aclk``'s about 160 ps; the
+difference, not any one path, gave the 213 ps hold miss of the first trial.
+
+Balancing
+=========
+
+The clock tree stage now adds BUFx24 buffers at the ``aclk`` port, one at a
+time, until ``aclk``'s mean register latency reaches ``clk``'s:
+
+.. code-block:: text
+
+   aclk balanced to clk: 16 buffers, mean register latency 581.5 ps against 577.5 ps
+
+After repair (setup margin 0, hold margin 10 ps):
+
+.. code-block:: text
+
+   worst slack max 0.08 ps
+   worst slack min -7.82 ps
+   tns max 0.00
+
+Hold repair found 4,802 failing endpoints and inserted 8,193 hold buffers
+(1.9% of the area). Of the loads that the hold buffers' chains end on,
+2,286 are scan inputs (SI), 661 flop data inputs and 2,736 other gate
+inputs: most of the hold work comes from scan stitching across branches of
+different depth and from the 190 ps spread between the gated branches.
+
+Global route
+============
+
+No overflow on any layer (18.26% of the resources used). After the global
+route the repair found 113 setup and 902 hold endpoints; setup ended at
++0.067 ps.
+
+Found on the way
+================
+
+The power grid's M9 straps (and some M8 shapes) stand 9 nm beyond the die
+edge (the global router warns: "Net VSS has wires/vias outside die area").
+The grid script must clip them before the layout is signed off.
+
+Next
+====
+
+* Stitch the chains by clock branch (flops of one gate and leaf together)
+  so that shift paths stop needing hold buffers.
+* Build the gated branches to one depth (an own trunk to the gates and the
+  free leaf clusters), to bring the 190 ps spread down.
