@@ -62,7 +62,12 @@ Global route
 
 No overflow on any layer (18.26% of the resources used). After the global
 route the repair found 113 setup and 902 hold endpoints; setup ended at
-+0.067 ps.
++0.067 ps. The hold repair then reached +3.2 ps on
+``u_sad_array.node[2].registered.cost_q[10]/D`` and kept adding buffers
+(850 more, no gain) against its 10 ps margin; the run was stopped there,
+so no global-route database was written and detailed routing was not
+started. The route stages need a hold margin that the repair can reach,
+and the stage stamp of the route stages must include the repair margins.
 
 Found on the way
 ================
