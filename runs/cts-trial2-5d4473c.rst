@@ -67,7 +67,7 @@ route the repair found 113 setup and 902 hold endpoints; setup ended at
 (850 more, no gain) against its 10 ps margin; the run was stopped there,
 so no global-route database was written and detailed routing was not
 started. The route stages need a hold margin that the repair can reach,
-and the stage stamp of the route stages must include the repair margins.
+and the route stages' stamp now includes the repair margins.
 
 Found on the way
 ================
