@@ -54,7 +54,7 @@ After repair (setup margin 0, hold margin 10 ps):
 Hold repair found 4,802 failing endpoints and inserted 8,193 hold buffers
 (1.9% of the area). Of the loads that the hold buffers' chains end on,
 2,286 are scan inputs (SI), 661 flop data inputs and 2,736 other gate
-inputs: most of the hold work comes from scan stitching across branches of
+inputs: the hold work comes from scan stitching across branches of
 different depth and from the 190 ps spread between the gated branches.
 
 Global route
