@@ -83,3 +83,22 @@ Next
   so that shift paths stop needing hold buffers.
 * Build the gated branches to one depth (an own trunk to the gates and the
   free leaf clusters), to bring the 190 ps spread down.
+
+Chains stitched by clock gate (scratch variant)
+===============================================
+
+A copy of commit ``cafd358`` whose scan stitching orders each domain's
+flops by the clock gate (or port) that drives them, gate groups in order
+of their centroid's x and each group walked in bands, was taken from
+synthesis through the clock tree stage in a build folder of its own:
+
+.. code-block:: text
+
+   aclk balanced to clk: 15 buffers, mean register latency 553.3 ps against 551.5 ps
+   hold endpoints before repair   2,529   (4,802 with stitching by place only)
+   hold buffers inserted          4,867   (8,193)
+   repair time                    55 s    (189 s)
+   worst slack max 0.45 ps, worst slack min -4.59 ps, tns max 0.00
+
+The change is not in the flow yet: it moves the placement, so its figures,
+checks and simulations have to be made again with it.
