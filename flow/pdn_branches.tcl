@@ -153,6 +153,53 @@ foreach net_name {VDD VSS} index {0 1} {
 }
 
 # ------------------------------------------------------------------------------
+# Die edge
+# ------------------------------------------------------------------------------
+
+# pdngen lets the M8 and M9 straps run 9 nm past the die edge, onto the
+# upper layers' own grid. Those ends are cut back to the die, together with
+# the pin shapes drawn over them. The rails of the outermost rows and their
+# via stacks stay across the edge by half their width, as the cells' own
+# rails do, because the core is the die.
+set die [$block getDieArea]
+proc clipped_box {box die} {
+  return [list [expr {max([$box xMin], [$die xMin])}] [expr {max([$box yMin], [$die yMin])}] \
+               [expr {min([$box xMax], [$die xMax])}] [expr {min([$box yMax], [$die yMax])}]]
+}
+proc outside_die {box die} {
+  return [expr {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] ||
+                [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]}]
+}
+foreach net_name {VDD VSS} {
+  set clipped 0
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ni {M8 M9} || ![outside_die $box $die]} {
+        continue
+      }
+      set layer [$box getTechLayer]
+      set shape [$box getWireShapeType]
+      lassign [clipped_box $box $die] x_min y_min x_max y_max
+      odb::dbSBox_destroy $box
+      odb::dbSBox_create $swire $layer $x_min $y_min $x_max $y_max $shape
+      incr clipped
+    }
+  }
+  foreach bpin [[$block findBTerm $net_name] getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[outside_die $box $die]} {
+        set layer [$box getTechLayer]
+        lassign [clipped_box $box $die] x_min y_min x_max y_max
+        odb::dbBox_destroy $box
+        odb::dbBox_create $bpin $layer $x_min $y_min $x_max $y_max
+        incr clipped
+      }
+    }
+  }
+  utl::info FLW 936 "$net_name: $clipped shapes cut back to the die edge"
+}
+
+# ------------------------------------------------------------------------------
 # Supply pins
 # ------------------------------------------------------------------------------
 

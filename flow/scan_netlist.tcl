@@ -3,19 +3,29 @@
 # Netlist of the placed design and the length of each scan chain
 # ==============================================================================
 
-# Writes the placed netlist without tap cells to OUT_V, and to OUT_LENGTHS
+# Writes the netlist without taps, fill and decap cells to OUT_V, and to OUT_LENGTHS
 # one line per chain, 0 to 15, with the number of scan flops between
 # scan_in[k] and scan_out[k], traced through buffers and inverters.
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
-set taps {}
+# Taps, fill and decap cells have no signal pins and no simulation model.
+set physical {}
 foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[[$inst getMaster] getType] eq "CORE_WELLTAP" && $master ni $taps} {
-    lappend taps $master
+  set master [$inst getMaster]
+  if {[$master getName] in $physical} {
+    continue
+  }
+  set signals 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      incr signals
+    }
+  }
+  if {$signals == 0} {
+    lappend physical [$master getName]
   }
 }
-write_verilog -remove_cells $taps $::env(OUT_V)
+write_verilog -remove_cells $physical $::env(OUT_V)
 
 proc scan_loads {net} {
   set loads {}

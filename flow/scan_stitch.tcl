@@ -85,30 +85,86 @@ foreach inst [$block getInsts] {
   dict lappend domains $domain [list $inst $x $y]
 }
 
-# Chains
-# The clk flops are cut into 14 bands by x, and each band is walked up and
-# down by y. A chain never ends on a synchronizer's first stage, whose output
-# would then also reach a port.
-set chain_counts {clk 14 aclk 1 sensor_clk 1}
-set chain 0
-set band_width [expr {5000}]
-dict for {domain count} $chain_counts {
-  set flops [lsort -integer -index 1 [dict get $domains $domain]]
-  set total [llength $flops]
-  for {set part 0} {$part < $count} {incr part} {
-    set members [lrange $flops [expr {$part * $total / $count}] [expr {($part + 1) * $total / $count - 1}]]
-    set ordered {}
+# Clock gate (or port) that drives a flop's clock pin
+proc clock_group {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return port
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return none
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set inputs {}
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal]} {
+        lappend inputs $pin
+      }
+    }
+    if {[llength $inputs] != 1} {
+      return none
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return none
+}
+
+# Flop order
+# Flops of one clock gate follow each other on a chain, so that shift paths
+# stay inside one branch of the clock tree and need little hold repair.
+# Groups go in order of their centroid's x, and each group is walked in
+# bands by x and up and down by y.
+dict for {domain flops} $domains {
+  set groups [dict create]
+  foreach member $flops {
+    dict lappend groups [clock_group [[lindex $member 0] findITerm CLK]] $member
+  }
+  set keyed {}
+  dict for {group members} $groups {
+    set sum 0
+    foreach member $members {
+      incr sum [lindex $member 1]
+    }
+    lappend keyed [list [expr {$sum / [llength $members]}] $group]
+  }
+  set ordered_members {}
+  foreach entry [lsort -integer -index 0 $keyed] {
+    set members [dict get $groups [lindex $entry 1]]
     set columns [dict create]
     foreach member $members {
-      dict lappend columns [expr {[lindex $member 1] / $band_width}] $member
+      dict lappend columns [expr {[lindex $member 1] / 5000}] $member
     }
     set upward 1
     foreach column [lsort -integer [dict keys $columns]] {
       set sorted [lsort -integer -index 2 [dict get $columns $column]]
-      lappend ordered {*}[expr {$upward ? $sorted : [lreverse $sorted]}]
+      lappend ordered_members {*}[expr {$upward ? $sorted : [lreverse $sorted]}]
       set upward [expr {!$upward}]
     }
-    set ordered [lmap member $ordered { lindex $member 0 }]
+  }
+  dict set domains $domain $ordered_members
+}
+
+# Chains
+# Each domain's order is cut into equal chains. A chain never ends on a
+# synchronizer's first stage, whose output would then also reach a port.
+set chain_counts {clk 14 aclk 1 sensor_clk 1}
+set chain 0
+dict for {domain count} $chain_counts {
+  set flops [dict get $domains $domain]
+  set total [llength $flops]
+  for {set part 0} {$part < $count} {incr part} {
+    set members [lrange $flops [expr {$part * $total / $count}] [expr {($part + 1) * $total / $count - 1}]]
+    set ordered [lmap member $members { lindex $member 0 }]
     if {[llength $ordered] == 0} {
       utl::error FLW 952 "scan chain $chain ($domain) has no flops"
     }

@@ -3,8 +3,9 @@
 # Sign-off configuration of Ashcroft-MDU
 # ==============================================================================
 
-include = "signoff/ashcroft_mdu.limits.toml"
-design  = "design.json"
+include  = ["signoff/ashcroft_mdu.limits.toml", "signoff/power_sources.toml"]
+design   = "design.json"
+patience = 4
 
 # clk and aclk come from one source, with aclk on every other clk edge
 related_clocks = [["clk", "aclk"]]
@@ -13,11 +14,14 @@ related_clocks = [["clk", "aclk"]]
 # Files
 # ------------------------------------------------------------------------------
 
-# Placeholder paths of the flow's base variant, to be confirmed once the flow
-# writes its final database and GDS
+# Results of the flow's base variant. A partial run on an earlier stage's
+# database sets the stage (-D stage=4_cts).
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/ashcroft_mdu/results/asap7/ashcroft_mdu/base/1_2_yosys.v"
-odb   = "build/ashcroft_mdu/results/asap7/ashcroft_mdu/base/6_final.odb"
+odb   = "build/ashcroft_mdu/results/asap7/ashcroft_mdu/base/$stage.odb"
 gds   = "build/ashcroft_mdu/results/asap7/ashcroft_mdu/base/6_final.gds"
 
 # ------------------------------------------------------------------------------
@@ -122,11 +126,11 @@ stage  = "layout"
 reason = "Scan flops are swapped in and stitched by the flow after synthesis"
 
 # ------------------------------------------------------------------------------
-# Power
+# Generated files
 # ------------------------------------------------------------------------------
 
-# Placeholder: the bump feed points on the M9 straps come from the flow's bump
-# generator and replace these empty lists
-[power]
-sources.VDD = []
-sources.VSS = []
+# The bump feed points in signoff/power_sources.toml come from the floorplan
+# ('make power-sources')
+[[rebuilt]]
+committed = "signoff/power_sources.toml"
+built     = "build/ashcroft_mdu/checks/base/power_sources.toml"
