@@ -126,6 +126,35 @@ stage  = "layout"
 reason = "Scan flops are swapped in and stitched by the flow after synthesis"
 
 # ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["col_data[32]", "col_data[33]", "col_data[34]", "col_data[35]", "col_data[36]",
+          "col_data[37]", "col_data[38]", "col_data[39]", "col_data[40]", "col_data[41]",
+          "col_data[42]", "col_data[43]", "col_data[44]", "col_data[45]", "col_data[46]",
+          "col_data[47]", "col_data[56]", "col_data[57]", "col_data[58]", "col_data[59]",
+          "col_data[60]", "col_data[61]", "col_data[62]"]
+reason = "Bits of the collocated beat outside mvx, mvy, td and the available bit are zero and not checked (interface, collocated stream)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]",
+          "s_axi_awprot", "s_axi_arprot", "s_axi_wstrb"]
+reason = "Registers are 32-bit words at word offsets, protection is ignored, and every write is of the whole register (interface, registers)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]"]
+reason = "No writable register field occupies bits 15 to 12 (interface, register fields)"
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "Responses are OKAY or SLVERR only, so the low response bit is always 0"
+
+# ------------------------------------------------------------------------------
 # Generated files
 # ------------------------------------------------------------------------------
 
