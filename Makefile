@@ -33,6 +33,7 @@ ORFS_WITH = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(1)' $(FLOW_ARGS)
 ORFS       = $(call ORFS_WITH,$(DONT_USE))
 ORFS_SYNTH = $(call ORFS_WITH,$(DONT_USE_SYNTH))
+ORFS_GRT   = $(ORFS) HOLD_SLACK_MARGIN=$(call flow_value,GRT_HOLD_SLACK_MARGIN)
 
 # ------------------------------------------------------------------------------
 # Stage inputs
@@ -53,8 +54,10 @@ GLOBAL_SETTINGS    = PLACE_DENSITY GLOBAL_PLACEMENT_ARGS IO_PLACER_H IO_PLACER_V
 PLACE_SETTINGS     = CELL_PAD_IN_SITES_DETAIL_PLACEMENT ENABLE_DPO DETAIL_PLACEMENT_ARGS
 CTS_SETTINGS       = SKIP_CTS_REPAIR_TIMING HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN CTS_BUF_LIST \
                      CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE
-ROUTE_SETTINGS     = MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN \
-                     SKIP_ANTENNA_REPAIR DETAILED_ROUTE_ARGS
+ROUTE_SETTINGS     = MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT GRT_HOLD_SLACK_MARGIN \
+                     SETUP_SLACK_MARGIN SKIP_ANTENNA_REPAIR DETAILED_ROUTE_ARGS
+ECO_SETTINGS       = ECO_HOLD_SLACK_MARGIN ECO_REPAIR
+FINAL_SETTINGS     = GDS_ALLOW_EMPTY PWR_NETS_VOLTAGES GND_NETS_VOLTAGES
 
 SYNTH_INPUTS       = $(call flow_value,VERILOG_FILES) $(call flow_value,SDC_FILE) \
                      $(wildcard $(dir $(call flow_value,SDC_FILE))*.tcl) \
@@ -67,6 +70,8 @@ PLACE_INPUTS       =
 CTS_INPUTS         = $(addprefix $(ROOT)/flow/,pre_cts.tcl post_cts.tcl) \
                      $(call flow_value,SDC_FILE) $(wildcard $(dir $(call flow_value,SDC_FILE))*.tcl)
 ROUTE_INPUTS       =
+ECO_INPUTS         = $(ROOT)/flow/eco.tcl
+FINAL_INPUTS       =
 
 # ------------------------------------------------------------------------------
 # Stage reuse
@@ -104,9 +109,10 @@ $(eval $(call stage,floorplan,FLOORPLAN_INPUTS,FLOORPLAN_SETTINGS,synth,do-floor
 $(eval $(call stage,global-place,GLOBAL_INPUTS,GLOBAL_SETTINGS,floorplan,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,$(RESULTS)/3_3_place_gp.odb))
 $(eval $(call stage,place,PLACE_INPUTS,PLACE_SETTINGS,global-place,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,$(RESULTS)/3_place.odb))
 $(eval $(call stage,cts,CTS_INPUTS,CTS_SETTINGS,place,do-4_1_cts do-4_cts,$(RESULTS)/4_cts.odb))
-$(eval $(call stage,global-route,ROUTE_INPUTS,ROUTE_SETTINGS,cts,do-5_1_grt,$(RESULTS)/5_1_grt.odb))
-$(eval $(call stage,route,ROUTE_INPUTS,ROUTE_SETTINGS,global-route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(RESULTS)/5_route.odb))
-$(eval $(call stage,final,ROUTE_INPUTS,ROUTE_SETTINGS,route,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,$(RESULTS)/6_final.gds))
+$(eval $(call stage,global-route,ROUTE_INPUTS,ROUTE_SETTINGS,cts,do-5_1_grt,$(RESULTS)/5_1_grt.odb,$(ORFS_GRT)))
+$(eval $(call stage,route,ROUTE_INPUTS,ROUTE_SETTINGS,global-route,do-5_2_route do-5_3_fillcell,$(RESULTS)/5_3_fillcell.odb))
+$(eval $(call stage,eco,ECO_INPUTS,ECO_SETTINGS,route,run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco,$(RESULTS)/5_route.odb))
+$(eval $(call stage,final,FINAL_INPUTS,FINAL_SETTINGS,eco,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,$(RESULTS)/6_final.gds))
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -169,20 +175,66 @@ layout-image: place
 	  $(REPORTS)/3_place_congestion.png | tee $(REPORTS)/3_place_congestion.txt
 	@echo "layout pictures: $(REPORTS)/3_place.png $(REPORTS)/3_place_congestion.png"
 
-# Bump sources of the sign-off IR check, from the die and its M9 straps
-POWER_SOURCES ?= $(if $(filter base,$(VARIANT)),$(ROOT)/flow/power_sources.toml,$(REPORTS)/power_sources.toml)
-
+# Bump feed points of the sign-off IR check, from the floorplan's M9 straps.
+# signoff/power_sources.toml is the committed copy, which the sign-off run
+# holds equal to this one.
 .PHONY: power-sources
 power-sources: floorplan
-	ODB=$(RESULTS)/2_floorplan.odb OUT=$(POWER_SOURCES) FLOW_DIR=$(ROOT)/flow \
+	@mkdir -p $(CHECKS)
+	ODB=$(RESULTS)/2_floorplan.odb OUT=$(CHECKS)/power_sources.toml FLOW_DIR=$(ROOT)/flow \
 	  $(OPENROAD) -exit -no_init -no_splash $(ROOT)/flow/power_sources.tcl
+
+.PHONY: update-power-sources
+update-power-sources: power-sources
+	cp $(CHECKS)/power_sources.toml $(ROOT)/signoff/power_sources.toml
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+# Targets that signoff does not measure, on the final database
+.PHONY: targets
+targets: final
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/final_targets.tcl RUN_LOG_NAME_STEM=6_targets
+	CHECK_DB=$(RESULTS)/6_final.odb $(CHECK)
+
+.PHONY: scan-sim-final xcheck-final
+scan-sim-final: final
+	python3 $(ROOT)/tests/scan/run_scan_shift.py $(RESULTS)/6_final.odb $(CHECKS)/scan-final
+
+xcheck-final: final
+	python3 $(ROOT)/tests/xcheck/run_reset_x.py $(RESULTS)/6_final.odb $(CHECKS)/xcheck-final
+
+# The sensor's supply pins, from the sign-off IR run's pin voltages
+.PHONY: sensor-ir
+sensor-ir:
+	python3 $(ROOT)/flow/sensor_ir.py build/signoff/ashcroft_mdu/ir $(CHECKS)/sensor_ir.txt
+
+# Every check runs, whatever an earlier one gave; make fails if any failed.
+SIGNOFF_STEPS = signoff-run targets scan-sim-final xcheck-final sensor-ir
+
+.PHONY: signoff-run
+signoff-run: final power-sources
+	@mkdir -p $(CHECKS)
+	signoff run signoff/ashcroft_mdu.toml 2>&1 | tee $(CHECKS)/signoff.log
+	tail -1 $(CHECKS)/signoff.log | grep -q '^SIGNOFF PASS'
+
+.PHONY: signoff
+signoff: final power-sources
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	echo "signoff verdict: $$(tail -1 $(CHECKS)/signoff.log 2>/dev/null)"; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
+	echo "every sign-off step passed"
 
 # ------------------------------------------------------------------------------
 # Later stages
 # ------------------------------------------------------------------------------
 
-.PHONY: views signoff
-views signoff:
+.PHONY: views
+views:
 	@echo "$@: not part of this flow yet" >&2; exit 1
 
 .PHONY: orfs-%

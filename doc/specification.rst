@@ -386,11 +386,13 @@ reset does alone is given in the interface document, section 5.3.
 --------
 
 The design is fully scanned. Every flop other than the asynchronous reset
-stages is a scan flop, stitched into 16 chains by placement order after
-global placement: 14 in ``clk``, one in ``aclk`` and one in ``sensor_clk``,
-so no chain crosses a clock domain. No chain ends on a synchronizer's first
-stage. The kit's scan flop has only an inverted output, so chains invert
-between stages.
+stages is a scan flop, stitched into 16 chains after global placement: 14 in
+``clk``, one in ``aclk`` and one in ``sensor_clk``, so no chain crosses a
+clock domain. Within a domain the flops of one clock gate follow each other,
+gates in order of their cells' mean x position and each gate's flops in
+placement order, so that shift paths stay inside one branch of the clock
+tree. No chain ends on a synchronizer's first stage. The kit's scan flop
+has only an inverted output, so chains invert between stages.
 
 Clock gating uses the kit ICG behind ``mdu_clock_gate``, one per unit and
 per lane, with further gates inferred by synthesis from register enables.
@@ -403,6 +405,22 @@ In mode ``shift`` the sign-off constraints set ``scan_en`` and ``test_mode``
 to 1 and drive each clock at 10 ns. The flow's constraints leave both free,
 because an ICG whose test enable is held at 1 passes no edge in OpenSTA and
 its flops would get no hold repair.
+
+6.4 Clock trees
+---------------
+
+The tree builder makes one tree for each clock, with LVT buffers routed on
+M5 and above, where the wire resistance is a fraction of the kit's default
+estimate. The ``clk`` registers sit about 550 ps deep behind the clock
+gates' branches, while ``aclk`` drives fewer than 200 registers. Because the
+two clocks exchange data on coincident edges, the clock tree stage adds
+buffers at the ``aclk`` port until the mean ``aclk`` latency at the
+registers reaches that of ``clk``. The SRAM clock pins stay on the tree
+builder's own macro branch, which in the second clock tree trial arrived
+within 30 ps of the ungated registers' range. Hanging them on the nearest
+ungated register branch put them up to 234 um from it. The constraints are read again
+once the tree is built, so the port budgets count from the mean arrival at
+the port registers, and setup and hold are then repaired at both corners.
 
 7 Floorplan
 ===========

@@ -102,4 +102,29 @@ export MAX_ROUTING_LAYER      = M7
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
+# Hold is repaired to 10 ps after the tree. After global route only real
+# misses are repaired, with 2 ps to spare: at 10 ps the repair stalled on
+# endpoints whose setup allows no more delay (+3.2 ps, 850 buffers without
+# gain). What routing moves is left to the ECO stage, on extracted wires.
 export HOLD_SLACK_MARGIN      = 10
+export GRT_HOLD_SLACK_MARGIN  = 2
+export ECO_HOLD_SLACK_MARGIN  = 2
+# The ECO's repair is off. In the flow's two-corner session the port budgets'
+# reference register took another corner's latency and gave input hold
+# misses of up to -153 ps that a one-corner analysis does not show, and the
+# incremental detailed route after the repair ended with two million
+# violations. The stage times the routed database and passes it on.
+export ECO_REPAIR             = 0
+
+# ------------------------------------------------------------------------------
+# Final stage
+# ------------------------------------------------------------------------------
+
+# The SRAMs and the sensor have no layout in the kit, so their cells stay
+# empty in the GDS.
+export GDS_ALLOW_EMPTY        = fakeram.*|thermal_sensor
+
+# The flow's own drop analysis feeds every top strap and leaves out the
+# bumps; the sign-off run analyses the drop from the bump feed points.
+export PWR_NETS_VOLTAGES      =
+export GND_NETS_VOLTAGES      =

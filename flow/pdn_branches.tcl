@@ -153,6 +153,77 @@ foreach net_name {VDD VSS} index {0 1} {
 }
 
 # ------------------------------------------------------------------------------
+# Bottom rail
+# ------------------------------------------------------------------------------
+
+# pdngen leaves the VSS rail of the bottom row unjoined, because its via
+# stacks would reach 23 nm below the die; the top row's stacks, equally
+# far past the edge, are built. The bottom rail gets the via stacks of the
+# rail above it, on its own net's M5 straps, so the bottom row's cells reach
+# the grid.
+set stack_vias {}
+set rail_via  ""
+set rail_box  ""
+set patch     {}
+foreach swire [[$block findNet VDD] getSWires] {
+  foreach box [$swire getWires] {
+    if {[$box yMin] > 400 || [$box yMax] < 100} {
+      continue
+    }
+    if {[$box isVia]} {
+      set via [$box getBlockVia]
+      if {$via eq "NULL"} {
+        continue
+      }
+      set name [$via getName]
+      set centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {[string match via1_* $name]} {
+        set rail_via $via
+        set rail_box [list [expr {([$box xMin] + [$box xMax]) / 2}] $centre_y]
+      } elseif {[regexp {^VIA(23|34|45)_} $name] && [dict size $stack_vias] < 3} {
+        dict set stack_vias $name [list $via [expr {$centre_y - [$box yMin]}]]
+      }
+    } elseif {[[$box getTechLayer] getName] eq "M3" && $patch eq ""} {
+      set patch [list [$box getDX] [$box getDY]]
+    }
+  }
+}
+set bottom_rail ""
+foreach swire [[$block findNet VSS] getSWires] {
+  foreach box [$swire getWires] {
+    if {![$box isVia] && [[$box getTechLayer] getName] eq "M2" && [$box yMin] < 0 && [$box yMax] > 0} {
+      set bottom_rail $box
+      set rail_swire $swire
+    }
+  }
+}
+if {$bottom_rail ne ""} {
+  if {$rail_via eq "" || [dict size $stack_vias] != 3 || $patch eq ""} {
+    utl::error FLW 937 "no via stack on the VDD rail above the bottom row to copy"
+  }
+  set stacks 0
+  odb::dbSBox_create $rail_swire $rail_via [lindex $rail_box 0] 0 FOLLOWPIN
+  foreach swire [[$block findNet VSS] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M5" ||
+          [$box yMin] > 0 || [$box yMax] < 0 ||
+          [$box xMin] < [$bottom_rail xMin] || [$box xMax] > [$bottom_rail xMax]} {
+        continue
+      }
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      foreach name [dict keys $stack_vias] {
+        odb::dbSBox_create $rail_swire [lindex [dict get $stack_vias $name] 0] $x 0 STRIPE
+      }
+      lassign $patch width height
+      odb::dbSBox_create $rail_swire [$tech findLayer M3] [expr {$x - $width / 2}] [expr {-$height / 2}] \
+        [expr {$x + $width / 2}] [expr {$height / 2}] STRIPE
+      incr stacks
+    }
+  }
+  utl::info FLW 938 "bottom VSS rail joined to $stacks M5 straps"
+}
+
+# ------------------------------------------------------------------------------
 # Die edge
 # ------------------------------------------------------------------------------
 
