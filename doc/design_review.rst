@@ -70,8 +70,9 @@ it gave:
      - Both current-CTU buffers sit in the west tiers; the aligner and the
        current word come from the west.
      - Placement run, its layout picture, and the floorplan check (macro
-       zones, tiers, orientations, pin sides)
-     - passed
+       zones, tiers, orientations, pin sides), on the placed and on the
+       final database
+     - passed (``runs/place-811eebb``, ``runs/signoff-first-pass``)
    * - DR-5
      - serious
      - ``rst_n`` pulses in mid-CTU while the sources keep streaming; after the
@@ -113,9 +114,10 @@ it gave:
      - ``sensor`` (sensor clock stopped in test mode); the scan shift
        simulation through every chain; sign-off timing in ``shift`` at the
        fast corner
-     - bench part passed; scan shift simulation of the placed netlist
-       passed (``runs/scan-shift-93eaad6``); ``shift`` timing needs the clock
-       tree and has not run
+     - open: bench part passed; the scan shift simulation passed on the
+       placed and the final netlist; ``shift`` timing at FF after routing
+       misses hold by 10.9 ps on 48 functional endpoints and setup passes
+       (``runs/signoff-first-pass``)
    * - DR-9
      - moderate
      - A one-``aclk`` strobe is high on two ``clk`` edges, so a
@@ -142,7 +144,10 @@ it gave:
      - M7 straps over the whole core, densest over the tiers, joined to M6
        and M8 with the kit's cut pitches.
      - IR run of the first full pass, per rail, with the stated bump model
-     - built, not run: the grid is in the flow; no IR run exists yet
+     - open: VDD drops 3.55% against 3% at the corner of the east SRAM
+       tier; VSS was not analysed, because the bottom row's rail lacked
+       its via stacks (fixed in the grid script since)
+       (``runs/signoff-first-pass``)
    * - DR-12
      - serious
      - The sensor on the shared mesh in the hot array drops 2.3 to 2.9%
@@ -150,7 +155,8 @@ it gave:
      - The sensor's own M6 and M7 straps, kept apart from the array's mesh,
        joined to the nearest bumps by their own M8 and M9 branches.
      - The project's IR script at the sensor supply pins
-     - built, not run: the branches are in the flow; no IR run exists yet
+     - open: VDD drops 2.07% against 1% at the sensor pin; VSS not
+       analysed (``runs/signoff-first-pass``)
    * - DR-13
      - moderate
      - About 690 east-west wires run in line with the sensor, where only M6
@@ -158,9 +164,10 @@ it gave:
      - Only the east groups' read bits cross the sensor's band; loader writes
        to the east banks use the south strip.
      - Congestion map around the sensor
-     - open: the placement's estimated congestion picture is committed; the
-       global route congestion map needs a routing run that does not exist
-       yet
+     - measured: the global route has no overflow on any layer (18.4% of
+       the resources used) and detailed routing ended with no violation;
+       the congestion map is ``runs/route-first-pass-congestion.png``
+       (``runs/signoff-first-pass``)
 
 2 Second reading
 ================
@@ -219,8 +226,10 @@ interface document or the specification and covered as shown.
      - At most 10 ps at the ports, stated as an integration requirement and
        added to the uncertainty between the two clocks in every SDC.
      - Sign-off timing in ``func`` at both corners
-     - built, not run: the constraints carry it; sign-off timing needs the
-       clock tree
+     - open: sign-off timing after routing still misses setup and hold;
+       none of the five worst paths that it reports at each corner runs
+       between ``clk`` and ``aclk``, and the other misses were not read
+       one by one (``runs/signoff-first-pass``)
    * - SR-6
      - serious
      - Asynchronous reset assertion reaches synchronous-reset flops inside
@@ -228,5 +237,5 @@ interface document or the specification and covered as shown.
      - Each reset synchronizer drives its domain through two plain flops
        after the asynchronous stages.
      - ``axi_reset``; sign-off crossings
-     - bench part passed; the crossings check needs the final netlist and
-       has not run
+     - passed: ``axi_reset``, and the sign-off crossings check on the
+       final netlist (``runs/signoff-first-pass``)

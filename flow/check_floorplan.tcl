@@ -453,9 +453,12 @@ check routing_layers {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} {
       continue
     }
-    foreach shape [[$net getWire] getShapes] {
-      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top} {
-        lappend problems "[plain [$net getName]] wired on [[$shape getTechLayer] getName]"
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+      set layer [$decoder getLayer]
+      if {$layer ne "NULL" && [$layer getRoutingLevel] > $top} {
+        lappend problems "[plain [$net getName]] wired on [$layer getName]"
         break
       }
     }

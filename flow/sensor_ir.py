@@ -33,27 +33,30 @@ def main():
     lines = []
     failed = False
 
-    figures = {}
     for net in ("VDD", "VSS"):
         path = os.path.join(folder, f"{net}.voltage.csv")
         if not os.path.exists(path):
-            sys.exit(f"FAIL {path} is missing")
+            lines.append(f"FAIL sensor_ir_{net.lower():<8} {path} is missing")
+            failed = True
+            continue
         table = rows(path)
         if not table:
-            sys.exit(f"FAIL {path} is empty")
+            lines.append(f"FAIL sensor_ir_{net.lower():<8} {path} is empty")
+            failed = True
+            continue
         column = voltage_column(table[0].keys())
         sensor = [float(row[column]) for row in table if any(SENSOR in str(value) for value in row.values())]
         if not sensor:
-            sys.exit(f"FAIL no {SENSOR} pin in {path}")
-        figures[net] = sensor
-
-    supply = SUPPLY_V
-    vdd_drop = 100.0 * (supply - min(figures["VDD"])) / supply
-    vss_rise = 100.0 * max(figures["VSS"]) / supply
-    for net, drop in (("VDD", vdd_drop), ("VSS", vss_rise)):
+            lines.append(f"FAIL sensor_ir_{net.lower():<8} no {SENSOR} pin in {path}")
+            failed = True
+            continue
+        if net == "VDD":
+            drop = 100.0 * (SUPPLY_V - min(sensor)) / SUPPLY_V
+        else:
+            drop = 100.0 * max(sensor) / SUPPLY_V
         status = "PASS" if drop <= LIMIT_PCT else "FAIL"
         failed |= status == "FAIL"
-        lines.append(f"{status} sensor_ir_{net.lower():<8} {drop:.3f}% of {supply:.3f} V at the sensor pins (limit {LIMIT_PCT}%)")
+        lines.append(f"{status} sensor_ir_{net.lower():<8} {drop:.3f}% of {SUPPLY_V:.3f} V at the sensor pins (limit {LIMIT_PCT}%)")
 
     text = "\n".join(lines)
     print(text)

@@ -114,8 +114,37 @@ not reach that stage or measure that figure.
      - -
      - -
      - -
+   * - ``cts-trial3-sram-hang``
+     - clock tree with the SRAMs on register leaves (stopped)
+     - -432.3
+     - -
+     - -598.5
+     - -
+     - -
+     - -
+   * - ``eco-trial-first``
+     - ECO repair on the routed database (stopped in its detailed route)
+     - -
+     - -
+     - -153.3 (two-corner session)
+     - 21 (incremental global route)
+     - 2,077,700 (router, first pass)
+     - -
+   * - ``signoff-first-pass``
+     - GDS and whole sign-off run
+     - -19.4 (sign-off, SS)
+     - -136.9
+     - -17.7 (SS), -10.9 (FF)
+     - 0 (global route)
+     - 0 (router), 0 (sign-off drc); 3 shorts
+     - 34,198 (cells and macros, no fill)
 
-Layout pictures: ``place-811eebb.png`` and ``place-811eebb-congestion.png``.
-The clock tree trial's slacks are with the tree built and placement
-parasitics; its overflow is the global router's. Detailed routing has not
-been run yet, so no DRC count exists.
+Layout pictures: ``place-811eebb.png`` and ``place-811eebb-congestion.png``
+(placement), ``route-first-pass.png`` (signal routing of the first routed
+pass) and ``route-first-pass-clocks.png`` (its clock trees), the last two
+from the flow's final report, scaled down. The clock tree trials' slacks
+are with the tree built and placement parasitics, and their overflow is
+the global router's. The slacks of ``signoff-first-pass`` are the sign-off
+run's, on extracted wires, one corner at a time; its area is the cells
+and macros of the final database without fill. ``runs/signoff.csv`` holds
+that run's main figures, as signoff recorded them.
