@@ -116,7 +116,7 @@ it gave:
        fast corner
      - open: bench part passed; the scan shift simulation passed on the
        placed and the final netlist; ``shift`` timing at FF after routing
-       misses hold by 10.9 ps on 48 functional endpoints and setup passes
+       misses hold by 10.2 ps on 17 endpoints and setup passes
        (``runs/signoff-first-pass``)
    * - DR-9
      - moderate
@@ -145,8 +145,7 @@ it gave:
        and M8 with the kit's cut pitches.
      - IR run of the first full pass, per rail, with the stated bump model
      - open: VDD drops 3.55% against 3% at the corner of the east SRAM
-       tier; VSS was not analysed, because the bottom row's rail lacked
-       its via stacks (fixed in the grid script since)
+       tier; VSS rises 2.80%
        (``runs/signoff-first-pass``)
    * - DR-12
      - serious
@@ -155,8 +154,8 @@ it gave:
      - The sensor's own M6 and M7 straps, kept apart from the array's mesh,
        joined to the nearest bumps by their own M8 and M9 branches.
      - The project's IR script at the sensor supply pins
-     - open: VDD drops 2.07% against 1% at the sensor pin; VSS not
-       analysed (``runs/signoff-first-pass``)
+     - open: VDD drops 2.07% and VSS rises 1.15% against 1% at the
+       sensor pin (``runs/signoff-first-pass``)
    * - DR-13
      - moderate
      - About 690 east-west wires run in line with the sensor, where only M6

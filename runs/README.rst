@@ -131,20 +131,29 @@ not reach that stage or measure that figure.
      - 2,077,700 (router, first pass)
      - -
    * - ``signoff-first-pass``
-     - GDS and whole sign-off run
+     - GDS and whole sign-off run, first pass
      - -19.4 (sign-off, SS)
      - -136.9
      - -17.7 (SS), -10.9 (FF)
      - 0 (global route)
      - 0 (router), 0 (sign-off drc); 3 shorts
      - 34,198 (cells and macros, no fill)
+   * - ``signoff-first-pass`` (second pass)
+     - GDS and whole sign-off run, grid fixed
+     - -42.4 (sign-off, SS)
+     - -384.0
+     - -16.9 (SS), -10.2 (FF)
+     - 0 (global route)
+     - 1 (router), 0 (sign-off drc); 3 shorts
+     - 34,199 (cells and macros, no fill)
 
 Layout pictures: ``place-811eebb.png`` and ``place-811eebb-congestion.png``
-(placement), ``route-first-pass.png`` (signal routing of the first routed
-pass) and ``route-first-pass-clocks.png`` (its clock trees), the last two
+(placement), ``route-first-pass.png`` (signal routing of the second routed
+pass), ``route-first-pass-clocks.png`` (its clock trees) and
+``route-first-pass-congestion.png`` (its routing congestion), the last three
 from the flow's final report, scaled down. The clock tree trials' slacks
 are with the tree built and placement parasitics, and their overflow is
 the global router's. The slacks of ``signoff-first-pass`` are the sign-off
 run's, on extracted wires, one corner at a time; its area is the cells
 and macros of the final database without fill. ``runs/signoff.csv`` holds
-that run's main figures, as signoff recorded them.
+the second run's main figures, as signoff recorded them.

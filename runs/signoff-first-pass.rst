@@ -115,11 +115,59 @@ of 476 to 631 ps (``clk``), 558 to 585 ps (``aclk``) and 229 to 277 ps
 is missing, and the sensor supply script fails when an IR voltage file is
 missing, as it did for VSS here.
 
-Not run
-=======
+Second pass
+===========
 
-A second routed pass with the bottom rail fixed was started in another
-build folder and stopped twice by the kernel's out-of-memory killer,
-because its detailed route (25 to 29 GB) ran beside a sign-off run. The
-sign-off command's ``record`` check found no earlier figures, so this run
-wrote ``runs/signoff.csv``.
+A second routed pass ran the committed scripts of commit ``df5aef4``
+(with the bottom-rail via stacks) from the floorplan in another build
+folder, after two attempts had been stopped by the kernel's out-of-memory
+killer: their detailed route (25 to 29 GB) had run beside a sign-off run.
+Placement, clock tree and global route repeated the first pass's figures
+(3,545 hold buffers after the tree, no overflow); the repair after global
+route added 147 hold buffers. Detailed routing ended after 64 passes with
+one violation, in 67 minutes. That build became the flow's result, and a
+second whole sign-off run followed:
+
+.. code-block:: text
+
+   SIGNOFF FAIL ashcroft_mdu (not signed off): 22 passed; failed: grid,
+   ir, lvs; open: routing, slack, clocks, electrical
+
+Each of the three failures was a pending row of the first run under which
+nothing failed any longer (VSS in one piece, no open, VSS analysed). With
+those rows removed, every remaining miss is listed. The figures change as
+follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First run
+     - Second run
+   * - Setup, SS
+     - -19.4 ps, 22 endpoints
+     - -42.4 ps, 40 endpoints
+   * - Hold, SS and FF
+     - -17.7 ps, -10.9 ps (48 endpoints)
+     - -16.9 ps, -10.2 ps (17 endpoints)
+   * - Slew over 320 ps, SS
+     - 176 pins, worst 425 ps
+     - 90 pins, worst 549 ps
+   * - Port register skew, SS
+     - 63.6 ps, 105 of 404
+     - 66.2 ps, 59 of 404
+   * - VDD drop, VSS rise
+     - 3.55%, not analysed
+     - 3.55%, 2.80%
+   * - Sensor pins (project script)
+     - VDD 2.07%, VSS not analysed
+     - VDD 2.07%, VSS 1.15%
+   * - VSS connected, LVS opens
+     - 198 pins cut off, VSS open
+     - pass
+
+The project's scripts passed again on this database (targets: SLVT 7.4%
+of 56,158 cells, final utilization 54.80%, ``clk`` insertion 475 to 625 ps;
+floorplan and scan check, scan shift and four-state runs), and the sensor
+supply script failed with the figures above. ``runs/signoff.csv`` holds
+this run's figures.
