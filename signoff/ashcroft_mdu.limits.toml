@@ -95,3 +95,15 @@ max    = 30000
 [[goal]]
 figure = "bench_merge_loop_cycles"
 max    = 6
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# 53% starting utilization of 33,092.9 um2 (synthesized cells, macros and
+# sensor at RTL freeze) gives 62,439 um2; the bounds allow 1% either way for
+# rounding to rows and tracks and a boundary ring
+[[goal]]
+figure = "die_area_um2"
+min    = 61800
+max    = 63100
