@@ -220,10 +220,13 @@ sensor-ir:
 # Every check runs, whatever an earlier one gave; make fails if any failed.
 SIGNOFF_STEPS = signoff-run targets scan-sim-final xcheck-final sensor-ir
 
+# The closing run of a change renews runs/signoff.csv with SIGNOFF_ARGS=--record.
+SIGNOFF_ARGS ?=
+
 .PHONY: signoff-run
 signoff-run: final power-sources
 	@mkdir -p $(CHECKS)
-	signoff run signoff/ashcroft_mdu.toml 2>&1 | tee $(CHECKS)/signoff.log
+	signoff run signoff/ashcroft_mdu.toml $(SIGNOFF_ARGS) 2>&1 | tee $(CHECKS)/signoff.log
 	tail -1 $(CHECKS)/signoff.log | grep -q '^SIGNOFF PASS'
 
 .PHONY: signoff
