@@ -78,6 +78,90 @@ check aspect_ratio {
     [format "die %.3f x %.3f um, %.3f:1 (target %.2f), core %.3f um inside" $width $height $aspect $::env(DIE_ASPECT) $gap]
 }
 
+# Chip assembly abuts blocks on their outline. Supply wires, block pins and
+# every shape of a placed cell or macro near the edge must lie inside the die.
+# Signal wires are judged at sign-off.
+check outline {
+  set outside [dict create supply {} pin {} cell {}]
+  set count 0
+  proc outside_die {rect die} {
+    return [expr {[$rect xMin] < [$die xMin] || [$rect yMin] < [$die yMin] ||
+                  [$rect xMax] > [$die xMax] || [$rect yMax] > [$die yMax]}]
+  }
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        incr count
+        if {[outside_die $box $die]} {
+          dict lappend outside supply "[plain [$net getName]] [expr {[$box isVia] ? "via" : [[$box getTechLayer] getName]}]"
+        }
+      }
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        incr count
+        if {[outside_die $box $die]} {
+          dict lappend outside pin [plain [$bterm getName]]
+        }
+      }
+    }
+  }
+  set near [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {![$inst isPlaced]} {
+      continue
+    }
+    if {[$box xMin] > [$die xMin] + $near && [$box yMin] > [$die yMin] + $near &&
+        [$box xMax] < [$die xMax] - $near && [$box yMax] < [$die yMax] - $near} {
+      continue
+    }
+    set master [$inst getMaster]
+    set master_width  [$master getWidth]
+    set master_height [$master getHeight]
+    set orient [$inst getOrient]
+    if {$orient ni {R0 MX MY R180}} {
+      error "[plain [$inst getName]] turned $orient"
+    }
+    set flip_x [expr {$orient in {MY R180}}]
+    set flip_y [expr {$orient in {MX R180}}]
+    set shapes {}
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        lappend shapes {*}[$mpin getGeometry]
+      }
+    }
+    lappend shapes {*}[$master getObstructions]
+    foreach shape $shapes {
+      set x_low  [expr {$flip_x ? $master_width - [$shape xMax] : [$shape xMin]}]
+      set x_high [expr {$flip_x ? $master_width - [$shape xMin] : [$shape xMax]}]
+      set y_low  [expr {$flip_y ? $master_height - [$shape yMax] : [$shape yMin]}]
+      set y_high [expr {$flip_y ? $master_height - [$shape yMin] : [$shape yMax]}]
+      set rect [odb::Rect]
+      $rect init [expr {[$box xMin] + $x_low}] [expr {[$box yMin] + $y_low}] \
+        [expr {[$box xMin] + $x_high}] [expr {[$box yMin] + $y_high}]
+      incr count
+      if {[outside_die $rect $die]} {
+        dict lappend outside cell "[plain [$inst getName]] ([$master getName])"
+        break
+      }
+    }
+    incr count
+    if {[outside_die $box $die]} {
+      dict lappend outside cell "[plain [$inst getName]] outline"
+    }
+  }
+  set supply [dict get $outside supply]
+  set pins   [dict get $outside pin]
+  set edge   [dict get $outside cell]
+  result outline [expr {[llength $supply] + [llength $pins] + [llength $edge] == 0 && $count > 0}] \
+    [format "of %d shapes, %d supply shapes, %d pin shapes and %d cells leave the die %s" $count \
+      [llength $supply] [llength $pins] [llength $edge] \
+      [concat [lrange [lsort -unique $supply] 0 2] [lrange $pins 0 1] [lrange $edge 0 1]]]
+}
+
 # ------------------------------------------------------------------------------
 # Sensor and SAD array
 # ------------------------------------------------------------------------------

@@ -82,16 +82,18 @@ proc constrain_pins {edge patterns} {
 }
 
 # Supply straps at the die edge
-# The core grid's M5 straps run to the top and bottom edges, on the layer
-# and tracks of the pins there, and the pin placer does not see them: a pin
-# on a strap track shorts to the supply. Every strap span that reaches a
-# pin edge, with one pin spacing each side, is kept free of pins.
+# The core grid's M5 straps run to the top and bottom core edges, one row
+# inside the die, on the layer and tracks of the pins there, and the pin
+# placer does not see them: a pin on a strap track shorts to the supply.
+# Every strap that ends within 1 um of a pin edge is kept free of pins over
+# its span, with one pin spacing each side.
 proc strap_exclusions {} {
   set block  [ord::get_db_block]
   set dbu    [$block getDbUnitsPerMicron]
   set die    [$block getDieArea]
   set layers [list $::env(IO_PLACER_H) $::env(IO_PLACER_V)]
   set clear  [expr {round(0.1 * $dbu)}]
+  set reach  [expr {round(1.0 * $dbu)}]
   set spans  [dict create left {} right {} bottom {} top {}]
   foreach net_name {VDD VSS} {
     foreach swire [[$block findNet $net_name] getSWires] {
@@ -99,16 +101,17 @@ proc strap_exclusions {} {
         if {[$box isVia] || [[$box getTechLayer] getName] ni $layers} {
           continue
         }
-        if {[$box yMin] <= [$die yMin]} {
+        set vertical [expr {[$box getDY] > [$box getDX]}]
+        if {$vertical && [$box yMin] <= [$die yMin] + $reach} {
           dict lappend spans bottom [list [$box xMin] [$box xMax]]
         }
-        if {[$box yMax] >= [$die yMax]} {
+        if {$vertical && [$box yMax] >= [$die yMax] - $reach} {
           dict lappend spans top [list [$box xMin] [$box xMax]]
         }
-        if {[$box xMin] <= [$die xMin]} {
+        if {!$vertical && [$box xMin] <= [$die xMin] + $reach} {
           dict lappend spans left [list [$box yMin] [$box yMax]]
         }
-        if {[$box xMax] >= [$die xMax]} {
+        if {!$vertical && [$box xMax] >= [$die xMax] - $reach} {
           dict lappend spans right [list [$box yMin] [$box yMax]]
         }
       }
