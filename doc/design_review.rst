@@ -146,17 +146,23 @@ it gave:
      - IR run of the first full pass, per rail, with the stated bump model
      - open: VDD drops 3.55% against 3% at the corner of the east SRAM
        tier; VSS rises 2.80% (``runs/signoff-first-pass``,
-       ``runs/signoff-clean-b13b945``)
+       ``runs/signoff-clean-b13b945``). With the lattice centred on the die
+       and M8 and M9 at 2 um, the grid rebuilt on the clean-checkout routed
+       database reads 2.62% and 2.36% (``runs/ir-bump-lattice``); no routed
+       pass of that grid yet
    * - DR-12
      - serious
      - The sensor on the shared mesh in the hot array drops 2.3 to 2.9%
        against 1%.
      - The sensor's own M6 and M7 straps, kept apart from the array's mesh,
-       joined to the nearest bumps by their own M8 and M9 branches.
+       fed by a dedicated VDD and VSS bump on its own M9 risers, which are
+       joined to the nearest lattice bumps.
      - The project's IR script at the sensor supply pins
      - open: VDD drops 2.07% and VSS rises 1.15% against 1% at the
        sensor pins (``runs/signoff-first-pass``,
-       ``runs/signoff-clean-b13b945``)
+       ``runs/signoff-clean-b13b945``). With the sensor bumps, the grid
+       rebuilt on the clean-checkout routed database reads 0.42% and 0.36%
+       (``runs/ir-bump-lattice``); no routed pass of that grid yet
    * - DR-13
      - moderate
      - About 690 east-west wires run in line with the sensor, where only M6

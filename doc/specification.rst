@@ -433,6 +433,9 @@ macro and sensor area over the core area. The macros take 25,642 um2
 (18 x 16.72 x 84 um plus 16.72 x 21.6 um) and the sensor 576 um2. At 53%
 and 1.6:1 the core width is sqrt(1.6 x area / 0.53) and the height a 1.6th
 of it. The floorplan script computes both from the synthesized netlist.
+The die adds one row (0.27 um) above and below the core and 0.108 um on
+either side, so that the rails of the outermost rows and the cells' own
+rails stay inside the block's outline, on which chip assembly abuts blocks.
 With the planned 6,500 um2 of cells this gives about 314 x 196 um. The
 measured figures are in the README, with the run that produced them.
 
@@ -506,7 +509,8 @@ group, so that each copy sits beside the multiplexers that it drives.
 The grid has M1 and M2 rails, M5 and M6 straps, M7 straps over the whole
 core (densest over the macro tiers, since M7 is the only vertical layer
 between M6 and M8), and M8 and M9 straps that carry chip power, with the
-block's supply pins on M9. Signals use M1 to M7 only. Macro supply pins
+block's supply pins on M9. Signals use M1 to M7 only, so the M8 and M9
+straps are drawn at the layers' maximum width of 2 um. Macro supply pins
 (M4) are reached by M5 straps in a macro grid and joined up through M6 and
 M7.
 
@@ -514,14 +518,48 @@ Power is estimated at 111 mW of macros, 1.05 mW for the sensor and 40 to
 80 mW of logic, 152 to 192 mW in all: 2.5 to 3.1 W/mm2 on average and about
 3.6 W/mm2 over a macro tier. The IR-drop analysis takes the chip's bumps as
 sources, each a 16 um pad footprint of points on the M9 straps, on a 50 um
-pitch per rail. The integration notes state this as the block's bump
-requirement. The limits are 3% per rail and 1% at the sensor supply pins.
+pitch per rail. The VSS lattice lies 12.5 um east and 25 um north of the
+VDD lattice, and the whole lattice is centred on the die, so that VDD's
+west and south margins equal VSS's east and north margins. The M9 straps
+are laid through the lattice columns. The limits are 3% per rail and 1% at
+the sensor supply pins.
 
-The sensor cannot reach 1% on the shared mesh inside the hot array. Its
-supply pins (M5 stripes) are fed by their own M6 and M7 straps, kept apart
-from the array's mesh and joined to the nearest VDD and VSS bump sites
-through their own M8 and M9 branches, sized so that 1.5 mA drops at most
-0.5%.
+The sensor cannot reach 1% on the shared mesh inside the hot array, nor
+through a branch to a lattice bump that it shares with the mesh. Its supply
+pins (M5 stripes) are fed by their own M6 and M7 straps, kept apart from the
+array's mesh, and by a dedicated VDD and VSS bump over the sensor. Each of
+these pads lands only on an M9 riser of the sensor's own branch, which
+crosses an M8 landing strap on the sensor's M7 straps under the pad. The
+riser continues to the nearest lattice bump of its rail, so that each net is
+in one piece within the block; no other load hangs on it. The two sensor
+bumps stand 12.5 um south (VDD) and north (VSS) of the sensor centre, and
+the lattice sites whose pads would come within 9 um of them are left out.
+
+The integration notes state the lattice and the sensor bumps as the
+block's bump requirement, which is given in the following table for the
+current outline (block coordinates, pad centres).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bumps
+     - Net
+     - Pad centres (um)
+   * - Lattice
+     - VDD
+     - x = 26.43 + 50i, y = 11.86 + 50j, i = 0 to 5, j = 0 to 3
+   * - Lattice
+     - VSS
+     - x = 38.93 + 50i, y = 36.86 + 50j, i = 0 to 5, j = 0 to 3
+   * - Left out
+     - VDD, VSS
+     - (126.43, 111.86) and (138.93, 136.86)
+   * - Sensor
+     - VDD
+     - (113.93, 96.80), landing on the riser at x = 120.18
+   * - Sensor
+     - VSS
+     - (126.43, 121.80), landing on the riser at x = 132.68
 
 8 Timing
 ========
