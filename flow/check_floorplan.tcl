@@ -255,14 +255,17 @@ check macro_keepouts {
     "[llength $macros] macros inside the die, fixed, apart and clear of cells [lrange $problems 0 5]"
 }
 
+# The tiers stand on the first M4 track grid point inside the core, less
+# than 1 um from the die edges.
 check macro_orientation {
   set problems {}
   set checked 0
+  set edge [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
   foreach macro $macros {
     set name [plain [$macro getName]]
     set box  [$macro getBBox]
-    set south [expr {[$box yMin] == [$die yMin]}]
-    set north [expr {[$box yMax] == [$die yMax]}]
+    set south [expr {[$box yMin] - [$die yMin] < $edge}]
+    set north [expr {[$die yMax] - [$box yMax] < $edge}]
     if {[regexp {^ref_field\[(\d)\]\.ref_bank\[(\d)\]\.u_sram\.u_macro$} $name -> field bank]} {
       set want [expr {$bank < 2 ? "MY" : "R0"}]
       set tier [expr {$bank % 2 == 0 ? $south : $north}]
@@ -281,11 +284,11 @@ check macro_orientation {
     }
     incr checked
   }
-  foreach edge {west east} field_bank {{0 0} {3 2}} {
+  foreach side {west east} field_bank {{0 0} {3 2}} {
     set inst [$block findInst "ref_field\\\[[lindex $field_bank 0]\\\].ref_bank\\\[[lindex $field_bank 1]\\\].u_sram.u_macro"]
     set box [$inst getBBox]
-    if {($edge eq "west" && [$box xMin] != [$die xMin]) || ($edge eq "east" && [$box xMax] != [$die xMax])} {
-      lappend problems "$edge zone not flush with the die edge"
+    if {($side eq "west" && [$box xMin] - [$die xMin] >= $edge) || ($side eq "east" && [$die xMax] - [$box xMax] >= $edge)} {
+      lappend problems "$side zone not at the die edge"
     }
   }
   result macro_orientation [expr {[llength $problems] == 0 && $checked == 20}] \

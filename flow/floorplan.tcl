@@ -26,7 +26,7 @@ foreach inst [$block getInsts] {
 # because the rails of the outermost rows, the cells' own rails and their via
 # stacks stand half a rail width past the row edge, and chip assembly abuts
 # blocks on their outline. The die height is a multiple of 2.16 um, so that
-# rows (0.27 um) and the M4 tracks (0.048 um) of the flush north tier both
+# rows (0.27 um) and the M4 tracks (0.048 um) of the north tier both
 # line up with the die edge; rows and M2 tracks still count from the die
 # origin.
 set utilization $::env(START_UTILIZATION)

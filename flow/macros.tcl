@@ -21,13 +21,21 @@ proc place_fixed {inst x y orient} {
 }
 
 # Tier geometry
+# The tiers stand on the first M4 track grid point (48 nm) inside the core,
+# 0.144 um from the west and east die edges and 0.288 um from the south and
+# north ones, so that they lie in the core and their pins stay on the die's
+# M4 tracks.
+set core        [$block getCoreArea]
+set edge_x      [expr {0.048 * int(ceil(double([$core xMin] - [$die xMin]) / (0.048 * $dbu)))}]
+set edge_y      [expr {0.048 * int(ceil(double([$core yMin] - [$die yMin]) / (0.048 * $dbu)))}]
 set sram_width  16.72
 set sram_height 84.0
 set gap         $::env(MACRO_GAP)
 set pitch       [expr {$sram_width + $gap}]
-set south_y     0.0
-set north_y     [expr {$die_height - $sram_height}]
-set east_x      [expr {$die_width - 4 * $sram_width - 3 * $gap}]
+set south_y     $edge_y
+set north_y     [expr {$die_height - $edge_y - $sram_height}]
+set west_x      $edge_x
+set east_x      [expr {$die_width - $edge_x - 4 * $sram_width - 3 * $gap}]
 
 # Reference banks and current-CTU buffers
 # West zone: bank index 0 south and 1 north, pins facing east, with the
@@ -39,13 +47,13 @@ foreach inst [$block getInsts] {
   if {[regexp {^ref_field\[(\d)\]\.ref_bank\[(\d)\]\.u_sram\.u_macro$} $name -> field bank]} {
     set y [expr {$bank % 2 == 0 ? $south_y : $north_y}]
     if {$bank < 2} {
-      place_fixed $inst [expr {$field * $pitch}] $y MY
+      place_fixed $inst [expr {$west_x + $field * $pitch}] $y MY
     } else {
       place_fixed $inst [expr {$east_x + $field * $pitch}] $y R0
     }
     incr placed
   } elseif {[regexp {^ctu_buffer\[(\d)\]\.u_sram\.u_macro$} $name -> page]} {
-    place_fixed $inst [expr {4 * $pitch}] [expr {$page == 0 ? $south_y : $north_y}] MY
+    place_fixed $inst [expr {$west_x + 4 * $pitch}] [expr {$page == 0 ? $south_y : $north_y}] MY
     incr placed
   }
 }

@@ -7,7 +7,7 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
 
-# Free spans of one die edge, in um, between the macros that touch it
+# Free spans of one die edge, in um, between the macros within 1 um of it
 proc free_spans {edge} {
   set block  [ord::get_db_block]
   set dbu    [$block getDbUnitsPerMicron]
@@ -27,10 +27,10 @@ proc free_spans {edge} {
     }
     set box [$inst getBBox]
     switch $edge {
-      left   { set touches [expr {[$box xMin] == [$die xMin]}] }
-      right  { set touches [expr {[$box xMax] == [$die xMax]}] }
-      bottom { set touches [expr {[$box yMin] == [$die yMin]}] }
-      top    { set touches [expr {[$box yMax] == [$die yMax]}] }
+      left   { set touches [expr {[$box xMin] - [$die xMin] <= $margin}] }
+      right  { set touches [expr {[$die xMax] - [$box xMax] <= $margin}] }
+      bottom { set touches [expr {[$box yMin] - [$die yMin] <= $margin}] }
+      top    { set touches [expr {[$die yMax] - [$box yMax] <= $margin}] }
     }
     if {$touches} {
       if {$edge in {left right}} {
