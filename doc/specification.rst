@@ -459,8 +459,9 @@ them. The SRAMs' read data pins lie at the bottom of each macro in both
 tiers; without the region the array settles about 48 um south of the
 sensor.
 
-The macros stand upright (84 um tall) in two tiers, south and north, flush
-with the core edges, and never in the SAD array's columns. Their pins are on
+The macros stand upright (84 um tall) in two tiers, south and north, at
+the core edges on the first M4 track grid point inside the core, and never
+in the SAD array's columns. Their pins are on
 one long edge on M4, so each macro keeps orientation R0 or MY with its pins
 facing the array, with a 3.3 um pin-access gap to its neighbour. The zones
 below are given at the planned size, from west to east.
