@@ -255,13 +255,12 @@ joins to the lattice, and the sensor limit of 1% is not met.
 * DRC of the 2 um M8 and M9 straps and of the sensor branches was not run
   (the widths are at the layers' maximum; the wide-metal spacing is 1 um
   and the branches keep 1.3 um).
-* Placement of the new floorplan with the tiers inside the core was
-  started but had not finished when this record was written, so ``make
-  check-floorplan`` and ``make check-floorplan-bad`` have not run on it.
-  On the floorplan database alone, no macro lies outside the core, and the
-  check's items that need placed cells (the SAD centroid, cells over
-  macros, pins, scan chains) do not apply yet. Timing and congestion of the
-  new outline were not measured.
+* Timing, congestion and routing of the new outline were not measured.
+  Placement was: global placement passed the flow's checks (0 faults),
+  ``make check-floorplan`` passed every item on the placed database
+  (outline: 0 of 135,997 shapes leave the die; SAD centroid 18.2 um from
+  the sensor; 547 pins on their sides), and ``make check-floorplan-bad``
+  failed on the turned macro as it should.
 * ``signoff/pending`` still lists the VDD drop and the sensor drop; a run
   of the new grid makes the VDD row fail as resolved ("nothing fails under
   the pending row").
