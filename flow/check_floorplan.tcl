@@ -78,6 +78,90 @@ check aspect_ratio {
     [format "die %.3f x %.3f um, %.3f:1 (target %.2f), core %.3f um inside" $width $height $aspect $::env(DIE_ASPECT) $gap]
 }
 
+# Chip assembly abuts blocks on their outline. Supply wires, block pins and
+# every shape of a placed cell or macro near the edge must lie inside the die.
+# Signal wires are judged at sign-off.
+check outline {
+  set outside [dict create supply {} pin {} cell {}]
+  set count 0
+  proc outside_die {rect die} {
+    return [expr {[$rect xMin] < [$die xMin] || [$rect yMin] < [$die yMin] ||
+                  [$rect xMax] > [$die xMax] || [$rect yMax] > [$die yMax]}]
+  }
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        incr count
+        if {[outside_die $box $die]} {
+          dict lappend outside supply "[plain [$net getName]] [expr {[$box isVia] ? "via" : [[$box getTechLayer] getName]}]"
+        }
+      }
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        incr count
+        if {[outside_die $box $die]} {
+          dict lappend outside pin [plain [$bterm getName]]
+        }
+      }
+    }
+  }
+  set near [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {![$inst isPlaced]} {
+      continue
+    }
+    if {[$box xMin] > [$die xMin] + $near && [$box yMin] > [$die yMin] + $near &&
+        [$box xMax] < [$die xMax] - $near && [$box yMax] < [$die yMax] - $near} {
+      continue
+    }
+    set master [$inst getMaster]
+    set master_width  [$master getWidth]
+    set master_height [$master getHeight]
+    set orient [$inst getOrient]
+    if {$orient ni {R0 MX MY R180}} {
+      error "[plain [$inst getName]] turned $orient"
+    }
+    set flip_x [expr {$orient in {MY R180}}]
+    set flip_y [expr {$orient in {MX R180}}]
+    set shapes {}
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        lappend shapes {*}[$mpin getGeometry]
+      }
+    }
+    lappend shapes {*}[$master getObstructions]
+    foreach shape $shapes {
+      set x_low  [expr {$flip_x ? $master_width - [$shape xMax] : [$shape xMin]}]
+      set x_high [expr {$flip_x ? $master_width - [$shape xMin] : [$shape xMax]}]
+      set y_low  [expr {$flip_y ? $master_height - [$shape yMax] : [$shape yMin]}]
+      set y_high [expr {$flip_y ? $master_height - [$shape yMin] : [$shape yMax]}]
+      set rect [odb::Rect]
+      $rect init [expr {[$box xMin] + $x_low}] [expr {[$box yMin] + $y_low}] \
+        [expr {[$box xMin] + $x_high}] [expr {[$box yMin] + $y_high}]
+      incr count
+      if {[outside_die $rect $die]} {
+        dict lappend outside cell "[plain [$inst getName]] ([$master getName])"
+        break
+      }
+    }
+    incr count
+    if {[outside_die $box $die]} {
+      dict lappend outside cell "[plain [$inst getName]] outline"
+    }
+  }
+  set supply [dict get $outside supply]
+  set pins   [dict get $outside pin]
+  set edge   [dict get $outside cell]
+  result outline [expr {[llength $supply] + [llength $pins] + [llength $edge] == 0 && $count > 0}] \
+    [format "of %d shapes, %d supply shapes, %d pin shapes and %d cells leave the die %s" $count \
+      [llength $supply] [llength $pins] [llength $edge] \
+      [concat [lrange [lsort -unique $supply] 0 2] [lrange $pins 0 1] [lrange $edge 0 1]]]
+}
+
 # ------------------------------------------------------------------------------
 # Sensor and SAD array
 # ------------------------------------------------------------------------------
@@ -171,14 +255,17 @@ check macro_keepouts {
     "[llength $macros] macros inside the die, fixed, apart and clear of cells [lrange $problems 0 5]"
 }
 
+# The tiers stand on the first M4 track grid point inside the core, less
+# than 1 um from the die edges.
 check macro_orientation {
   set problems {}
   set checked 0
+  set edge [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
   foreach macro $macros {
     set name [plain [$macro getName]]
     set box  [$macro getBBox]
-    set south [expr {[$box yMin] == [$die yMin]}]
-    set north [expr {[$box yMax] == [$die yMax]}]
+    set south [expr {[$box yMin] - [$die yMin] < $edge}]
+    set north [expr {[$die yMax] - [$box yMax] < $edge}]
     if {[regexp {^ref_field\[(\d)\]\.ref_bank\[(\d)\]\.u_sram\.u_macro$} $name -> field bank]} {
       set want [expr {$bank < 2 ? "MY" : "R0"}]
       set tier [expr {$bank % 2 == 0 ? $south : $north}]
@@ -197,11 +284,11 @@ check macro_orientation {
     }
     incr checked
   }
-  foreach edge {west east} field_bank {{0 0} {3 2}} {
+  foreach side {west east} field_bank {{0 0} {3 2}} {
     set inst [$block findInst "ref_field\\\[[lindex $field_bank 0]\\\].ref_bank\\\[[lindex $field_bank 1]\\\].u_sram.u_macro"]
     set box [$inst getBBox]
-    if {($edge eq "west" && [$box xMin] != [$die xMin]) || ($edge eq "east" && [$box xMax] != [$die xMax])} {
-      lappend problems "$edge zone not flush with the die edge"
+    if {($side eq "west" && [$box xMin] - [$die xMin] >= $edge) || ($side eq "east" && [$die xMax] - [$box xMax] >= $edge)} {
+      lappend problems "$side zone not at the die edge"
     }
   }
   result macro_orientation [expr {[llength $problems] == 0 && $checked == 20}] \
