@@ -57,7 +57,8 @@ FLOORPLAN_SETTINGS = START_UTILIZATION DIE_ASPECT SENSOR_CENTRE SENSOR_HALO MACR
                      SAD_REGION_RIGHT SAD_REGION_HEIGHT ADDITIONAL_LEFS SLOW_LIB_FILES FAST_LIB_FILES \
                      MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y
 GLOBAL_SETTINGS    = SLEW_MARGIN CAP_MARGIN PLACE_DENSITY GLOBAL_PLACEMENT_ARGS IO_PLACER_H IO_PLACER_V GPL_TIMING_DRIVEN \
-                     GPL_ROUTABILITY_DRIVEN CELL_PAD_IN_SITES_GLOBAL_PLACEMENT
+                     GPL_ROUTABILITY_DRIVEN CELL_PAD_IN_SITES_GLOBAL_PLACEMENT PRE_GLOBAL_PLACE_TCL \
+                     MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y
 PLACE_SETTINGS     = CELL_PAD_IN_SITES_DETAIL_PLACEMENT ENABLE_DPO DETAIL_PLACEMENT_ARGS SLEW_MARGIN CAP_MARGIN
 CTS_SETTINGS       = SKIP_CTS_REPAIR_TIMING HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN CTS_BUF_LIST \
                      CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE
@@ -72,7 +73,8 @@ SYNTH_INPUTS       = $(call flow_value,VERILOG_FILES) $(call flow_value,SDC_FILE
 FLOORPLAN_INPUTS   = $(call flow_value,SENSOR_LEF) $(call flow_value,SENSOR_FAST_LIB) \
                      $(addprefix $(ROOT)/flow/,floorplan.tcl scan_insert.tcl macros.tcl \
                        blockages.tcl pdn.tcl pdn_branches.tcl bumps.tcl)
-GLOBAL_INPUTS      = $(addprefix $(ROOT)/flow/,pins.tcl global_place.tcl scan_stitch.tcl flow_checks.tcl)
+GLOBAL_INPUTS      = $(addprefix $(ROOT)/flow/,pins.tcl port_registers.tcl global_place.tcl scan_stitch.tcl \
+                       flow_checks.tcl)
 PLACE_INPUTS       =
 CTS_INPUTS         = $(addprefix $(ROOT)/flow/,pre_cts.tcl post_cts.tcl) \
                      $(call flow_value,SDC_FILE) $(wildcard $(dir $(call flow_value,SDC_FILE))*.tcl)

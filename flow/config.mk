@@ -85,6 +85,9 @@ export POST_PDN_TCL         = $(FLOW_DIR)/pdn_branches.tcl
 # ------------------------------------------------------------------------------
 
 export PRE_IO_PLACEMENT_TCL  = $(FLOW_DIR)/pins.tcl
+# The port registers are held beside their pins through global placement and
+# released for legalization, so that the port budgets are met by placement.
+export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/port_registers.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 export PLACE_DENSITY         = 0.62
 # With the SAD array's region, the placer diverged below about 15% overflow and

@@ -19,6 +19,25 @@ foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 5
     [get_property $path slack]]
 }
 close $report
+
+# Worst setup path of each interface, through its ports
+set report [open $::env(REPORTS_DIR)/3_3_place_gp_ports.rpt w]
+puts $report [format "%-10s %-10s %10s" interface direction "slack ps"]
+foreach interface {ref_* cur_* col_* res_* s_axi_*} {
+  foreach {direction option} {input -from output -to} {
+    set ports [get_ports -quiet -filter "direction == $direction" $interface]
+    if {[llength $ports] == 0} {
+      continue
+    }
+    set path [lindex [find_timing_paths -path_delay max -corner slow $option $ports -sort_by_slack] 0]
+    if {$path eq ""} {
+      puts $report [format "%-10s %-10s %10s" $interface $direction "no path"]
+      continue
+    }
+    puts $report [format "%-10s %-10s %10.1f" $interface $direction [get_property $path slack]]
+  }
+}
+close $report
 report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} \
   > $::env(REPORTS_DIR)/3_3_place_gp_paths.rpt
 report_checks -path_delay max -corner slow -path_group clk -group_path_count 20 -endpoint_path_count 1 \
@@ -34,6 +53,13 @@ foreach group [$block getGroups] {
 }
 foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
+}
+
+# Port registers
+# They were held beside their pins for global placement and are released
+# here, so that legalization and repair may move and size them.
+foreach inst $port_registers {
+  $inst setPlacementStatus PLACED
 }
 
 # Buffers that timing-driven placement added join the supply nets by the
