@@ -58,7 +58,7 @@ foreach region [$block getRegions] {
 # Port registers
 # They were held beside their pins for global placement and are released
 # here, so that legalization and repair may move and size them.
-foreach inst $port_registers {
+foreach inst $::port_registers {
   $inst setPlacementStatus PLACED
 }
 

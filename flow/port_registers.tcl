@@ -117,18 +117,15 @@ set inset       [expr {round(1.0 * $dbu)}]
 set slot_width  [expr {round(2.2 * $dbu)}]
 set slot_height [expr {2 * $row_height}]
 
-# Areas closed to the slots
-# Macros with the row halo, and the hard blockages (the sensor's keepout)
-set halo_x [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
-set halo_y [expr {round($::env(MACRO_ROWS_HALO_Y) * $dbu)}]
-set closed {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend closed [list [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
-      [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]]
-  }
+# Rows and hard blockages
+# Rows are cut around the macros and their halos, so a slot that lies on a
+# row is clear of them. The sensor's keepout is a hard blockage over rows.
+set spans [dict create]
+foreach row_object [$block getRows] {
+  set box [$row_object getBBox]
+  dict lappend spans [$box yMin] [list [$box xMin] [$box xMax]]
 }
+set closed {}
 foreach blockage [$block getBlockages] {
   if {![$blockage isSoft]} {
     set box [$blockage getBBox]
@@ -136,7 +133,19 @@ foreach blockage [$block getBlockages] {
   }
 }
 
-proc slot_open {closed x0 y0 x1 y1} {
+proc slot_open {spans closed x0 y0 x1 y1} {
+  if {![dict exists $spans $y0]} {
+    return 0
+  }
+  set on_row 0
+  foreach span [dict get $spans $y0] {
+    if {$x0 >= [lindex $span 0] && $x1 <= [lindex $span 1]} {
+      set on_row 1
+    }
+  }
+  if {!$on_row} {
+    return 0
+  }
   foreach box $closed {
     lassign $box xMin yMin xMax yMax
     if {$x0 < $xMax && $x1 > $xMin && $y0 < $yMax && $y1 > $yMin} {
@@ -162,7 +171,7 @@ dict for {name pins} $places {
 
 set taken  [dict create]
 set counts [dict create left 0 right 0 top 0 bottom 0]
-set port_registers {}
+set ::port_registers {}
 foreach entry [lsort -index 0 $order] {
   lassign $entry name edge x y
   set inst  [$block findInst $name]
@@ -198,7 +207,7 @@ foreach entry [lsort -index 0 $order] {
         }
       }
       set px [expr {[$core xMin] + ($px - [$core xMin]) / $site_width * $site_width}]
-      if {[slot_open $closed $px $py [expr {$px + $width}] [expr {$py + $row_height}]]} {
+      if {[slot_open $spans $closed $px $py [expr {$px + $width}] [expr {$py + $row_height}]]} {
         set found 1
         set key "$edge $depth $slot"
         break
@@ -212,7 +221,7 @@ foreach entry [lsort -index 0 $order] {
   dict set taken $key $name
   $inst setLocation $px $py
   $inst setPlacementStatus FIRM
-  lappend port_registers $inst
+  lappend ::port_registers $inst
   dict incr counts $edge
 }
 
