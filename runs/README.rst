@@ -122,6 +122,14 @@ not reach that stage or measure that figure.
      - 0
      - -
      - -
+   * - ``place-port-registers``
+     - global route, port registers by their pins
+     - +37.3
+     - 0
+     - +2.02
+     - 0
+     - -
+     - -
    * - ``signoff-clean-b13b945``
      - whole sign-off run from a clean checkout
      - -28.7
