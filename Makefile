@@ -133,15 +133,28 @@ CHECK = env MAX_ROUTING_LAYER=$(call flow_value,MAX_ROUTING_LAYER) \
   SYNTH_STAT=$(REPORTS)/synth_stat.txt \
   $(OPENROAD) -exit -no_init -no_splash -threads 1 $(ROOT)/flow/check_floorplan.tcl
 
+GLOBAL_PLACED = $(RESULTS)/3_3_place_gp.odb
+LEGALIZED     = $(CHECKS)/3_3_place_gp_legalized.odb
+
+# Global placement leaves cells over the macros and in the sensor's halo,
+# which only legalization clears, so the floorplan check reads a legalized
+# copy of the globally placed database.
+.PHONY: legalized-copy
+legalized-copy: global-place
+	@mkdir -p $(CHECKS)
+	printf '%s\n' 'read_db $(GLOBAL_PLACED)' detailed_placement check_placement \
+	  'write_db $(LEGALIZED)' > $(CHECKS)/legalize.tcl
+	$(OPENROAD) -exit -no_init -no_splash -threads 1 $(CHECKS)/legalize.tcl > $(CHECKS)/legalize.log
+
 .PHONY: check-floorplan
-check-floorplan: place
-	CHECK_DB=$(RESULTS)/3_place.odb $(CHECK)
+check-floorplan: legalized-copy
+	CHECK_DB=$(LEGALIZED) $(CHECK)
 
 # A database with one west-zone macro turned to R0 must fail the check.
 .PHONY: check-floorplan-bad
-check-floorplan-bad: place
+check-floorplan-bad: legalized-copy
 	@mkdir -p $(CHECKS)
-	echo 'read_db $(RESULTS)/3_place.odb; \
+	echo 'read_db $(LEGALIZED); \
 	  set inst [[ord::get_db_block] findInst {ref_field\[0\].ref_bank\[0\].u_sram.u_macro}]; \
 	  $$inst setPlacementStatus PLACED; $$inst setOrient R0; $$inst setPlacementStatus LOCKED; write_db $(CHECKS)/flipped_macro.odb' | $(OPENROAD) -exit -no_init -no_splash
 	if CHECK_DB=$(CHECKS)/flipped_macro.odb $(CHECK) > $(CHECKS)/flipped_macro.log 2>&1; then \
@@ -150,6 +163,7 @@ check-floorplan-bad: place
 	grep -q '^FAIL *macro_orientation' $(CHECKS)/flipped_macro.log
 	@echo "check failed on the flipped macro as it should"
 
+# Checks of the continuous integration flow, which ends at global placement
 .PHONY: ci-flow
 ci-flow: check-floorplan check-floorplan-bad
 
@@ -158,17 +172,20 @@ ci-flow: check-floorplan check-floorplan-bad
 place-timing: place
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/place_timing.tcl RUN_LOG_NAME_STEM=3_place_timing
 
-# Scan shift through every chain of the placed netlist, and the same run
-# against one wrong chain length, which must fail
-.PHONY: scan-sim
-scan-sim: place
-	python3 $(ROOT)/tests/scan/run_scan_shift.py $(RESULTS)/3_place.odb $(CHECKS)/scan
+# Scan shift through every chain of the globally placed netlist, and the
+# same run against one wrong chain length, which must fail. SCAN_JOBS=2 runs
+# the two side by side.
+SCAN_JOBS ?= 1
 
-# Four-state run of the placed netlist: no control output unknown after the
-# resets, and the same run without reset must fail
+.PHONY: scan-sim
+scan-sim: global-place
+	python3 $(ROOT)/tests/scan/run_scan_shift.py --jobs $(SCAN_JOBS) $(GLOBAL_PLACED) $(CHECKS)/scan
+
+# Four-state run of the globally placed netlist: no control output unknown
+# after the resets, and the same run without reset must fail
 .PHONY: xcheck
-xcheck: place
-	python3 $(ROOT)/tests/xcheck/run_reset_x.py $(RESULTS)/3_place.odb $(CHECKS)/xcheck
+xcheck: global-place
+	python3 $(ROOT)/tests/xcheck/run_reset_x.py $(GLOBAL_PLACED) $(CHECKS)/xcheck
 
 # ------------------------------------------------------------------------------
 # Views of the placed design

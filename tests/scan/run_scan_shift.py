@@ -6,7 +6,10 @@
 """Builds and runs tests/scan/scan_shift_tb.v on the netlist of a placed
 database, with Icarus Verilog and the kit's cell models.
 
-Usage: run_scan_shift.py PLACED_ODB WORK_DIR
+Usage: run_scan_shift.py [--jobs 2] PLACED_ODB WORK_DIR
+
+With --jobs 2 the run against a wrong chain length goes beside the good run
+instead of after it.
 
 The kit's models exist for the RVT cells only. The LVT and SLVT cells are
 functionally the same, so their models are made in WORK_DIR by renaming the
@@ -60,9 +63,14 @@ def cell_models(work):
 
 
 def main():
-    if len(sys.argv) != 3:
+    arguments = sys.argv[1:]
+    jobs = 1
+    if arguments[:1] == ["--jobs"] and len(arguments) > 1 and arguments[1] in ("1", "2"):
+        jobs = int(arguments[1])
+        arguments = arguments[2:]
+    if len(arguments) != 2:
         sys.exit(__doc__)
-    odb, work = os.path.abspath(sys.argv[1]), os.path.abspath(sys.argv[2])
+    odb, work = os.path.abspath(arguments[0]), os.path.abspath(arguments[1])
     os.makedirs(work, exist_ok=True)
     netlist = os.path.join(work, "netlist.v")
     lengths = os.path.join(work, "lengths.hex")
@@ -77,20 +85,36 @@ def main():
                os.path.join(ROOT, "tests", "scan", "macro_stubs.v"), netlist] + cell_models(work)
     run(["iverilog", "-g2012", "-o", os.path.join(work, "sim"), "-s", "scan_shift_tb"] + sources,
         work, os.path.join(work, "compile.log"))
-    run(["vvp", "-n", os.path.join(work, "sim")], work, os.path.join(work, "run.log"))
-    text = open(os.path.join(work, "run.log")).read()
-    print(text)
-    last = [line for line in text.splitlines() if line.startswith("SCAN ")]
-    if not last or last[-1] != "SCAN PASS":
-        sys.exit("run_scan_shift: the scan shift run did not pass")
 
-    # The same run against lengths with chain 3 one flop short must fail
+    # Lengths with chain 3 one flop short, for the run that must fail
     wrong = open(lengths).read().split()
     wrong[3] = format(int(wrong[3], 16) - 1, "x")
     open(os.path.join(work, "lengths_wrong.hex"), "w").write("\n".join(wrong) + "\n")
-    with open(os.path.join(work, "run_wrong.log"), "w") as handle:
-        subprocess.run(["vvp", "-n", os.path.join(work, "sim"), "+lengths=lengths_wrong.hex"],
-                       cwd=work, stdout=handle, stderr=subprocess.STDOUT)
+    wrong_log = open(os.path.join(work, "run_wrong.log"), "w")
+    wrong_command = ["vvp", "-n", os.path.join(work, "sim"), "+lengths=lengths_wrong.hex"]
+    wrong_run = None
+    if jobs == 2:
+        wrong_run = subprocess.Popen(wrong_command, cwd=work, stdout=wrong_log, stderr=subprocess.STDOUT)
+
+    # Good run
+    try:
+        run(["vvp", "-n", os.path.join(work, "sim")], work, os.path.join(work, "run.log"))
+        text = open(os.path.join(work, "run.log")).read()
+        print(text)
+        last = [line for line in text.splitlines() if line.startswith("SCAN ")]
+        if not last or last[-1] != "SCAN PASS":
+            sys.exit("run_scan_shift: the scan shift run did not pass")
+    except SystemExit:
+        if wrong_run:
+            wrong_run.kill()
+        raise
+
+    # Run with the short chain
+    if wrong_run:
+        wrong_run.wait()
+    else:
+        subprocess.run(wrong_command, cwd=work, stdout=wrong_log, stderr=subprocess.STDOUT)
+    wrong_log.close()
     wrong_text = open(os.path.join(work, "run_wrong.log")).read()
     wrong_last = [line for line in wrong_text.splitlines() if line.startswith("SCAN ")]
     if wrong_last != ["SCAN FAIL: 1 chains"] or "chain 3:" not in wrong_text:
