@@ -237,12 +237,98 @@ signoff: final power-sources
 	echo "every sign-off step passed"
 
 # ------------------------------------------------------------------------------
-# Later stages
+# Hand-off views
 # ------------------------------------------------------------------------------
 
+# GDS, LEF abstract, netlists, SPEF, constraints of each mode and corner,
+# Liberty models, and the sensor's views, in build/views. Each constraint file
+# is read back in a fresh OpenSTA with the netlist and SPEF, and its worst
+# slacks go to ashcroft_mdu_slacks.txt.
+VIEWS         := $(ROOT)/build/views
+VIEW_MODES    := func shift
+VIEW_CORNERS  := slow typical fast
+MODEL_CORNERS := slow fast
+VIEW_OPENROAD  = $(OPENROAD) -exit -no_init -no_splash -threads 1
+VIEW_STA       = sta -no_splash -exit
+
+# With the kit's sequential libraries, the shift constraints took other
+# reference registers than the sign-off timing (clk at the slow corner:
+# u_sensor_interface.ticks[13] against u_merge_builder.multiplicand[13]),
+# which reads copies without the when condition on the clock gates' falling
+# delay arc. The views are timed on such copies too.
+GATE_CONDITION = when : "(ENA) + (!ENA \* SE)";
+
+view_libs = $(if $(filter typical,$(1)),$(call flow_value,TC_NLDM_LIB_FILES) $(call flow_value,SRAM_LIBS) \
+  $(ROOT)/views/thermal_sensor_tt.lib,$(call flow_value,$(if $(filter slow,$(1)),SLOW,FAST)_LIB_FILES))
+view_env  = LIB_FILES="$$(cat $(VIEWS)/logs/$(1).libs)" SPEF=$(VIEWS)/ashcroft_mdu.spef
+
 .PHONY: views
-views:
-	@echo "$@: not part of this flow yet" >&2; exit 1
+views: final
+	rm -rf $(VIEWS)
+	@mkdir -p $(VIEWS)/logs
+	$(foreach corner,$(VIEW_CORNERS),echo '$(call view_libs,$(corner))' > $(VIEWS)/logs/$(corner).kit_libs;)
+	@mkdir -p $(VIEWS)/logs/liberty
+	for corner in $(VIEW_CORNERS); do \
+	  for lib in $$(cat $(VIEWS)/logs/$$corner.kit_libs); do \
+	    case $$lib in \
+	      *_SEQ_*) copy=$(VIEWS)/logs/liberty/$$(basename $$lib .gz); \
+	        zcat -f $$lib | sed '/timing_type : combinational_fall;/{n;/$(GATE_CONDITION)/d}' > $$copy; \
+	        ! cmp -s <(zcat -f $$lib) $$copy || { echo "no clock gate condition in $$lib" >&2; exit 1; }; \
+	        echo $$copy;; \
+	      *) echo $$lib;; \
+	    esac; \
+	  done > $(VIEWS)/logs/$$corner.libs; \
+	done
+	cp $(RESULTS)/6_final.gds  $(VIEWS)/ashcroft_mdu.gds
+	cp $(RESULTS)/6_final.spef $(VIEWS)/ashcroft_mdu.spef
+	cp $(addprefix $(ROOT)/views/,thermal_sensor.lef thermal_sensor_ss.lib thermal_sensor_tt.lib thermal_sensor_ff.lib) $(VIEWS)/
+	$(call view_env,slow) ODB=$(RESULTS)/6_final.odb OUT_DIR=$(VIEWS) \
+	  POWER_LIMITS=$(ROOT)/signoff/ashcroft_mdu.limits.toml \
+	  $(VIEW_OPENROAD) $(ROOT)/flow/views_layout.tcl > $(VIEWS)/logs/layout.log 2>&1
+	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	  $(call view_env,$$corner) ODB=$(RESULTS)/6_final.odb MODE_SDC=$(ROOT)/constraints/ashcroft_mdu_$$mode.sdc \
+	    OUT=$(VIEWS)/ashcroft_mdu_$${mode}_$$corner.sdc MODEL_OUT=$(VIEWS)/logs/model_$${mode}_$$corner.sdc \
+	    $(VIEW_OPENROAD) $(ROOT)/flow/views_sdc.tcl > $(VIEWS)/logs/sdc_$${mode}_$$corner.log 2>&1 || exit 1; \
+	done; done
+	for corner in $(MODEL_CORNERS); do \
+	  $(call view_env,$$corner) NETLIST=$(VIEWS)/ashcroft_mdu.v MODEL_SDC=$(VIEWS)/logs/model_func_$$corner.sdc \
+	    LIBRARY_NAME=ashcroft_mdu_$$corner OUT=$(VIEWS)/ashcroft_mdu_$$corner.lib \
+	    $(VIEW_STA) $(ROOT)/flow/views_model.tcl > $(VIEWS)/logs/model_$$corner.log 2>&1 || exit 1; \
+	done
+	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	  model=; if [ $$mode = func ] && [ -f $(VIEWS)/ashcroft_mdu_$$corner.lib ]; then model=$(VIEWS)/ashcroft_mdu_$$corner.lib; fi; \
+	  $(call view_env,$$corner) NETLIST=$(VIEWS)/ashcroft_mdu.v SDC=$(VIEWS)/ashcroft_mdu_$${mode}_$$corner.sdc \
+	    MODE=$$mode CORNER=$$corner MODEL=$$model RESULT=$(VIEWS)/ashcroft_mdu_slacks.txt \
+	    $(VIEW_STA) $(ROOT)/flow/views_check.tcl > $(VIEWS)/logs/check_$${mode}_$$corner.log 2>&1 \
+	    || { tail -3 $(VIEWS)/logs/check_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	cat $(VIEWS)/ashcroft_mdu_slacks.txt $(VIEWS)/ashcroft_mdu_macro_power.txt
+	@echo "views: $(VIEWS)"
+
+# After 'make views', the read-back check must fail on the func slow
+# constraints with their reference pins renamed, and on the slow model
+# without the arc of res_valid
+.PHONY: views-check-bad
+views-check-bad:
+	sed 's/-reference_pin \[get_pins {\([^}]*\)}\]/-reference_pin [get_pins {\1_renamed}]/' \
+	  $(VIEWS)/ashcroft_mdu_func_slow.sdc > $(VIEWS)/logs/renamed_pin.sdc
+	if $(call view_env,slow) NETLIST=$(VIEWS)/ashcroft_mdu.v SDC=$(VIEWS)/logs/renamed_pin.sdc MODE=func CORNER=slow \
+	  MODEL= RESULT=$(VIEWS)/logs/bad_slacks.txt $(VIEW_STA) $(ROOT)/flow/views_check.tcl \
+	  > $(VIEWS)/logs/renamed_pin.log 2>&1; then \
+	  echo "check passed a renamed reference pin"; exit 1; fi
+	grep '^FAIL' $(VIEWS)/logs/renamed_pin.log | cut -c1-160
+	mkdir -p $(VIEWS)/logs/bad
+	awk '/pin\("res_valid"\)/ { in_pin = 1 } \
+	  in_pin && /timing\(\) *\{/ { skip = 1; depth = 0 } \
+	  skip { depth += gsub(/\{/, "{"); depth -= gsub(/\}/, "}"); if (depth == 0) skip = 0; next } \
+	  { print } in_pin && /^    \}/ { in_pin = 0 }' \
+	  $(VIEWS)/ashcroft_mdu_slow.lib > $(VIEWS)/logs/bad/ashcroft_mdu_slow.lib
+	if $(call view_env,slow) NETLIST=$(VIEWS)/ashcroft_mdu.v SDC=$(VIEWS)/ashcroft_mdu_func_slow.sdc MODE=func CORNER=slow \
+	  MODEL=$(VIEWS)/logs/bad/ashcroft_mdu_slow.lib RESULT=$(VIEWS)/logs/bad_slacks.txt $(VIEW_STA) \
+	  $(ROOT)/flow/views_check.tcl > $(VIEWS)/logs/missing_arc.log 2>&1; then \
+	  echo "check passed a model without the arc of res_valid"; exit 1; fi
+	grep '^FAIL' $(VIEWS)/logs/missing_arc.log | cut -c1-160
+	@echo "check failed on both bad inputs as it should"
 
 .PHONY: orfs-%
 orfs-%:
