@@ -3,8 +3,7 @@
 # Liberty timing model of the block at one corner
 # ==============================================================================
 
-# One corner a session: with several corners loaded the fast model took the
-# slow corner's clock-to-output delays.
+# One corner a session, so that the model takes that corner's delays only
 suppress_msg 1212
 foreach lib_file $::env(LIB_FILES) {
   read_liberty $lib_file
