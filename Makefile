@@ -330,6 +330,10 @@ views-check-bad:
 	grep '^FAIL' $(VIEWS)/logs/missing_arc.log | cut -c1-160
 	@echo "check failed on both bad inputs as it should"
 
+# ------------------------------------------------------------------------------
+# Flow access
+# ------------------------------------------------------------------------------
+
 .PHONY: orfs-%
 orfs-%:
 	$(ORFS) $*
