@@ -117,6 +117,11 @@ export GRT_HOLD_SLACK_MARGIN  = 2
 # pass lost 35 ps on its worst path between global route and extraction.
 export GRT_SETUP_SLACK_MARGIN = 40
 export ECO_HOLD_SLACK_MARGIN  = 2
+# The ECO repairs setup with 10 ps to spare, for the wires of its new cells,
+# which the timer sees only after the route. A hold round that gains nothing
+# ends the hold repair.
+export ECO_SETUP_SLACK_MARGIN = 10
+export ECO_HOLD_ROUNDS        = 2
 # The ECO repairs each corner in a session of its own. In a two-corner
 # session the port budgets' reference register took another corner's
 # latency and gave input hold misses of up to -153 ps that a one-corner

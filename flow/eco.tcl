@@ -3,14 +3,15 @@
 # Timing ECO on the routed database, one corner
 # ==============================================================================
 
-# Run by 'make eco' through the flow's script runner, once with CORNERS=slow
-# and once with CORNERS=fast. With two corners in one session the port
-# budgets' reference register takes the other corner's latency, so each
-# corner is timed and repaired in a session of its own. The slow session
-# repairs slew, load, setup and hold and leaves the changed nets unrouted
-# with their new guides. The fast session repairs hold and then routes
-# every net that lacks wires, so the detailed router runs once. With
-# nothing to fix, the database passes through unchanged.
+# Run by 'make eco' through the flow's script runner in three sessions of one
+# corner each. With two corners in one session the port budgets' reference
+# register takes the other corner's latency, so each corner is timed and
+# repaired alone. The slow session repairs slew, load, fanout, setup and hold
+# and leaves the changed nets unrouted with their new guides. The fast session
+# does the same at its corner and then routes every net that lacks wires, so
+# the detailed router runs once. A last slow session, with repair off and no
+# output, times the routed result. The flow's constraints leave scan_en and
+# test_mode free, so each repair covers the functional and the shift paths.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_INPUT) 5_1_grt.sdc
 
@@ -18,17 +19,31 @@ set corner [lindex $::env(CORNERS) 0]
 if {[llength $::env(CORNERS)] != 1} {
   utl::error FLW 960 "the ECO times one corner a session, not '$::env(CORNERS)'"
 }
-set output      $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
-set block       [ord::get_db_block]
-set report      [open $::env(REPORTS_DIR)/$::env(RUN_LOG_NAME_STEM).rpt w]
-set hold_margin $::env(ECO_HOLD_SLACK_MARGIN)
-set repair      $::env(ECO_REPAIR)
-set route       $::env(ECO_ROUTE)
+set output       [expr {$::env(ECO_OUTPUT) eq "" ? "" : "$::env(RESULTS_DIR)/$::env(ECO_OUTPUT)"}]
+set block        [ord::get_db_block]
+set report       [open $::env(REPORTS_DIR)/$::env(RUN_LOG_NAME_STEM).rpt w]
+set hold_margin  $::env(ECO_HOLD_SLACK_MARGIN)
+set setup_margin $::env(ECO_SETUP_SLACK_MARGIN)
+set hold_rounds  $::env(ECO_HOLD_ROUNDS)
+set repair       $::env(ECO_REPAIR)
+set route        $::env(ECO_ROUTE)
+
+proc log_line {line} {
+  puts $line
+  puts $::report $line
+  flush $::report
+}
+
+proc write_result {} {
+  if {$::output ne ""} {
+    orfs_write_db $::output
+    orfs_write_sdc [file rootname $::output].sdc
+  }
+}
 
 # Extraction drops the router's patches from the database, so the database
 # is written first, and written again only after a repair.
-orfs_write_db $output
-orfs_write_sdc [file rootname $output].sdc
+write_result
 
 # The timer reads the extracted wires back from SPEF, as the sign-off run
 # does. Timed straight from the extractor, the worst hold read -136.8 ps
@@ -50,18 +65,29 @@ proc extract_routed {} {
 
 # Signal nets with two or more pins and no wires
 proc unrouted_nets {} {
-  set count 0
+  set nets {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net isSpecial] || [$net getWire] ne "NULL" ||
         [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
       continue
     }
-    incr count
+    lappend nets $net
   }
-  return $count
+  return $nets
 }
 
-# Worst slack of each check and the slew misses, in ps
+# ------------------------------------------------------------------------------
+# Figures
+# ------------------------------------------------------------------------------
+
+proc failing_endpoints {delay} {
+  llength [find_timing_paths -path_delay $delay -slack_max 0 -group_path_count 1000000 \
+             -endpoint_path_count 1 -unique_paths_to_endpoint]
+}
+
+# Worst slack of each check in ps, failing endpoints, and pins over the
+# slew and load limits. The timer's fanout count crashes here (signal 11 in
+# CheckFanouts), so fanout is left to the sign-off run.
 proc corner_figures {} {
   set figures {}
   foreach {check delay} {setup max hold min} {
@@ -69,7 +95,8 @@ proc corner_figures {} {
     if {[llength $paths] == 0} {
       error "no $check path at the $::corner corner"
     }
-    dict set figures $check [get_property [lindex $paths 0] slack]
+    dict set figures $check [expr {[get_property [lindex $paths 0] slack]}]
+    dict set figures ${check}_ends [failing_endpoints $delay]
   }
   dict set figures slew [sta::max_slew_violation_count]
   dict set figures cap  [sta::max_capacitance_violation_count]
@@ -77,27 +104,31 @@ proc corner_figures {} {
 }
 
 proc report_figures {title figures} {
-  set line [format "%-26s %-5s setup %8.1f ps   hold %8.1f ps   slew %5d   cap %5d" $title $::corner \
-    [dict get $figures setup] [dict get $figures hold] [dict get $figures slew] [dict get $figures cap]]
-  puts $line
-  puts $::report $line
+  log_line [format "%-26s %-5s setup %9.3f ps (%4d)   hold %9.3f ps (%4d)   slew %4d   cap %3d" \
+    $title $::corner [dict get $figures setup] [dict get $figures setup_ends] \
+    [dict get $figures hold] [dict get $figures hold_ends] [dict get $figures slew] \
+    [dict get $figures cap]]
 }
 
+proc worst_slack {delay} {
+  expr {[sta::worst_slack_cmd $delay] * 1e12}
+}
+
+# ------------------------------------------------------------------------------
 # Timing as routed
+# ------------------------------------------------------------------------------
+
 extract_routed
 set before [corner_figures]
 report_figures "Routed, extracted" $before
-set failing [expr {[dict get $before hold] < $hold_margin}]
-if {$corner eq "slow"} {
-  set failing [expr {$failing || [dict get $before setup] < 0 ||
-                     [dict get $before slew] > 0 || [dict get $before cap] > 0}]
-}
+set failing [expr {[dict get $before hold] < $hold_margin || [dict get $before setup] < 0 ||
+                   [dict get $before slew] > 0 || [dict get $before cap] > 0}]
 
 set changed 0
 if {!$failing} {
-  puts $report "Nothing to repair"
+  log_line "Nothing to repair"
 } elseif {!$repair} {
-  puts $report "Misses left for the sign-off run: repair is off (ECO_REPAIR = 0)"
+  log_line "Misses left for the sign-off run: repair is off"
 } else {
   # Pin connections and cells before the repair
   set pins_before [dict create]
@@ -113,11 +144,42 @@ if {!$failing} {
 
   remove_fillers
   global_route -start_incremental
-  if {$corner eq "slow"} {
-    repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
-    repair_timing -setup -setup_margin 0 -verbose
+
+  # Slew, load and fanout, then setup
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+  report_figures "After repair_design" [corner_figures]
+  repair_timing -setup -setup_margin $setup_margin -verbose
+  report_figures "After setup repair" [corner_figures]
+
+  # Hold rounds, each with the setup slack it leaves. A round that gains
+  # nothing ends the repair, and its leftover endpoints are listed.
+  for {set round 1} {$round <= $hold_rounds} {incr round} {
+    set hold_before [worst_slack min]
+    set setup_before [worst_slack max]
+    if {$hold_before >= $hold_margin} {
+      break
+    }
+    repair_timing -hold -hold_margin $hold_margin -verbose
+    set hold_after [worst_slack min]
+    set setup_after [worst_slack max]
+    log_line [format "Hold round %d                 %-5s hold %9.3f -> %9.3f ps   setup %9.3f -> %9.3f ps" \
+      $round $corner $hold_before $hold_after $setup_before $setup_after]
+    if {$setup_after < min($setup_before, 0)} {
+      log_line "Hold round $round spent setup"
+    }
+    if {$hold_after >= $hold_margin} {
+      break
+    }
+    if {$hold_after <= $hold_before} {
+      log_line "Hold round $round did not converge; endpoints left:"
+      foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 50 \
+                      -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        log_line [format "  %9.3f ps  %s" [expr {[get_property $path slack]}] \
+          [get_full_name [get_property $path endpoint]]]
+      }
+      break
+    }
   }
-  repair_timing -hold -hold_margin $hold_margin -verbose
 
   # Only new and resized cells move in legalization.
   set unchanged {}
@@ -135,12 +197,19 @@ if {!$failing} {
     $inst setPlacementStatus PLACED
   }
 
-  # Nets whose pins changed, moved or were resized lose their wires.
+  # Nets whose pins changed, moved or were resized lose their wires. A swap
+  # of threshold voltage keeps the cell's layout, so its nets keep theirs.
   set touched [dict create]
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    set moved [expr {![dict exists $cells_before $name] ||
-                     [dict get $cells_before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]}]
+    set master [[$inst getMaster] getName]
+    set moved 1
+    if {[dict exists $cells_before $name]} {
+      lassign [dict get $cells_before $name] old_master old_location
+      set same_layout [expr {[regsub {_ASAP7_75t_(R|L|SL)$} $old_master {}] eq
+                             [regsub {_ASAP7_75t_(R|L|SL)$} $master {}]}]
+      set moved [expr {!$same_layout || $old_location ne [$inst getLocation]}]
+    }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       set net_name [expr {$net eq "NULL" ? "" : [$net getName]}]
@@ -166,14 +235,17 @@ if {!$failing} {
       incr unrouted
     }
   }
-  puts $report "Nets whose wires were removed: $unrouted"
+  log_line "Nets whose wires were removed: $unrouted"
   global_route -end_incremental -allow_congestion -verbose
   set changed 1
 }
 
+# ------------------------------------------------------------------------------
 # Detailed route of every net without wires
-set pending [unrouted_nets]
-puts $report "Signal nets without wires: $pending"
+# ------------------------------------------------------------------------------
+
+set pending [llength [unrouted_nets]]
+log_line "Signal nets without wires: $pending"
 if {$route && $pending > 0} {
   remove_fillers
   set route_args {}
@@ -184,18 +256,52 @@ if {$route && $pending > 0} {
   append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
   append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
   append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-  detailed_route -output_drc $::env(REPORTS_DIR)/$::env(RUN_LOG_NAME_STEM)_drc.rpt -verbose 1 {*}$route_args
+  lappend route_args -output_drc $::env(REPORTS_DIR)/$::env(RUN_LOG_NAME_STEM)_drc.rpt -verbose 1
+
+  # The database keeps the first global route's guides on every net. The
+  # router reads a guide as a net to route, and with all 562,032 of them it
+  # routed the whole design again over its wires (1.24 million violations
+  # at 60% of the first pass, 33 GB). Nets that keep their wires lose their
+  # guides, so only the ECO's nets are routed.
+  set cleared 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL" && [llength [$net getGuides]] > 0} {
+      $net clearGuides
+      incr cleared
+    }
+  }
+  log_line "Routed nets whose guides were cleared: $cleared"
+
+  # A pin that the router can no longer reach (DRT-1231) may sit on a net
+  # that the repair left alone. Such nets lose their wires too, and the route
+  # is run once more.
+  if {[catch {detailed_route {*}$route_args} message]} {
+    log_line "Detailed route stopped: $message"
+    set blocked 0
+    foreach word [regexp -all -inline {[^\s']+} $message] {
+      set iterm [$block findITerm $word]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
+        odb::dbWire_destroy [[$iterm getNet] getWire]
+        incr blocked
+      }
+    }
+    if {$blocked == 0} {
+      utl::error FLW 961 "detailed route of the ECO failed: $message"
+    }
+    log_line "Nets of blocked pins whose wires were removed: $blocked"
+    detailed_route {*}$route_args
+  }
+  log_line "Signal nets without wires after the route: [llength [unrouted_nets]]"
+
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement -verbose
-  orfs_write_db $output
-  orfs_write_sdc [file rootname $output].sdc
+  write_result
 
   extract_routed
   report_figures "After the ECO, extracted" [corner_figures]
 } elseif {$changed} {
-  orfs_write_db $output
-  orfs_write_sdc [file rootname $output].sdc
+  write_result
 }
 
 close $report
