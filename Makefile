@@ -95,7 +95,7 @@ FINAL_INPUTS       =
 # $(4) previous stage, $(5) ORFS targets, $(6) result
 stage_hash = $$( { sha256sum /dev/null $($(1)) | cut -d' ' -f1; \
   cat $(if $(3),$(STAMPS)/$(3).hash) /dev/null; \
-  echo '$(DONT_USE_SYNTH) $(DONT_USE) $(call flow_values,$($(2)))'; } | sha256sum | cut -c1-16 )
+  echo '$(DONT_USE_SYNTH) $(DONT_USE) $(call flow_values,$($(2)))' | sed 's|$(ROOT)/||g'; } | sha256sum | cut -c1-16 )
 
 define stage
 .PHONY: $(1)

@@ -128,8 +128,10 @@ for {set round 0} {$round < 4} {incr round} {
   }
   set target [expr {$sum / $count}]
   set moved 0
-  foreach branch [array names branch_sum] {
-    if {$branch eq ""} continue
+  # Branches go by instance name, since the array's order follows the
+  # database handles and changes from run to run.
+  set branches [lsearch -all -inline -not -exact [array names branch_sum] ""]
+  foreach branch [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $branches] {
     set offset [expr {$branch_sum($branch) / $branch_count($branch) - $target}]
     set pin [clock_input $branch]
     set way [expr {[dict exists $direction $branch] ? [dict get $direction $branch] : 0}]
