@@ -22,7 +22,7 @@ most 30,000 cycles of the 1.0625 GHz core clock.
 
 The block is one flat ASAP7 level with 19 SRAM macros and an embedded thermal
 sensor. Its size follows the parameter ``LANES``, the number of SAD lanes
-(8 to 24, 16 as built). The ports and registers are given in the interface
+(8 to 24, 8 as built). The ports and registers are given in the interface
 document.
 
 2 Picture geometry
