@@ -202,6 +202,46 @@ not reach that stage or measure that figure.
      - 0 (global route)
      - 1 (router), 0 (sign-off drc); 3 shorts
      - 34,199 (cells and macros, no fill)
+   * - ``cts-trial6-gate-retap``
+     - clock tree without delay buffers, clock gates moved up the tree (tree stage only)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``cts-trial7-gate-clones``
+     - global route, clock gates copied per register cluster
+     - +40.0
+     - 0
+     - +2.15
+     - 0 (global route)
+     - -
+     - 8,582 (cells)
+   * - ``ir-bump-lattice``
+     - static IR drop on the routed database of ``signoff-clean-b13b945`` with the grid rebuilt; floorplan and placement of the inset core
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``eco-repair-trial``
+     - ECO repair on the routed database (stopped in its detailed route)
+     - +10.9 (SS, before routing)
+     - -
+     - +2.0 (FF, before routing)
+     - -
+     - 756,867 (router, 30% of its first pass)
+     - -
+   * - ``views-first``
+     - hand-off views of the database of ``signoff-clean-b13b945``
+     - -28.7 (read back)
+     - -
+     - -14.4 (read back)
+     - -
+     - -
+     - -
 
 Layout pictures: ``place-811eebb.png`` and ``place-811eebb-congestion.png``
 (placement), ``route-first-pass.png`` (signal routing of the second routed
