@@ -194,6 +194,15 @@ not reach that stage or measure that figure.
      - 0 (global route)
      - 1 (router), 0 (sign-off drc); 3 shorts
      - 34,199 (cells and macros, no fill)
+   * - ``rtl-check-diagnosis``
+     - sign-off rtl check on the synthesized, floorplan, placed and final
+       databases of ``b13b945``
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Layout pictures: ``place-811eebb.png`` and ``place-811eebb-congestion.png``
 (placement), ``route-first-pass.png`` (signal routing of the second routed
