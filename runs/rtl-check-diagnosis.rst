@@ -44,7 +44,8 @@ by ``-D stage=...``. One more database was written from
 loads joined to the ports again, as the scan stitching left them before
 ``95a4222``. A last run read ``1_synth.odb`` from a synthesis with
 ``SYNTH_ARGS = -noabc -nofsm``, so that Yosys keeps the RTL's state
-encodings. The following table gives the results.
+encodings. Two runs on the final database drew other random patterns for
+the check's guesses (``--seed``). The following table gives the results.
 
 .. list-table::
    :header-rows: 1
@@ -61,6 +62,14 @@ encodings. The following table gives the results.
      - 1,516 of 7,847, the same points
      - 49, 40
      - 1,154 s
+   * - ``6_final``, ``--seed 1``
+     - 1,502 of 7,833
+     - 65, 56
+     - 1,055 s
+   * - ``6_final``, ``--seed 2``
+     - 1,506 of 7,843
+     - 53, 44
+     - 1,081 s
    * - ``3_3_place_gp`` (scan stitched, port buffers in)
      - 2,443 of 7,840
      - 46, 36
@@ -91,7 +100,8 @@ from ``95a4222``. The scan port buffers change nothing: with and without
 them the placed database gives the same list of points. The run on the
 final database differs from the one on the synthesized database only in
 which configuration vector clashes (``cfg_lambda`` in place of
-``cfg_tag``).
+``cfg_tag``). Other seeds move the count by a few registers but fail alike,
+so the failure is not one unlucky draw.
 
 The registers that the check leaves without a partner on the synthesized
 netlist fall into four groups:
