@@ -15,16 +15,54 @@ foreach module $::env(SYNTH_KEEP_MODULES) {
   setattr -mod -set keep_hierarchy 1 $module "\$paramod\\$module\\*"
 }
 
-# Coarse and fine synthesis
-set synth_args [concat [env_var_or_empty SYNTH_ARGS] \
-  -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
-synth -top $::env(DESIGN_NAME) -flatten -run :fine {*}$synth_args
-synth -top $::env(DESIGN_NAME) -run fine: {*}$synth_args
+# Coarse synthesis
+# These are the steps of Yosys 'synth -flatten -noabc', changed so that every
+# RTL register stays in the netlist under its own name, which the sign-off rtl
+# check needs to pair it. Case statements are not made into ROMs, because a
+# ROM absorbs the register that drives its address (u_registers.write_address)
+# and leaves a flop with no RTL counterpart. Flops that load a constant and
+# have no reset (u_merge_builder.stage_inside, u_decision.result_header[63])
+# are kept, where plain opt_dff would turn them into constants.
+if {[env_var_or_empty SYNTH_ARGS] ni {"" -noabc}} {
+  error "flow/synth.tcl runs its own synthesis steps and takes no SYNTH_ARGS: [env_var_or_empty SYNTH_ARGS]"
+}
+yosys proc -norom
+check
+flatten
+opt_expr
+opt_clean
+check
+opt -nodffe -nosdff -noff
+opt_dff -nodffe -nosdff -keepdc
+fsm
+opt -noff
+opt_dff -keepdc
+wreduce -keepdc
+peepopt
+opt_clean
+alumacc
+share
+opt -noff
+opt_dff -keepdc
+memory -nomap
+opt_clean
+
+# Fine synthesis
+opt -fast -full -noff
+opt_dff -keepdc
+memory_map
+opt -full -noff
+opt_dff -keepdc
+techmap -map +/techmap.v -map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+opt -fast -noff
+opt_dff -keepdc
 
 chformal -remove
 delete t:\$print
 yosys rename -wire
-opt -purge
+opt -purge -noff
+opt_dff -keepdc
+opt_clean -purge
 
 # Latches
 techmap -map $::env(LATCH_MAP_FILE)

@@ -97,47 +97,144 @@ Cause
 The check fails on the synthesized netlist itself, with the same count as
 on the final database, so the failure does not come from the layout or
 from ``95a4222``. The scan port buffers change nothing: with and without
-them the placed database gives the same list of points. The run on the
-final database differs from the one on the synthesized database only in
-which configuration vector clashes (``cfg_lambda`` in place of
-``cfg_tag``). Other seeds move the count by a few registers but fail alike,
-so the failure is not one unlucky draw.
+them the placed database gives the same list of points. Other seeds move
+the count by a few registers but fail alike.
 
-The registers that the check leaves without a partner on the synthesized
-netlist fall into four groups:
+Two synthesis steps leave RTL registers without a partner in the netlist.
+Yosys turns a case statement of the register file (``mdu_registers``) into
+a ROM (``proc_rom``), and ``memory_dff`` then takes the register that
+drives the ROM's address, ``u_registers.write_address``, into the ROM's
+read port. The ROM is mapped to logic around one new flop (``_45752_``),
+which the RTL does not have. Every register written through the write
+decode then has no proved next state, the check fails to pair the
+configuration vectors (``cfg_lambda``, ``cfg_tag``, ``sensor_mode``), and
+the failure spreads to ``u_decision`` and the sequencer. Second,
+``opt_dff`` replaces flops that load a constant and have no reset by the
+constant. Among them are
+``u_merge_builder.stage_inside[3:0]`` (its source is
+``{col_inside, 4'b1111}``) and ``u_decision.result_header[63]``, whose
+loads ``list_scored`` and ``res_data[63]`` then differ from the RTL before
+the first load.
 
-- State machines recoded by Yosys, most from two bits to three:
-  ``u_ctu_buffer.state``, ``u_window_loader.state``,
-  ``u_merge_builder.list_state`` and ``stream``, and
-  ``u_sequencer.ctu_state`` and ``next_state``, which with
-  ``u_sequencer.position_x`` and ``position_y`` (``ctu_x`` and ``ctu_y`` in
-  the RTL) fall out together.
-- The ``clk`` reset synchronizer ``u_reset_clk``, which synthesis merges
-  into ``u_sensor_interface.u_release_reset`` (same clock, reset and test
-  mode).
-- ``_45752_``, an ``aclk`` flop without a name in the AXI write capture
-  (its D reads the enable of ``u_registers.write_address``).
-- The configuration vectors with a reset value (``cfg_tag``,
-  ``sensor_mode``), which the check takes for state codings and drops.
+The recoded state machines, the merged ``clk`` reset synchronizer and the
+names of the configuration vectors, which the RTL read names after their
+top-level nets (``cfg_lambda`` for ``u_registers.lambda``), are handled
+by the check once these two steps are changed.
 
-With ``-nofsm`` the sequencer pairs, but the other state registers stay
-without a partner at their RTL width, two more configuration vectors
-clash (``cfg_lambda``, ``cfg_temporal_dist``), and 1,289 registers are
-reported as differing (1,088 of them in ``u_decision``, 903 of those its
-``best_*`` vectors). The setting
-costs 156.6 um2 of synthesized area (32,718.6 against 32,562.1 um2) and is
-not taken.
+Synthesis trials
+================
 
-RTL, synthesis script and synthesis settings are unchanged since commit
-``811eebb``, so the passing run read a netlist synthesized from the same
-sources. Why that run passed was not found: neither its database nor its
-``rtl`` folder was kept, and the tool release it ran under was not
-recorded. The runs here were all made with signoff 1.6d and Yosys 0.69.
+Each trial changed ``flow/synth.tcl`` alone, was synthesized in a build
+variant of its own, and was checked with ``signoff run
+signoff/ashcroft_mdu.toml --only rtl -j 1 -D stage=...`` on its
+``1_synth.odb``. The cell area is that of ``synth_stat.txt`` without the
+19 SRAM macros and the sensor (25,686.9 um2). All runs were made with
+signoff 1.6d and Yosys 0.69. The following table gives the results.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change to synthesis
+     - Registers not matched
+     - Without a partner (RTL, netlist)
+     - Cell area (um2)
+   * - none (``b13b945``)
+     - 1,516 of 7,847
+     - 49, 40
+     - 6,875.1
+   * - flops named after the net name that survives ``opt_clean -purge``
+     - 174 of 7,856
+     - 27, 13
+     - 6,875.1
+   * - ``fsm -norecode``
+     - 2,667 of 7,828
+     - 56, 48
+     - 6,878.1
+   * - both of the above
+     - 178 of 7,853
+     - 35, 27
+     - 6,878.1
+   * - ``proc -norom``
+     - 5 of 7,885
+     - 5, 0
+     - 6,886.5
+   * - ``proc -norom``, flops named as in the second row
+     - 5 of 7,885
+     - 5, 0
+     - 6,954.5
+   * - ``proc -norom``, every ``opt`` with ``-keepdc``
+     - 3 of 7,878
+     - 0, 6
+     - 7,016.7
+   * - ``proc -norom``, ``opt_dff -keepdc`` after each ``opt -noff``
+     - none, pass in 596 s
+     - 0, 0
+     - 6,945.3
+
+Naming the flops after their top-level nets also renames flops that the
+constraints and the crossing list name (``u_sensor_interface.result_sensor``
+becomes ``sensor_result``, the synchronizer ``stages`` become ``d`` and
+``q``), and it is not needed once the ROM is avoided. With ``-keepdc`` on
+every ``opt``, six flops of the ``u_ctu_buffer``, ``u_merge_builder`` and
+``u_window_loader`` handshakes lose their names.
+
+Fix
+===
+
+``flow/synth.tcl`` now runs the steps of ``synth -flatten -noabc`` itself,
+with ``proc -norom`` and with ``opt_dff -keepdc`` in place of the plain
+``opt_dff`` inside each ``opt``. The script stops with an error if
+``SYNTH_ARGS`` holds anything but ``-noabc``, since it no longer passes
+them on. The check's lines on the synthesized database before and after
+the change were:
+
+.. code-block:: text
+
+   FAIL  rtl          5 of 6 items passed, 1076 s
+           fail registers: 1516 of 7847 registers' next states differ from the RTL:
+             sensor_mode, cfg_tag, status_busy, status_waiting, u_ctu_buffer.cur_ready and 1511 more
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 547 s
+           note: compared only with scan_en = 0
+           note: not a full proof: 6 of 26263 compare points rest on 20000 random cycles
+             (u_decision.result_header[62], u_decision.stage_lane[3], u_decision.stage_lane[4] and 3 more)
+
+The synthesized netlist keeps 7,829 flops (7,822 before), all of them
+scan flops (``SDFHx1``), and the same 73 clock gates. Timing was read in
+OpenROAD from each ``1_synth.odb`` with its ``1_synth.sdc``, with ideal
+clocks and no wire parasitics. The following table compares the two
+netlists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``b13b945``
+     - This change
+   * - Cell area (um2)
+     - 6,875.1
+     - 6,945.3 (+1.0%)
+   * - Cells
+     - 48,299
+     - 48,931
+   * - Worst setup slack, slow (ps)
+     - -63.5
+     - -6.9
+   * - Total negative setup slack (ps)
+     - -2,256.8
+     - -57.2
 
 Not checked
 ===========
 
-No flow or RTL change was made. The scan port buffers were not taken out
-of a routed database, only out of the placed one. Whether the synthesized
-netlist matches the RTL was not shown by any other means than the
-gate-level bench and ``equiv`` of the sign-off run.
+The change was checked on the synthesized database only. Floorplan,
+placement, routing and the whole sign-off run were not redone, so the
+effect on the final area, timing and ``record:cell_area_um2`` is not
+known. The pass rests on the check's default seed, and six compare points
+rest on its random runs (``u_decision.result_header[62]``,
+``u_decision.stage_lane[3]`` and more). The passing run of
+``runs/signoff-first-pass`` is still not explained, since its database
+was not kept. The scan port buffers were not taken out of a routed
+database, only out of the placed one.
