@@ -201,8 +201,12 @@ the change were:
            note: not a full proof: 6 of 26263 compare points rest on 20000 random cycles
              (u_decision.result_header[62], u_decision.stage_lane[3], u_decision.stage_lane[4] and 3 more)
 
-The synthesized netlist keeps 7,829 flops (7,822 before), all of them
-scan flops (``SDFHx1``), and the same 73 clock gates. Timing was read in
+A second run with ``--seed 1`` also passed (633 s), with the same six
+points on random runs. The synthesized netlist keeps 7,829 flops (7,822
+before), all of them scan flops (``SDFHx1``), and the same 73 clock gates.
+``make floorplan`` on it reports 7,829 scan flops and 57 inferred clock
+gates on ``scan_en``, with 6 flops left without scan, as before (7,822,
+57, 6). Timing was read in
 OpenROAD from each ``1_synth.odb`` with its ``1_synth.sdc``, with ideal
 clocks and no wire parasitics. The following table compares the two
 netlists.
@@ -229,11 +233,11 @@ netlists.
 Not checked
 ===========
 
-The change was checked on the synthesized database only. Floorplan,
-placement, routing and the whole sign-off run were not redone, so the
-effect on the final area, timing and ``record:cell_area_um2`` is not
-known. The pass rests on the check's default seed, and six compare points
-rest on its random runs (``u_decision.result_header[62]``,
+The rtl check was run on the synthesized database only. The flow was
+redone up to the floorplan; placement, routing and the whole sign-off run
+were not, so the effect on the final area, timing and
+``record:cell_area_um2`` is not known. Six compare points rest on the
+check's random runs (``u_decision.result_header[62]``,
 ``u_decision.stage_lane[3]`` and more). The passing run of
 ``runs/signoff-first-pass`` is still not explained, since its database
 was not kept. The scan port buffers were not taken out of a routed
