@@ -210,6 +210,15 @@ not reach that stage or measure that figure.
      - -
      - -
      - -
+   * - ``rtl-check-diagnosis``
+     - sign-off rtl check on the synthesized, floorplan, placed and final
+       databases of ``b13b945``, and on synthesis without ROM inference
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
    * - ``cts-trial7-gate-clones``
      - global route, clock gates copied per register cluster
      - +40.0
