@@ -227,6 +227,14 @@ not reach that stage or measure that figure.
      - 0 (global route)
      - -
      - 8,582 (cells)
+   * - ``cts-trial8-chain-copies``
+     - global route, clock gate copies cut along the scan chains
+     - +39.7
+     - 0
+     - +1.43
+     - 0 (global route)
+     - -
+     - -
    * - ``ir-bump-lattice``
      - static IR drop on the routed database of ``signoff-clean-b13b945`` with the grid rebuilt; floorplan and placement of the inset core
      - -

@@ -63,7 +63,7 @@ parasitics) and global route (40 ps setup and 2 ps hold margin).
      - +1.13 / -8.40 ps
    * - Hold buffers (tree)
      - 5,354
-     - 2,263
+     - 4,420 in the database (the RSZ-0032 line reports 2,263)
    * - ``clk`` registers (tree)
      - 477 to 579 ps
      - 489 to 547 ps
@@ -86,3 +86,8 @@ global route. The north row's SRAM pin buffers found no row space beside
 their pins and were placed up to 83 um away. ``u_bank_select`` keeps 50 to
 75 ps of spread inside its branch. None of this has been routed or timed
 by the sign-off run yet.
+
+The hold buffer count of this stage was first taken from its log, which
+reports 2,263. Its database holds 4,420 (``hold14668`` to ``hold19089``),
+counted in ``runs/cts-trial8-chain-copies``; the stock stage's log and
+database agree.

@@ -79,7 +79,7 @@ parasitics) and global route, from the stage logs.
      - +1.93 / -2.71 ps
    * - Hold buffers (tree)
      - 5,354
-     - 2,263
+     - 4,420 (2,263 in its log, see ``cts-trial8-chain-copies``)
      - 5,775
    * - Setup / hold after repair (global route)
      - +40.1 / +2.06 ps

@@ -243,8 +243,7 @@ beside the build folders. Still to be tried: leaves balanced against the
 tree builder's long-wire buffers (or those buffers removed by a shorter
 distance between buffers), a delay step finer than one BUFx24 in front of a
 gate, and an aclk target that allows for the drift at
-global route. The 2,263 of ``cts-trial5-branch-balance`` should be
-corrected to the 4,420 cells of its database before the two stages are
-compared again. The ``a3b1dd3`` stage was not taken to global route here,
+global route. The 2,263 of ``cts-trial5-branch-balance`` is corrected there to the
+4,420 cells of its database. The ``a3b1dd3`` stage was not taken to global route here,
 the slew at global route was measured for this trial only, and the stage
 was not timed by the sign-off run.
