@@ -148,8 +148,10 @@ it gave:
        tier; VSS rises 2.80% (``runs/signoff-first-pass``,
        ``runs/signoff-clean-b13b945``). With the lattice centred on the die
        and M8 and M9 at 2 um, the grid rebuilt on the clean-checkout routed
-       database reads 2.62% and 2.36% (``runs/ir-bump-lattice``); no routed
-       pass of that grid yet
+       database reads 2.62% and 2.36% (``runs/ir-bump-lattice``). Its
+       routed pass drops 3.32% at a SAD lane beside the sensor, where two
+       lattice sites give way to the sensor bumps, and 2.26% on VSS
+       (``runs/signoff-clean-4ec4efd``)
    * - DR-12
      - serious
      - The sensor on the shared mesh in the hot array drops 2.3 to 2.9%
@@ -158,11 +160,9 @@ it gave:
        fed by a dedicated VDD and VSS bump on its own M9 risers, which are
        joined to the nearest lattice bumps.
      - The project's IR script at the sensor supply pins
-     - open: VDD drops 2.07% and VSS rises 1.15% against 1% at the
-       sensor pins (``runs/signoff-first-pass``,
-       ``runs/signoff-clean-b13b945``). With the sensor bumps, the grid
-       rebuilt on the clean-checkout routed database reads 0.42% and 0.36%
-       (``runs/ir-bump-lattice``); no routed pass of that grid yet
+     - passed: 0.478% (VDD) and 0.334% (VSS) at the sensor pins with the
+       sensor bumps (``runs/signoff-clean-4ec4efd``), against 2.07% and
+       1.15% before (``runs/signoff-clean-b13b945``)
    * - DR-13
      - moderate
      - About 690 east-west wires run in line with the sensor, where only M6

@@ -99,11 +99,33 @@ The following table compares the run with the clean-checkout run of
      - -
      - 4,108 / 49
 
-Not yet read
-============
+Verdict and scripts
+===================
 
-When this record was written the sign-off run had not ended its ``rtl``,
-``goals`` and ``record`` groups, so the run's verdict and the project's
-scripts after it (targets, scan shift, the four-state run and the sensor
-supply drop) are not given here. The hand-off views were not built from
-this database.
+.. code-block:: text
+
+   OPEN  rtl          5 of 6 items passed, 1732 s
+           fail registers: 1515 of 7847 registers' next states differ from the RTL: sensor_mode, cfg_tag, status_busy, ...
+   FAIL  record       16 of 18 items passed, 0 s
+           fail setup_slack_ns: 0.001576, recorded as -0.042442 (within 0.0188)
+           fail pending/cell_area_um2: nothing fails under the pending row ashcroft_mdu:record:cell_area_um2: remove the row
+   SIGNOFF FAIL ashcroft_mdu (not signed off): 23 passed; failed: slack, clocks, record; open: rtl, ir, electrical; not applicable: lock, frozen, antenna, levels, faults
+   PASS sensor_ir_vdd      0.478% of 0.700 V at the sensor pins (limit 1.0%)
+   PASS sensor_ir_vss      0.334% of 0.700 V at the sensor pins (limit 1.0%)
+
+The ``rtl`` miss is the one of ``runs/rtl-check-diagnosis``, since this
+commit's synthesis predates its fix. ``slack``, ``clocks`` and ``record``
+fail on rows that the run made stale or did not have: the setup and cell
+area rows are removed, and rows for the clock slew pin and the recorded
+setup slack are added. VSS drops 2.26% (at ``ref_field[0].ref_bank[0]``),
+and the power at the workload is 195.1 mW with 100% of 192,523 pins
+annotated. Every goal passes, the die at 62,668 um2.
+
+Every project script passed: the targets (SLVT 7.9% of 56,049 cells,
+starting utilization 52.99%, final 54.77%, sensor centre on its target,
+no cell in its halo, SAD centroid 18.2 um from the sensor centre, every
+floorplan and scan item), the scan shift through all 16 chains (and its
+failure with chain 3 a flop short), the four-state run (and its failure
+without reset), and the sensor supply drop. Clock insertion: ``clk`` 420.8
+to 575.8 ps (mean 483.3), ``aclk`` 498.4 to 504.9 ps, ``sensor_clk`` 201.4
+to 234.1 ps. The hand-off views were not built from this database.
