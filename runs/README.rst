@@ -139,13 +139,13 @@ not reach that stage or measure that figure.
      - 0
      - 34,428
    * - ``signoff-clean-4ec4efd``
-     - whole sign-off run from a clean checkout, inset floorplan (groups up to drc read)
+     - whole sign-off run from a clean checkout, inset floorplan
      - +1.6 (sign-off, SS)
      - 0
      - -10.2 (FF), +2.1 (SS)
      - 0 (global route)
      - 0 (router), 0 (sign-off drc)
-     - -
+     - 34,206 (cells and macros, no fill)
    * - ``cts-trial5-branch-balance``
      - global route, SRAMs on the register tree
      - +39.9
