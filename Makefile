@@ -34,14 +34,22 @@ ORFS_WITH = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
 ORFS       = $(call ORFS_WITH,$(DONT_USE))
 ORFS_SYNTH = $(call ORFS_WITH,$(DONT_USE_SYNTH))
 # The ECO times one corner a session: slow first, then fast, which routes,
-# then slow again on the routed result, timing only.
-ECO_RUN    = run RUN_SCRIPT=$(ROOT)/flow/eco.tcl
-ECO_SLOW   = $(ORFS) CORNERS=slow ECO_ROUTE=0 ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=5_4_eco_slow.odb \
-             RUN_LOG_NAME_STEM=5_4_eco_slow $(ECO_RUN)
-ECO_FAST   = CORNERS=fast ECO_ROUTE=1 ECO_INPUT=5_4_eco_slow.odb ECO_OUTPUT=5_route.odb \
-             RUN_LOG_NAME_STEM=5_5_eco_fast $(ECO_RUN)
-ECO_CHECK  = CORNERS=slow ECO_ROUTE=0 ECO_REPAIR=0 ECO_INPUT=5_route.odb ECO_OUTPUT= \
-             RUN_LOG_NAME_STEM=5_6_eco_check $(ECO_RUN)
+# then both again on the routed result, timing only. Each session reads the
+# SPEF of its input, which an extraction session writes just before it.
+ECO_EXTRACT  = run RUN_SCRIPT=$(ROOT)/flow/eco_extract.tcl
+ECO_RUN      = run RUN_SCRIPT=$(ROOT)/flow/eco.tcl
+ECO_SESSIONS = \
+  $(ORFS) ECO_INPUT=5_3_fillcell.odb RUN_LOG_NAME_STEM=5_4_eco_extract $(ECO_EXTRACT) && \
+  $(ORFS) CORNERS=slow ECO_ROUTE=0 ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=5_4_eco_slow.odb \
+    RUN_LOG_NAME_STEM=5_4_eco_slow $(ECO_RUN) && \
+  $(ORFS) ECO_INPUT=5_4_eco_slow.odb RUN_LOG_NAME_STEM=5_5_eco_extract $(ECO_EXTRACT) && \
+  $(ORFS) CORNERS=fast ECO_ROUTE=1 ECO_INPUT=5_4_eco_slow.odb ECO_OUTPUT=5_route.odb \
+    RUN_LOG_NAME_STEM=5_5_eco_fast $(ECO_RUN) && \
+  $(ORFS) ECO_INPUT=5_route.odb RUN_LOG_NAME_STEM=5_6_eco_extract $(ECO_EXTRACT) && \
+  $(ORFS) CORNERS=slow ECO_ROUTE=0 ECO_REPAIR=0 ECO_INPUT=5_route.odb ECO_OUTPUT= \
+    RUN_LOG_NAME_STEM=5_6_eco_check_slow $(ECO_RUN) && \
+  $(ORFS) CORNERS=fast ECO_ROUTE=0 ECO_REPAIR=0 ECO_INPUT=5_route.odb ECO_OUTPUT= \
+    RUN_LOG_NAME_STEM=5_6_eco_check_fast $(ECO_RUN)
 ORFS_GRT   = $(ORFS) HOLD_SLACK_MARGIN=$(call flow_value,GRT_HOLD_SLACK_MARGIN) \
              SETUP_SLACK_MARGIN=$(call flow_value,GRT_SETUP_SLACK_MARGIN)
 
@@ -81,7 +89,7 @@ PLACE_INPUTS       =
 CTS_INPUTS         = $(addprefix $(ROOT)/flow/,pre_cts.tcl post_cts.tcl) \
                      $(call flow_value,SDC_FILE) $(wildcard $(dir $(call flow_value,SDC_FILE))*.tcl)
 ROUTE_INPUTS       =
-ECO_INPUTS         = $(ROOT)/flow/eco.tcl
+ECO_INPUTS         = $(ROOT)/flow/eco.tcl $(ROOT)/flow/eco_extract.tcl
 FINAL_INPUTS       =
 
 # ------------------------------------------------------------------------------
@@ -122,7 +130,7 @@ $(eval $(call stage,place,PLACE_INPUTS,PLACE_SETTINGS,global-place,do-3_4_place_
 $(eval $(call stage,cts,CTS_INPUTS,CTS_SETTINGS,place,do-4_1_cts do-4_cts,$(RESULTS)/4_cts.odb))
 $(eval $(call stage,global-route,ROUTE_INPUTS,ROUTE_SETTINGS,cts,do-5_1_grt,$(RESULTS)/5_1_grt.odb,$(ORFS_GRT)))
 $(eval $(call stage,route,ROUTE_INPUTS,ROUTE_SETTINGS,global-route,do-5_2_route do-5_3_fillcell,$(RESULTS)/5_3_fillcell.odb))
-$(eval $(call stage,eco,ECO_INPUTS,ECO_SETTINGS,route,$(ECO_FAST) && $(ORFS) $(ECO_CHECK),$(RESULTS)/5_route.odb,$(ECO_SLOW) && $(ORFS)))
+$(eval $(call stage,eco,ECO_INPUTS,ECO_SETTINGS,route,,$(RESULTS)/5_route.odb,$(ECO_SESSIONS)))
 $(eval $(call stage,final,FINAL_INPUTS,FINAL_SETTINGS,eco,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,$(RESULTS)/6_final.gds))
 
 # ------------------------------------------------------------------------------

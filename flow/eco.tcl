@@ -3,15 +3,17 @@
 # Timing ECO on the routed database, one corner
 # ==============================================================================
 
-# Run by 'make eco' through the flow's script runner in three sessions of one
+# Run by 'make eco' through the flow's script runner in sessions of one
 # corner each. With two corners in one session the port budgets' reference
 # register takes the other corner's latency, so each corner is timed and
 # repaired alone. The slow session repairs slew, load, fanout, setup and hold
 # and leaves the changed nets unrouted with their new guides. The fast session
 # does the same at its corner and then routes every net that lacks wires, so
-# the detailed router runs once. A last slow session, with repair off and no
-# output, times the routed result. The flow's constraints leave scan_en and
-# test_mode free, so each repair covers the functional and the shift paths.
+# the detailed router runs once. Two last sessions, with repair off and no
+# output, time the routed result. Each session reads the SPEF that
+# eco_extract.tcl wrote for its input. The flow's constraints leave scan_en
+# and test_mode free, so each repair covers the functional and the shift
+# paths.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_INPUT) 5_1_grt.sdc
 
@@ -34,34 +36,39 @@ proc log_line {line} {
   flush $::report
 }
 
+# The result is written under a temporary name and renamed once complete,
+# so a session that fails or is killed leaves no result behind.
+if {$output ne ""} {
+  file delete -force $output [file rootname $output].sdc
+}
 proc write_result {} {
-  if {$::output ne ""} {
-    orfs_write_db $::output
-    orfs_write_sdc [file rootname $::output].sdc
+  if {$::output eq ""} {
+    return
   }
+  set partial [file rootname $::output]_partial
+  write_db $partial.odb
+  write_sdc -no_timestamp $partial.sdc
+  file rename -force $partial.sdc [file rootname $::output].sdc
+  file rename -force $partial.odb $::output
 }
 
-# Extraction drops the router's patches from the database, so the database
-# is written first, and written again only after a repair.
-write_result
-
-# The timer reads the extracted wires back from SPEF, as the sign-off run
-# does. Timed straight from the extractor, the worst hold read -136.8 ps
-# where sign-off read -2.6 ps. The constraints are read again once the wires
-# are in, because the port budgets count from the register nearest the mean
-# clock arrival, and the wires are read once more after them, because the
-# timer keeps the reduced net models that the constraints asked for.
-define_process_corner -ext_model_index 0 X
-proc extract_routed {} {
-  set spef $::env(RESULTS_DIR)/$::env(RUN_LOG_NAME_STEM).spef
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  read_spef $spef
-  set ::clock_tree_built 1
-  read_sdc $::env(FLOW_SDC_FILE)
-  set_propagated_clock [all_clocks]
-  read_spef $spef
+# The SPEF comes from a session of its own, because extraction rewrites the
+# wires that this session routes and writes. The timer reads the extracted
+# wires from SPEF, as the sign-off run does. Timed straight from the
+# extractor, the worst hold read -136.8 ps where sign-off read -2.6 ps. The
+# constraints are read again once the wires are in, because the port budgets
+# count from the register nearest the mean clock arrival, and the wires are
+# read once more after them, because the timer keeps the reduced net models
+# that the constraints asked for.
+set spef $::env(RESULTS_DIR)/[file rootname $::env(ECO_INPUT)].spef
+if {![file exists $spef] || [file mtime $spef] < [file mtime $::env(RESULTS_DIR)/$::env(ECO_INPUT)]} {
+  utl::error FLW 962 "no SPEF of $::env(ECO_INPUT) newer than it: run eco_extract.tcl first"
 }
+read_spef $spef
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
+read_spef $spef
 
 # Signal nets with two or more pins and no wires
 proc unrouted_nets {} {
@@ -118,13 +125,11 @@ proc worst_slack {delay} {
 # Timing as routed
 # ------------------------------------------------------------------------------
 
-extract_routed
 set before [corner_figures]
 report_figures "Routed, extracted" $before
 set failing [expr {[dict get $before hold] < $hold_margin || [dict get $before setup] < 0 ||
                    [dict get $before slew] > 0 || [dict get $before cap] > 0}]
 
-set changed 0
 if {!$failing} {
   log_line "Nothing to repair"
 } elseif {!$repair} {
@@ -237,7 +242,6 @@ if {!$failing} {
   }
   log_line "Nets whose wires were removed: $unrouted"
   global_route -end_incremental -allow_congestion -verbose
-  set changed 1
 }
 
 # ------------------------------------------------------------------------------
@@ -258,19 +262,11 @@ if {$route && $pending > 0} {
   append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
   lappend route_args -output_drc $::env(REPORTS_DIR)/$::env(RUN_LOG_NAME_STEM)_drc.rpt -verbose 1
 
-  # The database keeps the first global route's guides on every net. The
-  # router reads a guide as a net to route, and with all 562,032 of them it
-  # routed the whole design again over its wires (1.24 million violations
-  # at 60% of the first pass, 33 GB). Nets that keep their wires lose their
-  # guides, so only the ECO's nets are routed.
-  set cleared 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL" && [llength [$net getGuides]] > 0} {
-      $net clearGuides
-      incr cleared
-    }
-  }
-  log_line "Routed nets whose guides were cleared: $cleared"
+  # Nets that keep their wires keep their guides. The router leaves routed
+  # nets alone in its first three passes only, and later reroutes them from
+  # their guides. On a small block with those guides cleared, 4 violations
+  # stayed from the third to the 25th pass, the passes that rip up whole
+  # tiles raised them to 56, and 238 of 419 kept nets were rerouted.
 
   # A pin that the router can no longer reach (DRT-1231) may sit on a net
   # that the repair left alone. Such nets lose their wires too, and the route
@@ -291,18 +287,20 @@ if {$route && $pending > 0} {
     log_line "Nets of blocked pins whose wires were removed: $blocked"
     detailed_route {*}$route_args
   }
-  log_line "Signal nets without wires after the route: [llength [unrouted_nets]]"
+  set left [llength [unrouted_nets]]
+  log_line "Signal nets without wires after the route: $left"
+  if {$left > 0} {
+    utl::error FLW 963 "$left signal nets are still without wires after the ECO route"
+  }
+  set drc [open $::env(REPORTS_DIR)/$::env(RUN_LOG_NAME_STEM)_drc.rpt]
+  log_line "Violations left by the route: [regexp -all {violation type:} [read $drc]]"
+  close $drc
 
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement -verbose
-  write_result
-
-  extract_routed
-  report_figures "After the ECO, extracted" [corner_figures]
-} elseif {$changed} {
-  write_result
 }
+write_result
 
 close $report
 puts [exec cat $::env(REPORTS_DIR)/$::env(RUN_LOG_NAME_STEM).rpt]
