@@ -252,12 +252,12 @@ not reach that stage or measure that figure.
      - -
      - -
    * - ``eco-repair-trial``
-     - ECO repair on the routed database (stopped in its detailed route)
+     - ECO repair on the routed database of ``b13b945`` (full-design route not ended)
      - +10.9 (SS, before routing)
      - -
      - +2.0 (FF, before routing)
      - -
-     - 756,867 (router, 30% of its first pass)
+     - 1,034 (router, 30% of its first pass; 756,867 with extraction in the session)
      - -
    * - ``views-first``
      - hand-off views of the database of ``signoff-clean-b13b945``
