@@ -326,9 +326,13 @@ The route session (repair off, input the fast session's result, six
 threads) started at 20:50 UTC with 46 GB free. It read every guide and
 kept the wires, and its first pass reported 1,034 violations at 30%,
 where the run with extraction in the session had 756,867. Its memory rose
-as before, to 27.3 GB at 30%. The run had not ended when this record was
-written, so the route's end, its time and the routed figures at both
-corners are not known.
+as before, to 27.3 GB at 30%. That run was stopped at 21:16 UTC in its first pass
+and started again at 21:35 UTC on the same input. Its first pass ended
+after 41 min with 2,973 violations and its second after 38 min with 663,
+a pass of about 40 minutes on the whole die, since every pass visits
+every tile. The run had not ended its third pass when this record was
+written, so the route's end and the routed figures at both corners are
+not known.
 
 .. code-block:: text
 
