@@ -316,6 +316,41 @@ foreach iterm $::sram_clock_pins {
     utl::error FLW 979 "[[$iterm getInst] getName]/clk is left without a clock"
   }
 }
+
+# ------------------------------------------------------------------------------
+# Registers far from their leaf buffer
+# ------------------------------------------------------------------------------
+
+# A port register held at its pin can be the only sink of its branch for
+# 90 um, and the tree builder joins it to the nearest cluster's leaf. The
+# long leaf wire gave u_decision.res_valid 64 ps of clock slew at TT. Such a
+# register gets a buffer of its own beside it, fed from the leaf buffer's
+# input, so that its latency stays near the leaf's other registers.
+set far_reach  [expr {60 * $dbu}]
+set far_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set far_index  0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
+  set driver [[$net getFirstOutput] getInst]
+  if {![string match clkbuf_leaf_* [$driver getName]]} continue
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![regexp {^S?DFF|^SDF} [[[$iterm getInst] getMaster] getName]]} continue
+    set reach [distance $iterm [$net getFirstOutput]]
+    if {$reach <= $far_reach} continue
+    set buffer [odb::dbInst_create $block $far_buffer "clk_far_sink_$far_index"]
+    set far_net [clock_net "clk_far_sink_net_$far_index"]
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    $iterm disconnect
+    $iterm connect $far_net
+    [$buffer findITerm Y] connect $far_net
+    place_at $buffer $iterm
+    utl::info FLW 981 [format "%s %.1f um from %s: own clock buffer" [[$iterm getInst] getName] \
+      [expr {$reach / double($dbu)}] [$driver getName]]
+    incr far_index
+  }
+}
+utl::info FLW 982 "registers far from their leaf buffer: $far_index given a buffer of their own"
+global_connect
 log_cmd detailed_placement
 log_cmd estimate_parasitics -placement
 
