@@ -119,6 +119,7 @@ export GRT_HOLD_SLACK_MARGIN  = 2
 # Setup is repaired at global route with 40 ps to spare: the second routed
 # pass lost 35 ps on its worst path between global route and extraction.
 export GRT_SETUP_SLACK_MARGIN = 40
+export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/post_grt.tcl
 export ECO_HOLD_SLACK_MARGIN  = 2
 # The ECO repairs setup with 10 ps to spare, for the wires of its new cells,
 # which the timer sees only after the route. A hold round that gains nothing

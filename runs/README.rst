@@ -267,6 +267,14 @@ not reach that stage or measure that figure.
      - -
      - -
      - -
+   * - ``grt-slew-clock-sink``
+     - global route, clock tree and global route rerun on the placement of ``ec3e627``
+     - +40.4 (global route, both corners)
+     - 0
+     - +2.39 (global route)
+     - -
+     - -
+     - -
 
 Layout pictures: ``place-811eebb.png`` and ``place-811eebb-congestion.png``
 (placement), ``route-first-pass.png`` (signal routing of the second routed
