@@ -146,6 +146,14 @@ not reach that stage or measure that figure.
      - 0 (global route)
      - 0 (router), 0 (sign-off drc)
      - 34,206 (cells and macros, no fill)
+   * - ``signoff-clean-ec3e627``
+     - whole sign-off run from a clean checkout, synthesis fix
+     - +18.4 (sign-off, SS)
+     - 0
+     - -5.7 (FF), +3.7 (SS)
+     - 0 (global route)
+     - 0 (router), 0 (sign-off drc)
+     - 34,267 (cells and macros, no fill)
    * - ``cts-trial5-branch-balance``
      - global route, SRAMs on the register tree
      - +39.9
