@@ -116,8 +116,8 @@ it gave:
        fast corner
      - open: bench part passed; the scan shift simulation passed on the
        placed and the final netlist; ``shift`` timing at FF after routing
-       misses hold by 14.4 ps on 83 endpoints and setup passes with
-       646 ps (``runs/signoff-clean-b13b945``)
+       misses hold by 5.7 ps on 17 scan inputs and setup passes with
+       263 ps at SS (``runs/signoff-clean-ec3e627``)
    * - DR-9
      - moderate
      - A one-``aclk`` strobe is high on two ``clk`` edges, so a
@@ -144,14 +144,10 @@ it gave:
      - M7 straps over the whole core, densest over the tiers, joined to M6
        and M8 with the kit's cut pitches.
      - IR run of the first full pass, per rail, with the stated bump model
-     - open: VDD drops 3.55% against 3% at the corner of the east SRAM
-       tier; VSS rises 2.80% (``runs/signoff-first-pass``,
-       ``runs/signoff-clean-b13b945``). With the lattice centred on the die
-       and M8 and M9 at 2 um, the grid rebuilt on the clean-checkout routed
-       database reads 2.62% and 2.36% (``runs/ir-bump-lattice``). Its
-       routed pass drops 3.32% at a SAD lane beside the sensor, where two
-       lattice sites give way to the sensor bumps, and 2.26% on VSS
-       (``runs/signoff-clean-4ec4efd``)
+     - passed: VDD drops 2.71% at the north-east SRAM and VSS rises 2.27%
+       (``runs/signoff-clean-ec3e627``, on bump feed points computed for
+       the previous die, 0.432 um narrower), against 3.55% and 2.80% with
+       the first grid (``runs/signoff-clean-b13b945``)
    * - DR-12
      - serious
      - The sensor on the shared mesh in the hot array drops 2.3 to 2.9%
@@ -160,8 +156,8 @@ it gave:
        fed by a dedicated VDD and VSS bump on its own M9 risers, which are
        joined to the nearest lattice bumps.
      - The project's IR script at the sensor supply pins
-     - passed: 0.478% (VDD) and 0.334% (VSS) at the sensor pins with the
-       sensor bumps (``runs/signoff-clean-4ec4efd``), against 2.07% and
+     - passed: 0.478% (VDD) and 0.335% (VSS) at the sensor pins with the
+       sensor bumps (``runs/signoff-clean-ec3e627``), against 2.07% and
        1.15% before (``runs/signoff-clean-b13b945``)
    * - DR-13
      - moderate
@@ -170,10 +166,10 @@ it gave:
      - Only the east groups' read bits cross the sensor's band; loader writes
        to the east banks use the south strip.
      - Congestion map around the sensor
-     - measured: the global route has no overflow on any layer (18.4% of
-       the resources used) and detailed routing ended with no violation;
-       the congestion map is ``runs/route-first-pass-congestion.png``
-       (``runs/signoff-first-pass``)
+     - measured: the global route has no overflow on any layer (18.45% of
+       the resources used) and detailed routing ended with no violation after six passes; the
+       congestion map is ``runs/route-clean-ec3e627-congestion.png``
+       (``runs/signoff-clean-ec3e627``)
 
 2 Second reading
 ================
@@ -232,10 +228,11 @@ interface document or the specification and covered as shown.
      - At most 10 ps at the ports, stated as an integration requirement and
        added to the uncertainty between the two clocks in every SDC.
      - Sign-off timing in ``func`` at both corners
-     - open: sign-off timing after routing still misses setup and hold;
-       none of the five worst paths that it reports at each corner runs
-       between ``clk`` and ``aclk``, and the other misses were not read
-       one by one (``runs/signoff-first-pass``)
+     - open: setup passes at every corner; hold at FF misses by 1.4 ps on
+       a ``clk`` to ``aclk`` path (``u_sensor_interface.busy`` to
+       ``u_registers.read_data[17]``), beside the 5.7 ps miss inside
+       ``clk``; only the worst path of each clock pair was read
+       (``runs/signoff-clean-ec3e627``)
    * - SR-6
      - serious
      - Asynchronous reset assertion reaches synchronous-reset flops inside
