@@ -116,7 +116,7 @@ it gave:
        fast corner
      - open: bench part passed; the scan shift simulation passed on the
        placed and the final netlist; ``shift`` timing at FF after routing
-       misses hold by 5.7 ps on 17 scan inputs and setup passes with
+       misses hold by 5.7 ps on 17 endpoints and setup passes with
        263 ps at SS (``runs/signoff-clean-ec3e627``)
    * - DR-9
      - moderate

@@ -61,7 +61,11 @@ map.
 
 Setup passes at every corner in both modes (+18.4 ps at SS, into
 ``wd_in[43]`` of ``ref_field[2].ref_bank[3]``). Hold misses only at FF, by
-5.7 ps on 17 scan-in pins, against 10.2 ps on 82 input paths before. The
+5.7 ps on 17 endpoints, against 10.2 ps on 82 input paths before. The
+worst is the scan input of ``u_sequencer.lambda_value[13]``; the
+report's worst path of each clock pair also shows data inputs inside
+``clk`` (``u_sequencer.search_width[3]``, -5.5 ps) and ``clk`` to
+``aclk`` read data paths (``u_registers.read_data[17]``, -1.4 ps). The
 clock stage's hold repair stopped early (``RSZ-0064``, 315 buffers against
 4,108 in ``4ec4efd``) and global route added 39, so the design carries far
 fewer hold buffers, and detailed routing took 33 minutes less.
