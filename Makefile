@@ -253,7 +253,7 @@ SIGNOFF_STEPS = signoff-run targets scan-sim-final xcheck-final sensor-ir
 SIGNOFF_ARGS ?=
 
 .PHONY: signoff-run
-signoff-run: final power-sources
+signoff-run: final power-sources views
 	@mkdir -p $(CHECKS)
 	signoff run signoff/ashcroft_mdu.toml $(SIGNOFF_ARGS) 2>&1 | tee $(CHECKS)/signoff.log
 	tail -1 $(CHECKS)/signoff.log | grep -q '^SIGNOFF PASS'
@@ -327,6 +327,7 @@ views: final
 	    LIBRARY_NAME=ashcroft_mdu_$$corner OUT=$(VIEWS)/ashcroft_mdu_$$corner.lib \
 	    $(VIEW_STA) $(ROOT)/flow/views_model.tcl > $(VIEWS)/logs/model_$$corner.log 2>&1 || exit 1; \
 	done
+	$(MAKE) --no-print-directory views-headers
 	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
 	  model=; if [ $$mode = func ] && [ -f $(VIEWS)/ashcroft_mdu_$$corner.lib ]; then model=$(VIEWS)/ashcroft_mdu_$$corner.lib; fi; \
 	  $(call view_env,$$corner) NETLIST=$(VIEWS)/ashcroft_mdu.v SDC=$(VIEWS)/ashcroft_mdu_$${mode}_$$corner.sdc \
@@ -336,6 +337,19 @@ views: final
 	done; done
 	cat $(VIEWS)/ashcroft_mdu_slacks.txt $(VIEWS)/ashcroft_mdu_macro_power.txt
 	@echo "views: $(VIEWS)"
+
+# The committed copies of the views say how they were made. The same lines
+# go into every build, so that [[rebuilt]] compares like with like.
+VIEW_HEADER = Written by make views from the final database; do not edit
+
+.PHONY: views-headers
+views-headers:
+	sed -i '1i # $(VIEW_HEADER)' $(VIEWS)/ashcroft_mdu.lef $(VIEWS)/ashcroft_mdu_macro_power.txt
+	sed -i '1i # $(VIEW_HEADER)' $(addprefix $(VIEWS)/ashcroft_mdu_,$(foreach mode,$(VIEW_MODES),$(addprefix $(mode)_,$(addsuffix .sdc,$(VIEW_CORNERS)))))
+	sed -i '0,/^  comment *: "";/s//  comment : "$(VIEW_HEADER)";/' $(addprefix $(VIEWS)/ashcroft_mdu_,$(addsuffix .lib,$(MODEL_CORNERS)))
+	for lib in $(addprefix $(VIEWS)/ashcroft_mdu_,$(addsuffix .lib,$(MODEL_CORNERS))); do \
+	  grep -q '$(VIEW_HEADER)' $$lib || { echo "no comment line in $$lib"; exit 1; }; \
+	done
 
 # After 'make views', the read-back check must fail on the func slow
 # constraints with their reference pins renamed, and on the slow model

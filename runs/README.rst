@@ -267,6 +267,14 @@ not reach that stage or measure that figure.
      - -
      - 1,034 (router, 30% of its first pass; 756,867 with extraction in the session)
      - -
+   * - ``views-ec3e627``
+     - hand-off views of the database of ``signoff-clean-ec3e627``, committed
+     - +18.4 (read back)
+     - -
+     - -5.7 (read back)
+     - -
+     - -
+     - -
    * - ``views-first``
      - hand-off views of the database of ``signoff-clean-b13b945``
      - -28.7 (read back)

@@ -163,3 +163,21 @@ reason = "Responses are OKAY or SLVERR only, so the low response bit is always 0
 [[rebuilt]]
 committed = "signoff/power_sources.toml"
 built     = "build/ashcroft_mdu/checks/base/power_sources.toml"
+
+# Hand-off views from the final database ('make views', run by 'make
+# signoff' before this configuration)
+[[rebuilt]]
+committed = "views/ashcroft_mdu.lef"
+built     = "build/views/ashcroft_mdu.lef"
+
+[[rebuilt]]
+committed = "views/ashcroft_mdu_*.lib"
+built     = "build/views/ashcroft_mdu_*.lib"
+
+[[rebuilt]]
+committed = "views/ashcroft_mdu_*_*.sdc"
+built     = "build/views/ashcroft_mdu_*_*.sdc"
+
+[[rebuilt]]
+committed = "views/ashcroft_mdu_macro_power.txt"
+built     = "build/views/ashcroft_mdu_macro_power.txt"
