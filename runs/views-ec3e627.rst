@@ -37,6 +37,15 @@ every build, and the committed copies were made by the same step
 (``make views-headers``) on this run's views. A configuration run of
 ``signoff run --only rebuilt`` with those copies as the build passed 11 of
 11 items. ``make signoff`` now builds the views before the sign-off run.
+
+``make views-check-bad`` on these views made the read-back check fail on
+both of its bad inputs, as it should:
+
+.. code-block:: text
+
+   FAIL .../renamed_pin.sdc does not read cleanly: Warning 363: renamed_pin.sdc line 38, pin 'u_merge_builder.stage_record[43]$_DFFE_PP_/CLK_renamed' not found.
+   FAIL ports with constrained paths and no arc in .../bad/ashcroft_mdu_slow.lib: res_valid
+   check failed on both bad inputs as it should
 The GDS, the netlists and the SPEF are built and not committed.
 
 The following table gives what the views hold.
@@ -70,5 +79,4 @@ The views come from a database that is not signed off (hold at FF,
 slew, clock slew and port window misses, ``runs/signoff-clean-ec3e627``).
 The flow has changed since that commit at the clock stage and at global
 route, so the next whole run will build different Liberty models and
-constraints, and ``rebuilt`` will show by how much. ``make views-check-bad``
-was not run on these views.
+constraints, and ``rebuilt`` will show by how much.
