@@ -16,15 +16,30 @@ HEVC encoder. The chip takes it as one flat ASAP7 hard block with 19 SRAM
 macros and an embedded thermal sensor. It runs its datapath on ``clk`` at
 941 ps and its AXI4-Lite slave on ``aclk`` at 1,882 ps, both from one
 source, and the sensor on an asynchronous 20 ns ``sensor_clk``. Its signals
-use M1 to M7, and its supply pins are VDD and VSS straps on M9, which the
-chip's bumps feed from above.
+are routed on M2 to M7, and its supply pins are VDD and VSS straps on M9,
+which the chip's bumps feed from above.
 
 The block is not signed off. The whole sign-off run from a clean checkout
-(``runs/signoff-clean-b13b945``) ended with SIGNOFF FAIL, and each of its
-open misses stands in ``signoff/pending``. Every measured figure below
-names the run that made it. The ports, streams and registers are given in
-the interface document, and the function, floorplan and timing in the
-specification.
+of commit ``ec3e627`` (``runs/signoff-clean-ec3e627``) ended with SIGNOFF
+FAIL, and its open misses are the following, each with its row in
+``signoff/pending``:
+
+* hold at FF, -5.7 ps on 17 endpoints, all of them on paths inside the
+  block (SS and TT pass);
+* slew over 320 ps on 7 pins at SS (3 at TT, 26 at FF, worst 350.7 ps);
+* clock slew over 60 ps on one pin, 82.7 ps at TT at the clock pin of
+  ``u_decision.res_valid``;
+* the ``clk`` port registers' window, 88.3 ps from the mean arrival at SS
+  against 47.05 ps, on 4 of 406 port registers.
+
+The run's ``rtl``, ``ir`` and ``record`` checks failed only on pending rows
+under which nothing failed any longer, and those rows have been removed.
+Its ``rebuilt`` check failed on the bump feed points, which were still
+those of the previous die (section 8.2). The hand-off views built from that
+run's final database are ``runs/views-ec3e627``. Every measured figure
+below names the run that made it. The ports, streams and registers are
+given in the interface document, and the function, floorplan and timing in
+the specification.
 
 2 Outline and layers
 ====================
@@ -32,36 +47,39 @@ specification.
 The die adds one row (0.27 um) above and below the core and 0.108 um on
 either side, so that the rails of the outermost rows and the cells' own
 rails stay inside the outline, on which chip assembly abuts blocks. The
-following table gives the current outline, from ``make floorplan`` of
-commit ``17e9e46`` (``runs/ir-bump-lattice``).
+following table gives the outline of the final database of
+``runs/signoff-clean-ec3e627``.
 
 ============== ===================================== ==========
 Figure         Value                                 Unit
 ============== ===================================== ==========
-Die            315.360 x 198.720, origin at (0, 0)   um
-Core           (0.108, 0.270) to (315.252, 198.450)  um
-Die area       62,668.3                              um2
-Core area      62,455.2                              um2
-Utilization    52.99                                 %
-Aspect         1.587
+Die            315.792 x 198.720, origin at (0, 0)   um
+Core           (0.108, 0.270) to (315.684, 198.450)  um
+Core size      315.576 x 198.180                     um
+Die area       62,754.2                              um2
+Core area      62,540.9                              um2
+Utilization    53.03 at the floorplan, 54.79 final   %
+Aspect         1.589
 ============== ===================================== ==========
 
-The routed database of ``runs/signoff-clean-b13b945``, and with it the
-hand-off views of section 10, still has the earlier outline of
-317.520 x 196.560 um with the core on the die. No routed pass of the
-current outline has been made.
+The final utilization counts 8,049 um2 of cells and 26,218 um2 of macros
+in the core, without fill. The abstract of ``runs/views-ec3e627`` has the
+same size, 315.792 by 198.72 um. The synthesis of ``ec3e627`` added about
+1% of cell area, so the floorplan made the die 0.432 um wider than the
+315.360 um of the commits before it.
 
 The SRAMs stand upright in a south and a north tier in the west and east
 zones, at the core edges, on the first M4 track grid point inside the core
 (0.144 um from the west and east die edges, 0.288 um from the south and
-north ones).
-The thermal sensor's centre lies at 40% of the die width and 55% of its
-height. The layers are used as follows.
+north ones). The thermal sensor's centre lies at 40% of the die width and
+55% of its height, at (126.34, 109.30) um, which the floorplan check of
+``runs/signoff-clean-ec3e627`` found 0.02 and 0.00 um off. The layers are
+used as follows.
 
 ========= ================================================================
 Layers    Use
 ========= ================================================================
-M1, M2    Standard cell rails and signals
+M1, M2    Standard cell rails, and signals on M2
 M3 to M7  Signals, and supply straps on M5, M6 and M7
 M4, M5    Signal pins at the edges (section 3)
 M8        Supply straps, 2 um wide, no signals
@@ -76,26 +94,29 @@ span of its edge that no macro within 1 um of the edge takes. The west and
 east groups therefore lie between the SRAM tiers, in the channels of the
 specification, section 7.2. Pins keep off every supply strap of their layer
 that ends within 1 um of the edge, with one pin spacing either side. The
-following table gives the pins per edge.
+following table gives the signal pins of the abstract of
+``runs/views-ec3e627`` by edge and layer, with the span of their centres
+along the edge.
 
-======= ================================================== ===== =====
-Edge    Ports                                              Pins  Layer
-======= ================================================== ===== =====
-West    ``ref_*``, ``cur_*``                               262   M4
-East    ``res_*``                                          66    M4
-North   ``col_*``, ``thermal_alert``                       68    M5
-South   ``s_axi_*``, ``clk``, ``aclk``, ``sensor_clk``,    151   M5
-        ``rst_n``, ``aresetn``, ``scan_en``,
-        ``scan_in``, ``scan_out``, ``test_mode``
-Total                                                      547
-======= ================================================== ===== =====
+======= ==================================== ===== ===== ===================
+Edge    Ports                                Pins  Layer Centres (um)
+======= ==================================== ===== ===== ===================
+West    ``ref_*``, ``cur_*``                 262   M4    y 85.356 to 113.388
+East    ``res_*``                            66    M4    y 85.356 to 113.388
+North   ``col_*``, ``thermal_alert``         68    M5    x 192.012 to 237.804
+South   ``s_axi_*``, ``clk``, ``aclk``,      151   M5    x 98.028 to 208.428
+        ``sensor_clk``, ``rst_n``,
+        ``aresetn``, ``scan_en``,
+        ``scan_in``, ``scan_out``,
+        ``test_mode``
+Total                                        547
+======= ==================================== ===== ===== ===================
 
-The counts follow from the port widths of the interface document,
-section 1. The floorplan check found all 547 signal pins on the side of
-their interface on the placed database of the current outline
-(``runs/ir-bump-lattice``), and the abstract of ``runs/views-first`` holds
-328 pins on M4 and 219 on M5. Pin coordinates come from the placer and are
-read from the abstract of the closing run.
+This gives 328 pins on M4 and 219 on M5, and no signal pin lies on another
+layer. The counts follow from the port widths of the interface document,
+section 1. The floorplan check of ``runs/signoff-clean-ec3e627`` found all
+547 signal pins on the side of their interface in the final database. Pin
+coordinates come from the placer and are read from the abstract.
 
 4 Clocks
 ========
@@ -118,7 +139,9 @@ The chip must deliver ``clk`` and ``aclk`` to the block's ports from one
 source with at most 10 ps of arrival difference. Paths between the two
 clocks are timed as synchronous paths, and the constraints add the 10 ps
 to their uncertainty, which gives 38 ps for setup and 18 ps for hold
-against 28 ps and 8 ps on every other path. The crossings between
+against 28 ps and 8 ps on every other path. The two ports lie 79.4 um
+apart on the south edge, ``clk`` at x = 98.028 um and ``aclk`` at
+x = 177.420 um (``runs/views-ec3e627``). The crossings between
 ``sensor_clk`` and ``clk`` go through two-flop synchronizers and need
 nothing of the chip.
 
@@ -127,61 +150,84 @@ nothing of the chip.
 
 Each clock has its own tree inside the block. The clock tree stage buffers
 the ``aclk`` port until the mean ``aclk`` latency at the registers reaches
-that of ``clk``, so that the two clocks still meet at the registers. The
-following table gives the insertion delays from the ports to the
-registers.
+that of ``clk``. In ``runs/signoff-clean-ec3e627`` it added 13 buffers,
+which gave 508.1 ps against 501.5 ps with placement parasitics. The
+following table gives the insertion delays from the ports to the register
+and SRAM clock pins on the final extracted wires at the slow corner, as the
+project's targets script reported them for that run.
 
-============== =========================== ===============================
-Clock          Insertion                   Run
-============== =========================== ===============================
-``clk``        470 to 605 ps, mean 529 ps  ``runs/signoff-clean-b13b945``
-``aclk``       558 to 585 ps               ``runs/signoff-first-pass``,
-                                           first pass
-``sensor_clk`` 229 to 277 ps               ``runs/signoff-first-pass``,
-                                           first pass
-============== =========================== ===============================
+============== ========== ================ ========= ==========
+Clock          Clock pins Insertion (ps)   Mean (ps) Spread (ps)
+============== ========== ================ ========= ==========
+``clk``        7,656      389.9 to 550.8   460.4     160.9
+``aclk``       172        498.8 to 506.0   502.1     7.2
+``sensor_clk`` 27         200.0 to 217.9   213.4     18.0
+============== ========== ================ ========= ==========
+
+On the final wires ``aclk`` arrives 41.7 ps later than ``clk`` on average.
+The sign-off timing counts both trees as built. Every path between the two
+clocks meets setup, and a ``clk`` to ``aclk`` read data path into
+``u_registers.read_data[17]`` misses hold by 1.4 ps at FF, one of the 17
+endpoints of section 1.
 
 The port budgets of section 6 count from the mean clock arrival at the
-port registers. In ``runs/signoff-clean-b13b945`` the ``clk`` port
-registers lay up to 60.1 ps from that mean at SS, 15 of 404 over the
-47.05 ps limit, which is an open miss. The later clock stage, with the
-SRAMs on the register tree and the clock gates' branches balanced, brings
-this to 17.7 ps at global route (``runs/cts-trial5-branch-balance``),
-which has not been routed yet.
+port registers. The sign-off clocks check measures how far each port
+register's clock arrival lies from that mean, and the following table gives
+its figures for mode ``func`` in ``runs/signoff-clean-ec3e627``.
+
+============== ============== ========= ======= ======= =======
+Clock          Port registers Limit     SS      TT      FF
+============== ============== ========= ======= ======= =======
+``clk``        406            47.05 ps  88.3 ps 81.5 ps 77.9 ps
+``aclk``       88             94.1 ps   2.7 ps  3.2 ps  3.8 ps
+``sensor_clk`` 2              1,000 ps  2.4 ps  1.1 ps  0.4 ps
+============== ============== ========= ======= ======= =======
+
+At every corner 4 of the 406 ``clk`` port registers lie outside the
+window, which is an open miss. The worst is ``u_ctu_buffer.cur_ready``, at
+515.6 ps against the mean of 427.4 ps at SS. The ``aclk`` and
+``sensor_clk`` port registers are well inside theirs. In mode ``shift``
+the window is 500 ps, and every port register lies inside it.
 
 5 Resets
 ========
 
 Each reset is asserted asynchronously at its domain's reset synchronizer
 and released through two further plain flops, so the logic leaves reset on
-a clock edge. The following table gives what each reset covers.
+a clock edge. The following table gives each domain's reset and the order
+in which it leaves it.
 
-============ ============================ =================================
-Reset        Clears                       Synchronized in
-============ ============================ =================================
-``rst_n``    ``clk`` domain and the       ``clk`` and ``sensor_clk``. The
-             sensor interface             ``clk`` domain leaves reset once
-                                          the ``sensor_clk`` side's release
-                                          has been synchronized back
-``aresetn``  ``aclk`` domain              ``aclk``
-============ ============================ =================================
+============== =========== ==================================================
+Domain         Reset       Leaves reset
+============== =========== ==================================================
+``sensor_clk`` ``rst_n``   When its synchronizer, on ``sensor_clk``, has
+                           passed the release of ``rst_n``
+``clk``        ``rst_n``   When its own synchronizer has passed the release
+                           and the ``sensor_clk`` side's release has been
+                           synchronized back into ``clk``
+``aclk``       ``aresetn`` When its synchronizer, on ``aclk``, has passed
+                           the release of ``aresetn``
+============== =========== ==================================================
 
 The chip runs all three clocks, asserts both resets and releases them. The
 two releases may come in either order, since each reset acts on its own
-domain only. ``sensor_clk`` must run while ``rst_n`` is released,
-otherwise the ``clk`` domain stays in reset. Every ``s_axi_*ready`` output
-stays low until both releases have been seen, and the stream ready outputs
-and ``res_valid`` stay low until the release of ``rst_n`` has reached both
-halves of the sensor interface. ``rst_n`` or ``aresetn`` alone may be
-asserted later, with the effects given in the interface document,
-section 5.3.
+domains only. ``sensor_clk`` must run while ``rst_n`` is released,
+otherwise the ``clk`` domain stays in reset. Every ``s_axi_*ready``
+output stays low until both releases have been seen, and the stream ready
+outputs and ``res_valid`` stay low until the release of ``rst_n`` has
+reached both halves of the sensor interface. ``rst_n`` or ``aresetn``
+alone may be asserted later, with the effects given in the interface
+document, section 5.3.
 
 The reset ports need no timing relation to the clocks. Inside the block
 the path from ``rst_n`` is bounded at 941 ps and that from ``aresetn`` at
-1,882 ps, without hold or removal checks. In the four-state run of the
-placed netlist (``runs/xcheck-placed``) both resets were held low for 40
-``clk`` cycles with all clocks running (``clk`` at 10 ns), and every
-control output was known from cycle 10 of the reset.
+1,882 ps, without hold or removal checks. In ``runs/signoff-clean-ec3e627``
+the recovery paths met these bounds with 921.6 ps (``rst_n``) and
+1,875.6 ps (``aresetn``) to spare at SS. The four-state run of the same
+run's final netlist held both resets low for 40 ``clk`` cycles with all
+clocks running (``clk`` at 10 ns), and every control output was known from
+cycle 10 of the reset to cycle 600. The same run without reset found them
+unknown from cycle 10, so the check is seen to fail.
 
 6 Port budgets
 ==============
@@ -190,12 +236,9 @@ The external delays below are the chip's share of each path. They count
 from the mean clock arrival at the block's port registers, and the minimum
 external delay is 0 ps on every interface. The block is timed with inputs
 driven by a BUFx2_ASAP7_75t_L and outputs loaded with 5 fF. The following
-table gives the budgets of the functional mode with the sign-off figure of
-``runs/signoff-clean-b13b945``. That run timed every port, but its record
-keeps the worst setup and hold paths only, so an interface without a
-figure has none recorded. The last column gives the worst setup slack per
-interface at global route, from ``runs/place-port-registers``, before
-routing and sign-off.
+table gives the budgets of mode ``func`` with the worst setup slack at SS
+and the worst hold slack at FF of each interface in
+``runs/signoff-clean-ec3e627``, the worst corners of every interface.
 
 .. list-table::
    :header-rows: 1
@@ -204,53 +247,61 @@ routing and sign-off.
      - Clock
      - Input delay, max / min (ps)
      - Output delay, max / min (ps)
-     - Sign-off (``runs/signoff-clean-b13b945``)
-     - Setup at global route, in / out (ps)
+     - Setup at SS, in / out (ps)
+     - Hold at FF, in / out (ps)
    * - ``ref_*``
      - ``clk``
      - 420 / 0
      - 420 / 0
-     - hold -2.6 ps at SS, ``ref_valid`` into ``u_window_loader.in_valid``
-       (open)
-     - +113.5 / +209.4
+     - +172.9 / +170.2
+     - +13.2 / +145.2
    * - ``cur_*``
      - ``clk``
      - 375 / 0
      - 375 / 0
-     - not recorded
-     - +153.8 / +269.9
+     - +169.5 / +138.4
+     - +10.3 / +213.4
    * - ``col_*``
      - ``clk``
      - 470 / 0
      - 470 / 0
-     - not recorded
-     - +167.2 / +121.5
+     - +53.5 / +183.0
+     - +9.6 / +110.5
    * - ``res_*``
      - ``clk``
      - 420 / 0
      - 420 / 0
-     - not recorded
-     - +152.6 / +253.0
+     - +74.2 / +235.4
+     - +0.8 / +58.2
    * - ``s_axi_*``
      - ``aclk``
      - 940 / 0
      - 940 / 0
-     - not recorded
-     - +578.3 / +586.3
+     - +648.9 / +549.0
+     - +8.7 / +41.7
    * - ``scan_in``, ``scan_out``
      - chain's clock
      - 40% of the period / 0
      - 40% of the period / 0
-     - not recorded
-     - not measured
+     - +241.1 / +208.1
+     - +0.5 / +49.7
 
-The worst setup path of the sign-off run (-28.7 ps) ends at the D pin of
-the result register ``u_decision.res_data[14]`` and is internal to the
-decision unit (``runs/place-port-registers``). The budgets rest on
-``at_mean_arrival`` of the sign-off kit's constraint procedures, which the
-chip does not have. The hand-off constraints of section 10 therefore name
-the chosen register's clock pin as ``-reference_pin`` of each budget, one
-file per mode and corner.
+No figure read for an interface is negative, at SS, TT or FF in either
+mode. The figures come from the run's list of the worst slack at every
+timing endpoint with the start of that path, since its path reports keep
+only the five worst paths of each path group and give nothing per
+interface. An output figure is the worst path to a port of the interface.
+An input figure is the worst of the endpoints whose own worst path starts
+at a port of the interface. A path from a port into an endpoint with a
+worse path from inside the block does not appear in that list, so the
+input figures were not read in full and a worse input path may exist. The
+17 endpoints of the hold miss all have their worst paths from registers
+inside the block.
+
+The budgets rest on ``at_mean_arrival`` of the sign-off kit's constraint
+procedures, which the chip does not have. The hand-off constraints of
+section 10 therefore name the chosen register's clock pin as
+``-reference_pin`` of each budget, one file per mode and corner.
 
 7 Thermal alert
 ===============
@@ -258,8 +309,10 @@ file per mode and corner.
 ``thermal_alert`` is a registered level in ``clk`` on the north edge, for
 the chip's power manager. It is valid at the port within 1,882 ps of the
 ``clk`` edge at the block's ``clk`` port, and it has no hold requirement,
-so the power manager takes it as a level. Its sign-off figure is not
-recorded.
+so the power manager takes it as a level. In
+``runs/signoff-clean-ec3e627`` the path from
+``u_sensor_interface.thermal_alert`` to the port met this bound with a
+slack of 1,137.3 ps at SS, 1,317.0 ps at TT and 1,416.4 ps at FF.
 
 The alert changes only at the end of a readout. A readout starts on a
 write to ``SENSOR_REQUEST`` or when the sampling interval of
@@ -328,35 +381,27 @@ The sign-off IR analysis feeds each bump at eight points, 2 um apart along
 the M9 strap under its pad, 192 points per rail in all. ``make
 update-power-sources`` writes them from the floorplan into
 ``signoff/power_sources.toml``. The limits are 3% per rail and 1% at the
-sensor's supply pins. The following table gives the drop of the routed
-clean-checkout run and that of the current grid.
+sensor's supply pins. The following table gives the static drop of the
+routed database of ``runs/signoff-clean-ec3e627`` at the power of
+section 8.3 (0.195 W on VDD).
 
-.. list-table::
-   :header-rows: 1
+=============== ========= ======== ========================================
+Figure          Drop      Limit    Worst pin
+=============== ========= ======== ========================================
+VDD drop        2.71%,    3%       ``ref_field[3].ref_bank[3]``, north-east
+                18.9 mV            SRAM, (307.288, 156.336) um
+VSS rise        2.27%,    3%       ``ref_field[0].ref_bank[0]``, south-west
+                15.9 mV            SRAM, (8.504, 42.192) um
+Sensor VDD      0.478%,   1%       Sensor supply pins
+                3.3 mV
+Sensor VSS      0.335%,   1%       Sensor supply pins
+                2.3 mV
+=============== ========= ======== ========================================
 
-   * - Run
-     - VDD drop
-     - VSS rise
-     - Sensor VDD
-     - Sensor VSS
-   * - Routed, ``runs/signoff-clean-b13b945``
-     - 3.55% (24.8 mV)
-     - 2.80% (19.6 mV)
-     - 2.07% (14.5 mV)
-     - 1.15% (8.0 mV)
-   * - Grid of ``17e9e46`` rebuilt on that database, ``runs/ir-bump-lattice``
-     - 2.62% (18.3 mV)
-     - 2.36% (16.5 mV)
-     - 0.42% (2.9 mV)
-     - 0.36% (2.5 mV)
-
-The worst VDD pin is at the east SRAM tier's corner
-(``ref_field[3].ref_bank[2]``, (309.16, 41.90) um) and the worst VSS pin
-at the west tier's (``ref_field[0].ref_bank[0]``, (8.36, 41.90) um). The
-figures of the current grid come from the grid rebuilt on the routed
-database of the earlier outline, whose lattice margins differ by about
-1 um from the current ones. The sign-off IR run of the closing run
-replaces them.
+The feed points of that run were computed for the previous die, 0.432 um
+narrower than the current one, and its ``rebuilt`` check failed on them.
+They have been regenerated for the current die since, and the drop has not
+been run on the new points yet.
 
 These figures are the block's own share of the drop, taken from an ideal
 supply at every feed point. The chip's drop from its supply to the bumps
@@ -365,13 +410,29 @@ adds to them, so the chip's budget must hold the sum.
 8.3 Power at the bench workload
 -------------------------------
 
-The sign-off power of ``runs/signoff-clean-b13b945`` is 195.9 mW at the
-typical corner, on the bench's sustained workload of 216,905 ``clk``
-cycles at 0.941 ns with the extracted parasitics. All
-197,681 pins are annotated with workload activity, and the IR solver reads
-0.196 W on VDD (``runs/ir-bump-lattice``). The specification's estimate
-was 152 to 192 mW (section 7.3). The SRAMs and the sensor enter the figure
-with the estimates of section 11.
+The sign-off power of ``runs/signoff-clean-ec3e627`` is 195.4 mW at the
+typical corner, on the bench's sustained workload of 204,107.7 ns
+(216,905 ``clk`` cycles at 0.941 ns) with the extracted parasitics, which
+is 39,890 nJ. All 193,895 pins are annotated with workload activity. The
+activity comes from a run without cell delays, so glitch power is left
+out. The specification's estimate was 152 to 192 mW (section 7.3). The
+following table gives the split by group.
+
+=============== ======== ==================================================
+Group           mW       Basis
+=============== ======== ==================================================
+Macros          169.4    112.05 added for the 20 macros (section 11) and
+                         57.4 from the SRAMs' own Liberty views
+Clock network   9.8      Liberty, workload activity
+Sequential      7.6      Liberty, workload activity
+Combinational   8.6      Liberty, workload activity
+Total           195.4
+=============== ======== ==================================================
+
+Of the 83.4 mW that Liberty gives without the added macro figures,
+71.3 mW is internal power, 9.6 mW switching power and 2.5 mW leakage. The
+SRAMs and the sensor enter the figure with the estimates of section 11, so
+the total and the IR drop of section 8.2 are estimates.
 
 9 Test
 ======
@@ -383,24 +444,25 @@ Every flop other than the six asynchronous reset stages is a scan flop,
 stitched after global placement into 16 chains that never cross a clock
 domain. The kit's scan flop has only an inverted output, so each stage
 inverts and a chain of odd length delivers its input inverted. The
-following table gives the chains of the placed database of
-``runs/place-811eebb``, 7,822 scan flops in all.
+following table gives the chains of the final database of
+``runs/signoff-clean-ec3e627``, 7,829 scan flops in all, with the length
+that the scan shift run traced on each.
 
-======================== ============== ===== ==============================
-Chains                   Clock          Flops ``scan_out`` against ``scan_in``
-======================== ============== ===== ==============================
-0, 4, 9                  ``clk``        544   Not inverted
-1 to 3, 5 to 8, 10 to 13 ``clk``        545   Inverted
-14                       ``aclk``       171   Inverted
-15                       ``sensor_clk`` 24    Not inverted
-======================== ============== ===== ==============================
+=========================== ============== ===== ==============================
+Chains                      Clock          Flops ``scan_out`` against ``scan_in``
+=========================== ============== ===== ==============================
+0, 1, 3, 4, 6, 7, 9, 10, 12 ``clk``        545   Inverted
+2, 5, 8, 11, 13             ``clk``        546   Not inverted
+14                          ``aclk``       170   Not inverted
+15                          ``sensor_clk`` 24    Not inverted
+=========================== ============== ===== ==============================
 
-The stitch cuts the 7,627 ``clk`` flops into 14 equal parts in placement
-order, which gives the lengths of chains 0 to 13. The scan shift run traced
-each chain from ``scan_in[k]`` to ``scan_out[k]`` and saw the stream
-repeated after the chain's length (``runs/scan-shift-93eaad6``). The shift
-run on the final database of ``runs/signoff-clean-b13b945`` passed through
-all 16 chains. Each scan port has a buffer at its pin.
+The stitch cuts the 7,635 ``clk`` flops into 14 parts in placement order,
+which gives the lengths of chains 0 to 13. The shift run on the final
+database traced each chain from ``scan_in[k]`` to ``scan_out[k]`` and saw
+the stream repeated after the chain's length, and it failed on chain 3
+alone when that chain was made one flop short. Each scan port has a buffer
+at its pin.
 
 9.2 Test controls
 -----------------
@@ -419,18 +481,23 @@ Port           Use
 
 In functional operation both are held at 0, and the functional sign-off
 sets them so. In shift both are 1, every clock port takes the 10 ns shift
-clock, and the resets are held inactive. The sensor never sees the shift
-clock, but the 24 flops of chain 15 beside it shift on ``sensor_clk``, so
-the tester drives that port as well. Both controls change only between
-shift and capture. The flow's constraints bound their paths inside the
-block at 6,000 ps (60% of the shift period) with no hold check, and the
-sign-off modes hold them constant. Each scan port takes 40% of its chain's
-clock period outside the block, which is 4,000 ps in shift.
+clock, and the resets are held inactive. The sensor's clock gate has its
+test enable tied low, so ``test_mode`` stops the sensor's clock and the
+sensor never sees the shift clock. The 24 flops of chain 15 beside it
+shift on the ungated ``sensor_clk``, so the tester drives that port as
+well. Both controls change only between shift and capture. The flow's
+constraints bound their paths inside the block at 6,000 ps (60% of the
+shift period) with no hold check, and the sign-off modes hold them
+constant. Each scan port takes 40% of its chain's clock period outside the
+block, which is 4,000 ps in shift.
 
-The sign-off run of ``runs/signoff-clean-b13b945`` timed the shift mode at
-a setup slack of +371.4 ps at SS and hold slacks of -2.6 ps at SS and
--14.4 ps at FF, which are open misses (``runs/views-first``). Capture is not a
-sign-off mode of the block.
+``runs/signoff-clean-ec3e627`` timed the shift mode at a setup slack of
++263.4 ps at SS, on the 941 ps bound of ``rst_n``, and hold slacks of
++3.7 ps at SS and -5.7 ps at FF, with 17 endpoints missing by 46.2 ps in
+all, as in mode ``func``. In that mode the scan ports had setup slacks of
++5,676.5 ps (``scan_in``) and +5,643.5 ps (``scan_out``) at SS and hold
+slacks of +0.5 ps and +49.7 ps at FF. Capture is not a sign-off mode of
+the block.
 
 10 Hand-off views
 =================
@@ -447,7 +514,8 @@ must then fail on renamed reference pins and on a model without the arc of
    * - File
      - Content
    * - ``ashcroft_mdu.gds``
-     - Layout, with the SRAM and sensor cells empty
+     - Layout, with the SRAM and sensor cells as references only, without
+       shapes
    * - ``ashcroft_mdu.lef``
      - Abstract: outline, 547 signal pins, VDD and VSS pins on M9,
        obstructions over M1 to M7 and on each M8 strap
@@ -465,70 +533,98 @@ must then fail on renamed reference pins and on a model without the arc of
    * - ``thermal_sensor.lef``, ``thermal_sensor_{ss,tt,ff}.lib``
      - The sensor's own views
    * - ``ashcroft_mdu_macro_power.txt``
-     - Macro power figures of section 11
+     - Macro power figures of section 11, each with its basis
    * - ``ashcroft_mdu_slacks.txt``
      - Worst slacks of the read-back check
 
-The only build so far (``runs/views-first``) came from the final database
-of ``runs/signoff-clean-b13b945``. Its outline, pins and M9 straps (13 VDD
-and 14 VSS) are those of the earlier outline, before the core inset, the
-centred lattice and the sensor bumps. The read-back worst slacks equal the
-sign-off run's in all 12 mode, corner and check figures (mode ``func`` at
-SS: setup -28.687 ps, hold -2.608 ps).
+The current build, ``runs/views-ec3e627``, came from the final database of
+``runs/signoff-clean-ec3e627``. Its GDS is the file whose DRC and LVS that
+run passed. The abstract has the outline of section 2, the pins of
+section 3, 12 VDD and 13 VSS straps on M9 as pins, obstructions over the
+whole block on the implant layers and M1 to M7, and one on each of the 35
+M8 strap shapes. The netlist without physical cells is the final stage's
+own, and the physical netlist adds 3,690 taps, 31,647 fillers and 81,063
+decaps. The constraints name ``u_merge_builder.stage_record[43]``
+(``clk``), ``u_registers.read_data[10]`` (``aclk``) and
+``u_sensor_interface.mode_sensor[1]`` (``sensor_clk``) as reference
+registers at the slow corner, the same as the sign-off run at SS. The
+register differs by corner, hence one file per mode and corner. The
+following table gives the read-back worst slacks, which equal the sign-off
+run's in all 12 figures.
+
+============ ============ ===========
+Mode, corner Setup (ps)   Hold (ps)
+============ ============ ===========
+func, slow   +18.436      +3.684
+func, typ.   +130.529     +1.967
+func, fast   +173.136     -5.719
+shift, slow  +263.355     +3.684
+shift, typ.  +425.703     +1.967
+shift, fast  +512.689     -5.719
+============ ============ ===========
+
+The kit's extraction rules hold a single process corner, and the flow's
+final stage extracts the routed design once with them. The views therefore
+carry one SPEF for every corner. It is the final stage's extraction and,
+but for its date line, equals the sign-off run's, which reads the same
+file at SS, TT and FF.
 
 The timing models carry neither the 5% timing derate nor the 10% on the
-SRAMs and the sensor. Of the 547 ports, 499 have arcs. The 48 without are
-the three clocks, ``scan_en`` and ``test_mode``, the 41 unread inputs and
-the two constant response bits. The following were not checked: the
-abstract in a chip-level route (the cut layers carry no obstruction), the
-models against flat timing in a context, the GDS beyond the final stage's
-own merge, and the constraints in a timer other than OpenSTA.
+SRAMs and the sensor. Of the 547 ports, 499 have arcs in both models
+(376 setup, 373 hold and 124 clock to output). The 48 without are the three
+clocks, ``scan_en`` and ``test_mode``, the 41 unread inputs and the two
+constant response bits. The sensor's views are copies of the project's
+own. ``make views-check-bad`` was not run on this build. The following were
+not checked either: the abstract in a chip-level route (the cut layers
+carry no obstruction), the models against flat timing in a context, and
+the constraints in a timer other than OpenSTA.
 
 11 Estimates
 ============
 
 The kit's SRAMs are abstract and have no power view, and the sensor's
 figure comes from its sheet. The locked limits
-(``signoff/ashcroft_mdu.limits.toml``) give the macros' power, and the
-hand-off views carry the same figures, listed in the following table.
+(``signoff/ashcroft_mdu.limits.toml``) give the power that sign-off adds
+for each macro, and the hand-off views of ``runs/views-ec3e627`` carry the
+same figures, listed in the following table.
 
 =================== ========= ======= ========= ==========================
 Macro               Instances mW each mW total  Basis
 =================== ========= ======= ========= ==========================
 fakeram_256x128     18        6.00    108.00    Estimate, no power view
 fakeram7_128x64     1         3.00    3.00      Estimate, no power view
-thermal_sensor      1         1.05    1.05      Sheet, 1.5 mA at 0.7 V
+thermal_sensor      1         1.05    1.05      Estimate from the sheet,
+                                                1.5 mA at 0.7 V
 Total                                 112.05
 =================== ========= ======= ========= ==========================
 
-The power of section 8.3 and the IR drop of section 8.2 rest on these
-figures and are estimates. The SRAMs have a single typical timing view and
-the sensor's sheet gives one delay for every corner, so both are derated
-by 10% each way, and every path through them is an estimate too. The kit
-ships no model of fakeram7_128x64, so the project provides one with the
-kit's ports (``tb/fakeram7_128x64_model.sv``) for simulation.
+Sign-off adds these figures to what the SRAMs' own Liberty views give,
+57.4 mW at the bench workload in ``runs/signoff-clean-ec3e627``, while the
+sensor's views give none. The power of section 8.3 and the IR drop of
+section 8.2 rest on these figures and are estimates. The SRAMs have a
+single typical timing view and the sensor's sheet gives one delay for
+every corner, so both are derated by 10% each way, and every path through
+them is an estimate too. The kit ships no model of fakeram7_128x64, so the
+project provides one with the kit's ports (``tb/fakeram7_128x64_model.sv``)
+for simulation.
 
-The views and the figures of ``runs/signoff-clean-b13b945`` come from a
-database that is not signed off. Its open misses that bear on the chip are
-setup at SS, hold at
-SS and FF, slew on 130 pins, the port registers' spread about the mean,
-the VDD drop and the sensor supply drop. The closing run replaces the
-following figures.
+The views and the figures of ``runs/signoff-clean-ec3e627`` come from a
+database that is not signed off, with the open misses of section 1. The
+closing run replaces the following figures.
 
-=========================== ================= ==============================
-Figure                      Value now         Run
-=========================== ================= ==============================
-Outline of the views        317.520 x 196.560 ``runs/views-first``
-                            um
-IR drop VDD / VSS           2.62% / 2.36%     ``runs/ir-bump-lattice``
-                            (rebuilt grid)
-Sensor supply VDD / VSS     0.42% / 0.36%     ``runs/ir-bump-lattice``
-                            (rebuilt grid)
-Power at the bench workload 195.9 mW          ``runs/signoff-clean-b13b945``
-``clk`` insertion           470 to 605 ps     ``runs/signoff-clean-b13b945``
-Port register spread        60.1 ps at SS     ``runs/signoff-clean-b13b945``
-Worst setup and hold        -28.7 ps, -2.6 ps ``runs/signoff-clean-b13b945``
-                            (SS), -14.4 ps
-                            (FF)
-Chain lengths               544, 545, 171, 24 ``runs/place-811eebb``
-=========================== ================= ==============================
+======================= ====================== ==============================
+Figure                  Value now              Run
+======================= ====================== ==============================
+Outline                 315.792 x 198.720 um   ``runs/signoff-clean-ec3e627``
+IR drop VDD / VSS       2.71% / 2.27%, on feed ``runs/signoff-clean-ec3e627``
+                        points of the previous
+                        die
+Sensor supply VDD / VSS 0.478% / 0.335%        ``runs/signoff-clean-ec3e627``
+Power, bench workload   195.4 mW               ``runs/signoff-clean-ec3e627``
+``clk`` insertion       389.9 to 550.8 ps      ``runs/signoff-clean-ec3e627``
+Port register window    88.3 ps at SS          ``runs/signoff-clean-ec3e627``
+Worst setup and hold    +18.4 ps (SS), -5.7 ps ``runs/signoff-clean-ec3e627``
+                        (FF)
+Chain lengths           545, 546, 170, 24      ``runs/signoff-clean-ec3e627``
+Read-back worst slacks  as the sign-off run's  ``runs/views-ec3e627``
+======================= ====================== ==============================
