@@ -574,9 +574,9 @@ SRAMs and the sensor. Of the 547 ports, 499 have arcs in both models
 (376 setup, 373 hold and 124 clock to output). The 48 without are the three
 clocks, ``scan_en`` and ``test_mode``, the 41 unread inputs and the two
 constant response bits. The sensor's views are copies of the project's
-own. ``make views-check-bad`` was not run on this build. The following were
-not checked either: the abstract in a chip-level route (the cut layers
-carry no obstruction), the models against flat timing in a context, and
+own. ``make views-check-bad`` failed on both bad inputs with these views,
+as it should (``runs/views-ec3e627``). The following were not checked:
+the abstract in a chip-level route (the cut layers carry no obstruction), the models against flat timing in a context, and
 the constraints in a timer other than OpenSTA.
 
 11 Estimates
