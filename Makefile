@@ -269,6 +269,20 @@ signoff: final power-sources
 	echo "every sign-off step passed"
 
 # ------------------------------------------------------------------------------
+# Mutant proofs
+# ------------------------------------------------------------------------------
+
+# Equivalence of the surviving mutants with the RTL by k-induction, and the
+# same proofs on changes that are not equivalent, which they must reject
+.PHONY: formal
+formal:
+	python3 $(ROOT)/formal/miter.py --out $(ROOT)/build/formal
+
+.PHONY: formal-bad
+formal-bad:
+	python3 $(ROOT)/formal/miter.py --bad --out $(ROOT)/build/formal
+
+# ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
 

@@ -162,6 +162,14 @@ not reach that stage or measure that figure.
      - -
      - -
      - -
+   * - ``bench-survivors-formal``
+     - equivalence proofs of the surviving mutants (3 of 3 proved)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
    * - ``cts-trial3-sram-hang``
      - clock tree with the SRAMs on register leaves (stopped)
      - -432.3

@@ -1,0 +1,168 @@
+..
+   ==========================================================================
+   bench-survivors-formal.rst
+   Equivalence proofs of the surviving mutants
+   ==========================================================================
+
+===========================================
+Equivalence proofs of the surviving mutants
+===========================================
+
+The three mutants that survive ``runs/bench-survivors`` had been argued
+equivalent from the RTL only. Each now has a formal run of its own in
+``formal/miter.py`` (``make formal``), and all three are proved equal to
+the RTL by k-induction. The bench is unchanged, because no mutant turned
+out to be observable.
+
+Method
+======
+
+The proof reads the RTL as the mutants check does (yosys-slang, ``proc``,
+``flatten``, ``opt_expr -mux_undef``), once as it is and once with the
+mutant: a one-line edit of a copy of the source, or for the clock gate the
+changed pin in the model. Only the modules that the mutant can reach are
+kept. Every other module, and every SRAM, is cut out: its outputs become
+inputs shared by both copies, and its inputs are compared. An SRAM's
+address and write enable are compared only with ``ce``, and its write data
+only with ``ce`` and ``we``, because the macro reads them only then. Since
+the cut modules are the same in both designs and see the same inputs,
+equality at the cut carries to the block's outputs. Each kit ICG is
+replaced by the enable it applies: a register behind it loads on ``clk``
+when ``ENA`` or ``SE`` is high. Reads past the end of an array are 0 in
+both copies, as in the netlist that the mutants check draws from.
+
+Both copies start from one arbitrary state, with the core reset asserted
+in the first cycle, since the design is used only after a reset. From then
+on every input is free, later resets included. The wrapper
+asserts in every cycle that every output and every register of the two
+copies are equal, apart from a listed set of registers. Each of these has
+an invariant instead, which says that it may differ only where nothing
+reads it. A few invariants of the design itself (for example that the rows
+of a pass follow each other through the array stages) complete the
+induction. SymbiYosys proves all assertions together by k-induction with
+Yices (``smtbmc``): the base case from the start to depth k, and the
+induction step over k cycles.
+
+.. code-block:: text
+
+   read_slang --top ashcroft_mdu -j 1 --single-unit --compat vcs --ignore-timing
+     --ignore-assertions --unroll-limit 100000 --blackboxed-module ... rtl/*.sv
+   proc; flatten; memory_map; opt_expr -mux_undef -mux_bool; opt_clean
+   [options] mode prove, depth k   [engines] smtbmc yices
+   [script] read_json model.json; read_verilog -formal proof.sv; prep -top proof
+
+Results
+=======
+
+The following table gives the outcome of each survivor. Times are
+wall-clock at two processes (base case and induction side by side) with
+Yosys 0.69, SBY 0.68 and Yices 2.7.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 28 12 30
+
+   * - Mutant
+     - Modules kept
+     - Depth
+     - Outcome
+   * - ``mdu_sequencer.sv:226`` (draw 1), ``forward_above_right`` reduced to
+       ``search_width == 2``
+     - sequencer, merge builder
+     - 4
+     - proved, 90 s
+   * - ``mdu_clock_gate.sv:13`` (draw 14), ``SE`` of the SAD array's gate
+       inverted, so the gate is held open
+     - sequencer, SAD array and lanes, decision
+     - 2
+     - proved with ``scan_en`` at 0, 7 min
+   * - ``mdu_sequencer.sv:511`` (control draw 97), ``weights_active`` reset
+       to 1
+     - sequencer, SAD array and lanes, decision, window loader, bank
+       select, current-CTU buffer
+     - 2
+     - proved with ``scan_en`` at 0, 16 min
+
+Above-right forwarding. The mutant's flag differs from the RTL's only when
+the next CTU has no above-right neighbour in the window of the search
+(``next_above_right`` is 0), so the registered flag, the ``above_right``
+register that it selects and stage entry 2 of the merge loop differ only
+where the entry is not valid, or where the register is read from the SRAM
+again before it is compared. Every output of the two modules and every
+other register is equal in every cycle.
+
+SAD array gate. The mutant inverts the gate's test enable, so with
+``scan_en`` at 0 the gate is held open. ``scan_en`` is held at 0 for the
+proof, as in functional operation (specification, section 6.3). Proved:
+every output of the sequencer, the SAD array and the decision, and every
+register other than the broadcast copies, the minimum tree, the lane
+pipelines and the decision's cost stage, is equal in every cycle. Those
+registers are equal whenever a valid row or cost reads them: the copies
+while no row is past stage 3, each lane's pipeline ahead of its next live
+row (which begins a pass and clears the block sum at line 0), the tree and
+the cost stage whenever their valid bit is set. The mutant changes only
+which idle cycles load these registers, so only power shows it. With
+``scan_en`` at 1 (mode ``shift``) the mutant's gate follows its enable
+while the RTL's is held open; that case was not proved.
+
+Weights after reset. The mutant starts a weight sweep of up to 34 cycles at
+every reset. The window loader is kept, because its ``field_loaded`` needs
+4,096 beats after a reset: while the sweep and its writes last, the loader
+is still in the first word of field 0, so no CTU can begin and the RTL's
+sequencer stays idle. What the sweep leaves behind differs only where it is
+not read: bank 0 of the rate weights until the first candidate pass
+rewrites it in every lane, the sequencer's gated registers until the
+first weight sweep of the RTL reloads them, the bank select, the array
+stages and the lane pipelines ahead of the first row, and the SRAM
+addresses while ``ce`` is low. ``scan_en`` is held at 0, as for the
+clock gate. Every output of the seven modules and every other register is
+equal in every cycle.
+
+Bad inputs
+==========
+
+Each proof was run once on a change that is not equivalent, and rejected
+it (``make formal-bad``):
+
+.. code-block:: text
+
+   forward_above_right_lost (forward_above_right stuck at 0): UNKNOWN
+     induction step fails at read_above_right equal, and at
+     forward_above_right_q equal or next_above_right_q low
+     base case to depth 4 passes: the first CTU whose above-right block is
+     its own predecessor lies deeper than 4 cycles
+   sad_gate_closed (ENA of the SAD array's gate stuck at 0): UNKNOWN
+     induction step fails at the broadcast copy invariant
+   weights_active_reset_unloaded (the mutant, with the window loader cut
+   out, so that field_loaded is free): see the make log
+
+Figures
+=======
+
+The following table compares the survivors before and after this run. The
+sign-off mutants check counts as before, since its own prover stops after
+about a minute; ``signoff run signoff/ashcroft_mdu.toml --only
+bench,coverage,mutants -j 1`` on this RTL passed with the same three
+survivors (16 of 16 bench runs, mutants check 913 s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``bench-survivors``
+     - This run
+   * - Mutants caught (signoff)
+     - 28 of 30, control 19 of 20
+     - 28 of 30, control 19 of 20
+   * - Survivors proved equivalent
+     - 0 of 3
+     - 3 of 3
+   * - Survivors open
+     - 3
+     - 0
+
+Not checked
+===========
+
+* The clock gate and weights reset mutants with ``scan_en`` at 1.
+* The proofs hold for ``LANES`` = 8 and the RTL only, not for the netlists.
