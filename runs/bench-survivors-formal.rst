@@ -70,12 +70,12 @@ Yosys 0.69, SBY 0.68 and Yices 2.7.0.
        ``search_width == 2``
      - sequencer, merge builder
      - 4
-     - proved, 90 s
+     - proved, 100 s
    * - ``mdu_clock_gate.sv:13`` (draw 14), ``SE`` of the SAD array's gate
        inverted, so the gate is held open
      - sequencer, SAD array and lanes, decision
      - 2
-     - proved with ``scan_en`` at 0, 7 min
+     - proved with ``scan_en`` at 0, 8 min
    * - ``mdu_sequencer.sv:511`` (control draw 97), ``weights_active`` reset
        to 1
      - sequencer, SAD array and lanes, decision, window loader, bank
@@ -134,7 +134,12 @@ it (``make formal-bad``):
    sad_gate_closed (ENA of the SAD array's gate stuck at 0): UNKNOWN
      induction step fails at the broadcast copy invariant
    weights_active_reset_unloaded (the mutant, with the window loader cut
-   out, so that field_loaded is free): see the make log
+   out, so that field_loaded is free): UNKNOWN
+     induction step fails at read_row equal at the loader's inputs
+
+In every case the base case passes to the proof's depth, so the rejection
+is a failed induction step and not a trace from reset; the first
+difference at an output lies deeper than 2 to 4 cycles.
 
 Figures
 =======
