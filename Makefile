@@ -50,6 +50,11 @@ ECO_SESSIONS = \
     RUN_LOG_NAME_STEM=5_6_eco_check_slow $(ECO_RUN) && \
   $(ORFS) CORNERS=fast ECO_ROUTE=0 ECO_REPAIR=0 ECO_INPUT=5_route.odb ECO_OUTPUT= \
     RUN_LOG_NAME_STEM=5_6_eco_check_fast $(ECO_RUN)
+# Placement runs on 4 threads whatever NUM_CORES says. At 8 threads the
+# initial placement's solver took another path in two clean checkouts of
+# one commit, and the placements differed; at 4 it repeated bit for bit.
+PLACE_THREADS = 4
+ORFS_PLACE = $(ORFS) NUM_CORES=$(PLACE_THREADS)
 ORFS_GRT   = $(ORFS) HOLD_SLACK_MARGIN=$(call flow_value,GRT_HOLD_SLACK_MARGIN) \
              SETUP_SLACK_MARGIN=$(call flow_value,GRT_SETUP_SLACK_MARGIN)
 
@@ -125,8 +130,8 @@ endef
 
 $(eval $(call stage,synth,SYNTH_INPUTS,SYNTH_SETTINGS,,clean_synth do-yosys-canonicalize do-yosys do-1_synth,$(RESULTS)/1_synth.odb,$(ORFS_SYNTH)))
 $(eval $(call stage,floorplan,FLOORPLAN_INPUTS,FLOORPLAN_SETTINGS,synth,do-floorplan,$(RESULTS)/2_floorplan.odb))
-$(eval $(call stage,global-place,GLOBAL_INPUTS,GLOBAL_SETTINGS,floorplan,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,$(RESULTS)/3_3_place_gp.odb))
-$(eval $(call stage,place,PLACE_INPUTS,PLACE_SETTINGS,global-place,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,$(RESULTS)/3_place.odb))
+$(eval $(call stage,global-place,GLOBAL_INPUTS,GLOBAL_SETTINGS,floorplan,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,$(RESULTS)/3_3_place_gp.odb,$(ORFS_PLACE)))
+$(eval $(call stage,place,PLACE_INPUTS,PLACE_SETTINGS,global-place,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,$(RESULTS)/3_place.odb,$(ORFS_PLACE)))
 $(eval $(call stage,cts,CTS_INPUTS,CTS_SETTINGS,place,do-4_1_cts do-4_cts,$(RESULTS)/4_cts.odb))
 $(eval $(call stage,global-route,ROUTE_INPUTS,ROUTE_SETTINGS,cts,do-5_1_grt,$(RESULTS)/5_1_grt.odb,$(ORFS_GRT)))
 $(eval $(call stage,route,ROUTE_INPUTS,ROUTE_SETTINGS,global-route,do-5_2_route do-5_3_fillcell,$(RESULTS)/5_3_fillcell.odb))

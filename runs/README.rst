@@ -275,6 +275,14 @@ not reach that stage or measure that figure.
      - -
      - 1,034 (router, 30% of its first pass; 756,867 with extraction in the session)
      - -
+   * - ``place-repeat-8-threads``
+     - placement of two clean checkouts at 8 threads compared
+     - -
+     - -
+     - -
+     - 20% (both, global placement's stop)
+     - -
+     - -
    * - ``views-ec3e627``
      - hand-off views of the database of ``signoff-clean-ec3e627``, committed
      - +18.4 (read back)
