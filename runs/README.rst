@@ -280,7 +280,7 @@ not reach that stage or measure that figure.
      - -
      - -
      - -
-     - 20% (both, global placement's stop)
+     - -
      - -
      - -
    * - ``views-ec3e627``
