@@ -289,7 +289,8 @@ M7 straps, apart from the SAD array's mesh, fed by a dedicated VDD and VSS
 bump over it. Each of these pads lands only on an M9 riser of the sensor's
 own branch, which continues to the nearest lattice bump of its rail and
 carries no other load. The two lattice sites whose pads would come within
-9 um of the sensor bumps are left out.
+9 um of the sensor bumps move 25 um east along their rows, onto the next
+M9 strap of their rail, and keep feeding the SAD array around the sensor.
 
 The chip's bump map must place the following bumps over the block and tie
 them to the chip's VDD and VSS. The pad centres are in block coordinates of
@@ -303,21 +304,25 @@ the current outline (specification, section 7.3).
      - Pad centres (um)
    * - Lattice
      - VDD
-     - x = 26.43 + 50i, y = 11.86 + 50j, i = 0 to 5, j = 0 to 3
+     - x = 26.65 + 50i, y = 11.86 + 50j, i = 0 to 5, j = 0 to 3
    * - Lattice
      - VSS
-     - x = 38.93 + 50i, y = 36.86 + 50j, i = 0 to 5, j = 0 to 3
-   * - Left out
-     - VDD, VSS
-     - (126.43, 111.86) and (138.93, 136.86)
+     - x = 39.15 + 50i, y = 36.86 + 50j, i = 0 to 5, j = 0 to 3
+   * - Moved
+     - VDD
+     - (126.65, 111.86) to (151.65, 111.86)
+   * - Moved
+     - VSS
+     - (139.15, 136.86) to (164.15, 136.86)
    * - Sensor
      - VDD
-     - (113.93, 96.80), landing on the riser at x = 120.18
+     - (114.15, 96.80), landing on the riser at x = 120.40
    * - Sensor
      - VSS
-     - (126.43, 121.80), landing on the riser at x = 132.68
+     - (126.65, 121.80), landing on the riser at x = 132.90
 
-This gives 23 lattice bumps and one sensor bump per rail. Without the
+This gives 24 lattice bumps, one of them moved, and one sensor bump per
+rail. Without the
 sensor bumps the sensor is fed only through its joins to the lattice, and
 its 1% limit is not met.
 
@@ -325,7 +330,7 @@ its 1% limit is not met.
 -----------
 
 The sign-off IR analysis feeds each bump at eight points, 2 um apart along
-the M9 strap under its pad, 192 points per rail in all. ``make
+the M9 strap under its pad, 200 points per rail in all. ``make
 update-power-sources`` writes them from the floorplan into
 ``signoff/power_sources.toml``. The limits are 3% per rail and 1% at the
 sensor's supply pins. The following table gives the drop of the routed

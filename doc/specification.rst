@@ -533,11 +533,18 @@ these pads lands only on an M9 riser of the sensor's own branch, which
 crosses an M8 landing strap on the sensor's M7 straps under the pad. The
 riser continues to the nearest lattice bump of its rail, so that each net is
 in one piece within the block; no other load hangs on it. The two sensor
-bumps stand 12.5 um south (VDD) and north (VSS) of the sensor centre, and
-the lattice sites whose pads would come within 9 um of them are left out.
+bumps stand 12.5 um south (VDD) and north (VSS) of the sensor centre.
 
-The integration notes state the lattice and the sensor bumps as the
-block's bump requirement, which is given in the following table for the
+A lattice site whose pad would come within 9 um of a sensor pad is not
+left out. It moves half a pitch (25 um) along its row onto the next M9
+strap of its rail, to the east where that keeps 9 um from every other pad,
+else to the west. One VDD and one VSS site move east, so that the SAD array
+around the sensor keeps a bump of each rail beside it. Left out, the VDD
+site would leave the lanes north-east of the sensor 35 to 50 um from the
+nearest VDD bump.
+
+The integration notes state the lattice, its moved sites and the sensor
+bumps as the block's bump requirement, which is given in the following table for the
 current outline (block coordinates, pad centres).
 
 .. list-table::
@@ -548,19 +555,22 @@ current outline (block coordinates, pad centres).
      - Pad centres (um)
    * - Lattice
      - VDD
-     - x = 26.43 + 50i, y = 11.86 + 50j, i = 0 to 5, j = 0 to 3
+     - x = 26.65 + 50i, y = 11.86 + 50j, i = 0 to 5, j = 0 to 3
    * - Lattice
      - VSS
-     - x = 38.93 + 50i, y = 36.86 + 50j, i = 0 to 5, j = 0 to 3
-   * - Left out
-     - VDD, VSS
-     - (126.43, 111.86) and (138.93, 136.86)
+     - x = 39.15 + 50i, y = 36.86 + 50j, i = 0 to 5, j = 0 to 3
+   * - Moved
+     - VDD
+     - (126.65, 111.86) to (151.65, 111.86)
+   * - Moved
+     - VSS
+     - (139.15, 136.86) to (164.15, 136.86)
    * - Sensor
      - VDD
-     - (113.93, 96.80), landing on the riser at x = 120.18
+     - (114.15, 96.80), landing on the riser at x = 120.40
    * - Sensor
      - VSS
-     - (126.43, 121.80), landing on the riser at x = 132.68
+     - (126.65, 121.80), landing on the riser at x = 132.90
 
 8 Timing
 ========

@@ -122,30 +122,59 @@ proc sensor_sites {} {
   return $sites
 }
 
-# Regular bump sites as {net x y} in database units. Sites whose pads would
-# come within 9 um of a sensor pad, closer than lattice neighbours stand, are
-# left out.
+# Whether a 16 um pad at x y keeps the lattice spacing, 9 um edge to edge,
+# from every site in the list
+proc pad_clear {x y sites} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach site $sites {
+    if {max(abs($x - [lindex $site 1]), abs($y - [lindex $site 2])) < 25 * $dbu} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Regular bump sites as {net x y moved} in database units. A lattice site
+# whose pad would come within 9 um of a sensor pad moves half a pitch along
+# its row, onto the next M9 strap of its rail, east if that clears every other
+# pad and else west. Removing it would leave the SAD array around the sensor
+# 35 to 50 um from the nearest bump of that rail.
 proc bump_sites {} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
+  set die   [$block getDieArea]
   lassign [bump_lattice] x0 y0 columns rows pitch shift_x shift_y
   set sensor [sensor_sites]
   set sites {}
+  set blocked {}
   foreach net_name {VDD VSS} dx [list 0 $shift_x] dy [list 0 $shift_y] {
     for {set row 0} {$row < $rows} {incr row} {
       for {set column 0} {$column < $columns} {incr column} {
         set x [expr {$x0 + $dx + $column * $pitch}]
         set y [expr {$y0 + $dy + $row * $pitch}]
-        set clear 1
-        foreach site $sensor {
-          if {max(abs($x - [lindex $site 1]), abs($y - [lindex $site 2])) < 25 * $dbu} {
-            set clear 0
-          }
-        }
-        if {$clear} {
-          lappend sites [list $net_name $x $y]
+        if {[pad_clear $x $y $sensor]} {
+          lappend sites [list $net_name $x $y 0]
+        } else {
+          lappend blocked [list $net_name $x $y]
         }
       }
+    }
+  }
+
+  foreach site $blocked {
+    lassign $site net_name x y
+    set placed 0
+    foreach step [list [expr {$pitch / 2}] [expr {-$pitch / 2}]] {
+      set moved_x [expr {$x + $step}]
+      set inside  [expr {$moved_x - 8 * $dbu >= [$die xMin] && $moved_x + 8 * $dbu <= [$die xMax]}]
+      if {!$placed && $inside && [pad_clear $moved_x $y [concat $sensor $sites]]} {
+        lappend sites [list $net_name $moved_x $y 1]
+        set placed 1
+      }
+    }
+    if {!$placed} {
+      utl::error FLW 939 [format "%s lattice site at (%.2f, %.2f) um clears the sensor pads neither east nor west" \
+        $net_name [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     }
   }
   return $sites

@@ -74,12 +74,13 @@ foreach site [sensor_sites] {
     }
   }
 
-  # Nearest lattice bump of the rail, and a free row under its pad
+  # Lattice bump of the rail with the shortest riser and feeder, and a free
+  # row under its pad
   set best {}
   foreach bump [bump_sites] {
     lassign $bump bump_net x y
     if {$bump_net eq $net_name} {
-      set distance [expr {hypot($x - $column, $y - $pad_y)}]
+      set distance [expr {abs($x - $column) + abs($y - $pad_y)}]
       if {$best eq "" || $distance < [lindex $best 0]} {
         set best [list $distance $x $y]
       }
