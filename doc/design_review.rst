@@ -151,7 +151,12 @@ it gave:
        database reads 2.62% and 2.36% (``runs/ir-bump-lattice``). Its
        routed pass drops 3.32% at a SAD lane beside the sensor, where two
        lattice sites give way to the sensor bumps, and 2.26% on VSS
-       (``runs/signoff-clean-4ec4efd``)
+       (``runs/signoff-clean-4ec4efd``). Those sites now move 25 um east,
+       and the sensor grid's edges lie between rails, so the row above the
+       sensor keeps its via stacks. The grid rebuilt so on the routed
+       database of ``ec3e627`` reads 2.71% and 2.27%, worst at the east
+       tier corner, and at most 1.54% (VDD) within 10 um of the sensor's
+       halo (``runs/ir-sensor-bumps``)
    * - DR-12
      - serious
      - The sensor on the shared mesh in the hot array drops 2.3 to 2.9%

@@ -334,7 +334,7 @@ the M9 strap under its pad, 200 points per rail in all. ``make
 update-power-sources`` writes them from the floorplan into
 ``signoff/power_sources.toml``. The limits are 3% per rail and 1% at the
 sensor's supply pins. The following table gives the drop of the routed
-clean-checkout run and that of the current grid.
+clean-checkout runs and of the grids rebuilt on their databases.
 
 .. list-table::
    :header-rows: 1
@@ -354,14 +354,32 @@ clean-checkout run and that of the current grid.
      - 2.36% (16.5 mV)
      - 0.42% (2.9 mV)
      - 0.36% (2.5 mV)
+   * - Routed, ``runs/signoff-clean-4ec4efd``
+     - 3.32% (23.2 mV)
+     - 2.26%
+     - 0.48%
+     - 0.33%
+   * - Routed database of ``ec3e627``, lattice sites left out,
+       ``runs/ir-sensor-bumps``
+     - 2.71% (18.9 mV)
+     - 2.27% (15.9 mV)
+     - 0.48% (3.3 mV)
+     - 0.34% (2.3 mV)
+   * - Same database, sites moved and sensor grid edges drawn in,
+       ``runs/ir-sensor-bumps``
+     - 2.71% (18.9 mV)
+     - 2.27% (15.9 mV)
+     - 0.48% (3.3 mV)
+     - 0.34% (2.3 mV)
 
-The worst VDD pin is at the east SRAM tier's corner
-(``ref_field[3].ref_bank[2]``, (309.16, 41.90) um) and the worst VSS pin
-at the west tier's (``ref_field[0].ref_bank[0]``, (8.36, 41.90) um). The
-figures of the current grid come from the grid rebuilt on the routed
-database of the earlier outline, whose lattice margins differ by about
-1 um from the current ones. The sign-off IR run of the closing run
-replaces them.
+On the database of ``ec3e627`` the worst VDD pin is at the corner of the
+east SRAM tier (``ref_field[3].ref_bank[3]``, (307.29, 156.34) um) and the
+worst VSS pin at the west tier's (``ref_field[0].ref_bank[0]``, (8.50,
+42.19) um). Within 10 um of the sensor's halo the VDD drop is at most
+10.8 mV (1.54%) with the current bump map and grid, against 13.4 mV
+(1.91%) with the lattice sites left out. The routed run of ``4ec4efd``
+had its worst VDD pin in that ring, at (131.81, 126.36) um. The sign-off
+IR run of the closing run replaces these figures.
 
 These figures are the block's own share of the drop, taken from an ideal
 supply at every feed point. The chip's drop from its supply to the bumps

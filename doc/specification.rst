@@ -528,7 +528,10 @@ the sensor supply pins.
 The sensor cannot reach 1% on the shared mesh inside the hot array, nor
 through a branch to a lattice bump that it shares with the mesh. Its supply
 pins (M5 stripes) are fed by their own M6 and M7 straps, kept apart from the
-array's mesh, and by a dedicated VDD and VSS bump over the sensor. Each of
+array's mesh, and by a dedicated VDD and VSS bump over the sensor. This
+sensor grid covers the sensor and its 5 um halo, except that its south and
+north edges are drawn in to the midpoint between two rails, so that the
+rows beside the halo keep their via stacks to M5. Each of
 these pads lands only on an M9 riser of the sensor's own branch, which
 crosses an M8 landing strap on the sensor's M7 straps under the pad. The
 riser continues to the nearest lattice bump of its rail, so that each net is

@@ -267,6 +267,16 @@ not reach that stage or measure that figure.
      - -
      - -
      - -
+   * - ``ir-sensor-bumps``
+     - static IR drop on the routed database of ``ec3e627`` with the grid
+       rebuilt, lattice sites moved aside for the sensor bumps and the
+       sensor grid's edges drawn in
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Layout pictures: ``place-811eebb.png`` and ``place-811eebb-congestion.png``
 (placement), ``route-first-pass.png`` (signal routing of the second routed
