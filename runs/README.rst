@@ -275,7 +275,8 @@ not reach that stage or measure that figure.
      - -
      - -
      - -
-     - -
+     - 13 (sign-off routing check of the rebuilt grid, all at the new via
+       stacks under the old wiring)
      - -
 
 Layout pictures: ``place-811eebb.png`` and ``place-811eebb-congestion.png``
