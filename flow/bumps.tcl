@@ -137,8 +137,8 @@ proc pad_clear {x y sites} {
 # Regular bump sites as {net x y moved} in database units. A lattice site
 # whose pad would come within 9 um of a sensor pad moves half a pitch along
 # its row, onto the next M9 strap of its rail, east if that clears every other
-# pad and else west. Removing it would leave the SAD array around the sensor
-# 35 to 50 um from the nearest bump of that rail.
+# pad and else west. Left out, the VDD site over the sensor would leave the
+# SAD lanes north-east of it 35 to 50 um from the nearest VDD bump.
 proc bump_sites {} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
