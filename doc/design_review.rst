@@ -147,7 +147,12 @@ it gave:
      - passed: VDD drops 2.71% at the north-east SRAM and VSS rises 2.27%
        (``runs/signoff-clean-ec3e627``, on bump feed points computed for
        the previous die, 0.432 um narrower), against 3.55% and 2.80% with
-       the first grid (``runs/signoff-clean-b13b945``)
+       the first grid (``runs/signoff-clean-b13b945``). The lattice sites
+       beside the sensor now move 25 um east instead of being left out, and
+       the sensor grid's edges lie between rails, so the row above the
+       sensor keeps its via stacks: with the grid rebuilt so on the same
+       database, VDD reads at most 1.54% within 10 um of the sensor's halo,
+       against 1.91% (``runs/ir-sensor-bumps``); not yet routed
    * - DR-12
      - serious
      - The sensor on the shared mesh in the hot array drops 2.3 to 2.9%
