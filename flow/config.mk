@@ -110,12 +110,15 @@ export MAX_ROUTING_LAYER      = M7
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
-# Hold is repaired to 10 ps after the tree. After global route only real
-# misses are repaired, with 2 ps to spare: at 10 ps the repair stalled on
-# endpoints whose setup allows no more delay (+3.2 ps, 850 buffers without
-# gain). What routing moves is left to the ECO stage, on extracted wires.
+# Hold is repaired to 10 ps after the tree and again after global route. The
+# routed clock branches come earlier than global route estimates them, each
+# by its own amount, and with 2 ps to spare there 17 register paths missed
+# hold at FF after routing, most by the 6 to 9 ps that routing took.
 export HOLD_SLACK_MARGIN      = 10
-export GRT_HOLD_SLACK_MARGIN  = 2
+export GRT_HOLD_SLACK_MARGIN  = 10
+# The clk inputs get 10 ps more at global route, for the register that their
+# budgets count from in the flow (post_cts.tcl).
+export GRT_INPUT_HOLD_MARGIN  = 10
 # Setup is repaired at global route with 40 ps to spare: the second routed
 # pass lost 35 ps on its worst path between global route and extraction.
 export GRT_SETUP_SLACK_MARGIN = 40

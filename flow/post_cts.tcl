@@ -377,3 +377,28 @@ log_cmd estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+# ------------------------------------------------------------------------------
+# Input hold margin for global route
+# ------------------------------------------------------------------------------
+
+# The clk inputs' budgets count from the register that at_mean_arrival picked
+# when the constraints were read above, and the flow keeps that register to
+# the end, while sign-off picks the one nearest the mean on the routed wires.
+# At global route the kept register's clock came 8.9 ps after the mean at FF,
+# so the flow read these inputs' hold 8.9 ps better than sign-off does. Their
+# hold input delay is lowered by GRT_INPUT_HOLD_MARGIN in the constraints that
+# this stage writes, after its own repair, so that only global route repairs
+# to it. The sign-off constraints keep the interfaces' -min of 0.
+set references [array names ::clock_arrival::chosen clk,*]
+if {[llength $references] != 1} {
+  utl::error FLW 982 "expected one clk reference register, found [llength $references]"
+}
+set reference $::clock_arrival::chosen([lindex $references 0])
+set clk_inputs [get_ports -filter "direction == input" {ref_* cur_* col_* res_*}]
+for {set chain 0} {$chain <= 13} {incr chain} {
+  lappend clk_inputs {*}[get_ports "scan_in\[$chain\]"]
+}
+set_input_delay -clock clk -reference_pin $reference -min [expr {-$::env(GRT_INPUT_HOLD_MARGIN)}] $clk_inputs
+utl::info FLW 981 [format "%d clk inputs from %s: hold input delay %s ps for global route" \
+  [llength $clk_inputs] [get_full_name $reference] [expr {-$::env(GRT_INPUT_HOLD_MARGIN)}]]

@@ -267,6 +267,16 @@ not reach that stage or measure that figure.
      - -
      - -
      - -
+   * - ``hold-fast-corner``
+     - global route with 10 ps hold margins, from the placement of the
+       clean-checkout run of ``ec3e627``, and that run's routed database
+       timed at FF
+     - +40.27 (SS, sign-off constraints, global route)
+     - 0
+     - +9.42 (FF, global route); -5.72 (FF, routed, before the change)
+     - 0 (global route)
+     - -
+     - -
 
 Layout pictures: ``place-811eebb.png`` and ``place-811eebb-congestion.png``
 (placement), ``route-first-pass.png`` (signal routing of the second routed
