@@ -46,6 +46,7 @@ both of its bad inputs, as it should:
    FAIL .../renamed_pin.sdc does not read cleanly: Warning 363: renamed_pin.sdc line 38, pin 'u_merge_builder.stage_record[43]$_DFFE_PP_/CLK_renamed' not found.
    FAIL ports with constrained paths and no arc in .../bad/ashcroft_mdu_slow.lib: res_valid
    check failed on both bad inputs as it should
+
 The GDS, the netlists and the SPEF are built and not committed.
 
 The following table gives what the views hold.
