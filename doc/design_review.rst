@@ -117,7 +117,9 @@ it gave:
      - open: bench part passed; the scan shift simulation passed on the
        placed and the final netlist; ``shift`` timing at FF after routing
        misses hold by 5.7 ps on 17 endpoints and setup passes with
-       263 ps at SS (``runs/signoff-clean-ec3e627``)
+       263 ps at SS (``runs/signoff-clean-ec3e627``); in the run of
+       ``370413c`` it misses by 18.0 ps on 92 endpoints, like ``func``
+       (``runs/signoff-clean-370413c``)
    * - DR-9
      - moderate
      - A one-``aclk`` strobe is high on two ``clk`` edges, so a
@@ -237,7 +239,9 @@ interface document or the specification and covered as shown.
        a ``clk`` to ``aclk`` path (``u_sensor_interface.busy`` to
        ``u_registers.read_data[17]``), beside the 5.7 ps miss inside
        ``clk``; only the worst path of each clock pair was read
-       (``runs/signoff-clean-ec3e627``)
+       (``runs/signoff-clean-ec3e627``). In the run of ``370413c`` hold at
+       TT misses by 0.9 ps on one such path (``u_registers.readouts[21]``
+       to ``read_data[21]``) (``runs/signoff-clean-370413c``)
    * - SR-6
      - serious
      - Asynchronous reset assertion reaches synchronous-reset flops inside

@@ -146,6 +146,14 @@ not reach that stage or measure that figure.
      - 0 (global route)
      - 0 (router), 0 (sign-off drc)
      - 34,206 (cells and macros, no fill)
+   * - ``signoff-clean-370413c``
+     - whole sign-off run from a clean checkout, clock sink and slew fixes
+     - +14.4 (sign-off, SS)
+     - 0
+     - -18.0 (FF), -0.9 (TT), +0.3 (SS)
+     - 0 (global route)
+     - 0 (router), 0 (sign-off drc)
+     - 34,383 (cells and macros, no fill)
    * - ``signoff-clean-ec3e627``
      - whole sign-off run from a clean checkout, synthesis fix
      - +18.4 (sign-off, SS)
