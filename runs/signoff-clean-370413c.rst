@@ -16,8 +16,8 @@ buffer, the second slew round at the end of global route
 current die. It has neither the hold margins of ``runs/hold-fast-corner``
 nor the bump map of ``runs/ir-sensor-bumps``, and its placement ran at 8
 threads. Synthesis to the end of global route took 44 minutes, detailed
-routing 1 h 14 min at 31.8 GB with no violation left, and the whole run
-2 h 29 min to the end of the sign-off command. The routed layout is
+routing 1 h 14 min at 31.8 GB with no violation left, and the whole
+``make signoff`` 2 h 35 min. The routed layout is
 ``runs/route-clean-370413c-routing.png`` and its congestion map
 ``runs/route-clean-370413c-congestion.png``.
 
@@ -105,6 +105,22 @@ The following table compares the run with the run of ``ec3e627``.
    * - Clock insertion, ``clk`` (project's script)
      - 389.9 to 550.8 ps, mean 460.4
      - 462.2 to 616.1 ps, mean 523.8
+
+Scripts
+=======
+
+Every project script passed: SLVT 8.8% of 57,755 cells, starting
+utilization 53.03%, SAD centroid 19.2 um from the sensor centre, the
+floorplan and scan check (7,829 scan flops on 16 chains), the scan shift
+run on every chain (and its failure on a chain made one flop short), the
+reset X check (and its failure without reset), and the sensor supply drop
+(0.478% VDD, 0.335% VSS). Clock insertion from the project's script:
+
+.. code-block:: text
+
+   INFO clock_clk                7656 pins, insertion 462.2 to 616.1 ps (mean 523.8), spread 153.9 ps
+   INFO clock_aclk               172 pins, insertion 554.0 to 561.1 ps (mean 557.3), spread 7.1 ps
+   INFO clock_sensor_clk         27 pins, insertion 232.1 to 287.7 ps (mean 277.4), spread 55.6 ps
 
 Not checked
 ===========
