@@ -29,6 +29,24 @@ set body  [read $input]
 close $input
 file delete $written
 
+# The writer gives the derates of library cells in the order of a hash
+# table, which two sessions on one database need not share. They go out
+# sorted, in the places that the writer gave them, so that equal databases
+# give equal files.
+set lines [split $body \n]
+set places {}
+set derates {}
+for {set index 0} {$index < [llength $lines]} {incr index} {
+  if {[string match "set_timing_derate *\\\[get_lib_cells *" [lindex $lines $index]]} {
+    lappend places $index
+    lappend derates [lindex $lines $index]
+  }
+}
+foreach index $places line [lsort $derates] {
+  lset lines $index $line
+}
+set body [join $lines \n]
+
 set output [open $::env(OUT) w]
 puts $output "set_units -time ps -capacitance fF"
 puts -nonewline $output $body
