@@ -93,7 +93,7 @@ GLOBAL_INPUTS      = $(addprefix $(ROOT)/flow/,pins.tcl port_registers.tcl globa
 PLACE_INPUTS       =
 CTS_INPUTS         = $(addprefix $(ROOT)/flow/,pre_cts.tcl post_cts.tcl) \
                      $(call flow_value,SDC_FILE) $(wildcard $(dir $(call flow_value,SDC_FILE))*.tcl)
-ROUTE_INPUTS       = $(ROOT)/flow/post_grt.tcl
+ROUTE_INPUTS       = $(addprefix $(ROOT)/flow/,post_grt.tcl clock_rc.tcl spef_merge.py)
 ECO_INPUTS         = $(ROOT)/flow/eco.tcl $(ROOT)/flow/eco_extract.tcl
 FINAL_INPUTS       =
 
