@@ -154,6 +154,34 @@ not reach that stage or measure that figure.
      - 0 (global route)
      - 0 (router), 0 (sign-off drc)
      - 34,383 (cells and macros, no fill)
+   * - ``signoff-cfb6fe8``
+     - sign-off run with calibrated global-route parasitics, stages to the
+       tree reused from ``5bf4dc1``; views committed
+     - +30.4 (sign-off, SS)
+     - 0
+     - -9.6 (FF, 5 endpoints), +5.1 (TT), +12.5 (SS)
+     - 0 (global route)
+     - 0 (router), 0 (sign-off drc)
+     - 34,386 (cells and macros, no fill)
+   * - ``signoff-clean-5bf4dc1``
+     - whole sign-off run from a clean checkout, global-route hold margins,
+       bump map, placement on 4 threads
+     - +13.7 (sign-off, SS)
+     - 0
+     - -6.6 (FF, 5 endpoints), +3.5 (TT), +10.8 (SS)
+     - 0 (global route)
+     - 0 (router), 0 (sign-off drc)
+     - 34,374 (cells and macros, no fill)
+   * - ``grt-calibrated-rc``
+     - global route with wire capacitance calibrated to the extraction,
+       measured on three routed runs and replayed from the tree of
+       ``5bf4dc1``
+     - +40.8 (SS, flow constraints, calibrated)
+     - 0
+     - -0.96 (FF, calibrated, 4 endpoints under 10 ps)
+     - 0 (global route)
+     - -
+     - -
    * - ``signoff-clean-ec3e627``
      - whole sign-off run from a clean checkout, synthesis fix
      - +18.4 (sign-off, SS)
