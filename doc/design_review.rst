@@ -119,7 +119,8 @@ it gave:
        misses hold by 5.7 ps on 17 endpoints and setup passes with
        263 ps at SS (``runs/signoff-clean-ec3e627``); in the run of
        ``370413c`` it misses by 18.0 ps on 92 endpoints, like ``func``
-       (``runs/signoff-clean-370413c``)
+       (``runs/signoff-clean-370413c``); in the run of ``cfb6fe8`` by
+       9.6 ps on 5 endpoints, the same as ``func`` (``runs/signoff-cfb6fe8``)
    * - DR-9
      - moderate
      - A one-``aclk`` strobe is high on two ``clk`` edges, so a
@@ -241,7 +242,9 @@ interface document or the specification and covered as shown.
        ``clk``; only the worst path of each clock pair was read
        (``runs/signoff-clean-ec3e627``). In the run of ``370413c`` hold at
        TT misses by 0.9 ps on one such path (``u_registers.readouts[21]``
-       to ``read_data[21]``) (``runs/signoff-clean-370413c``)
+       to ``read_data[21]``) (``runs/signoff-clean-370413c``). In the run
+       of ``cfb6fe8`` TT hold passes (+5.1 ps) and the FF misses are
+       inside ``clk`` (``runs/signoff-cfb6fe8``)
    * - SR-6
      - serious
      - Asynchronous reset assertion reaches synchronous-reset flops inside

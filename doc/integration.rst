@@ -19,7 +19,15 @@ source, and the sensor on an asynchronous 20 ns ``sensor_clk``. Its signals
 are routed on M2 to M7, and its supply pins are VDD and VSS straps on M9,
 which the chip's bumps feed from above.
 
-The block is not signed off. The whole sign-off run from a clean checkout
+The block is not signed off. Its latest sign-off run, of commit
+``cfb6fe8`` (``runs/signoff-cfb6fe8``), misses hold at FF by 9.6 ps on 5
+endpoints inside the block, the slew limit on 5 pins at SS (329.8 ps at
+worst) and the ``clk`` port registers' window (82.6 ps against 47.05 ps,
+10 of 406 port registers); setup passes with +30.4 ps at SS, and clock
+slew, IR drop, DRC and LVS pass. The committed views come from that run.
+The figures below were measured on the earlier run of ``ec3e627`` and
+name it; they have not been measured again on ``cfb6fe8``, except where a
+section names that run. The whole sign-off run from a clean checkout
 of commit ``ec3e627`` (``runs/signoff-clean-ec3e627``) ended with SIGNOFF
 FAIL, and its open misses are the following, each with its row in
 ``signoff/pending``:
@@ -586,7 +594,11 @@ must then fail on renamed reference pins and on a model without the arc of
    * - ``ashcroft_mdu_slacks.txt``
      - Worst slacks of the read-back check
 
-The current build, ``runs/views-ec3e627``, came from the final database of
+The committed views come from the final database of
+``runs/signoff-cfb6fe8``, whose delivered constraints read back with the
+sign-off run's worst slacks (+30.4 ps setup and +12.5 ps hold at SS,
+-9.6 ps hold at FF in ``func``). The description below is of the earlier
+build ``runs/views-ec3e627``, from the final database of
 ``runs/signoff-clean-ec3e627``. Its GDS is the file whose DRC and LVS that
 run passed. The abstract has the outline of section 2, the pins of
 section 3, 12 VDD and 13 VSS straps on M9 as pins, obstructions over the
