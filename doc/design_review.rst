@@ -243,8 +243,8 @@ interface document or the specification and covered as shown.
        (``runs/signoff-clean-ec3e627``). In the run of ``370413c`` hold at
        TT misses by 0.9 ps on one such path (``u_registers.readouts[21]``
        to ``read_data[21]``) (``runs/signoff-clean-370413c``). In the run
-       of ``cfb6fe8`` TT hold passes (+5.1 ps) and the FF misses are
-       inside ``clk`` (``runs/signoff-cfb6fe8``)
+       of ``cfb6fe8`` TT hold passes (+5.1 ps) and the worst FF miss is
+       inside ``clk``; its other four misses were not read (``runs/signoff-cfb6fe8``)
    * - SR-6
      - serious
      - Asynchronous reset assertion reaches synchronous-reset flops inside
