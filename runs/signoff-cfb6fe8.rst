@@ -42,9 +42,10 @@ The views of this run are now committed in ``views/``; ``signoff run
 
 Against the run of ``5bf4dc1``, whose placement and tree it shares, SS
 setup gains 16.7 ps and the slew misses at TT and FF are gone (24 pins at
-FF before, all loads of one 81-load net). FF hold is not better: the same
-kind of five endpoints miss, three ``u_bank_select.ref_window`` to SAD
-array ``ref_q`` paths among them, by -9.6 ps against -6.6 ps. The
+FF before, all loads of one 81-load net). FF hold is not better: five
+endpoints miss, by -9.6 ps against -6.6 ps, the worst again a
+``u_bank_select.ref_window`` to SAD array ``ref_q`` path (the other four
+were not read here). The
 calibrated round at global route left these above its 10 ps margin; they
 lose more than that in routing, as the tail of ``runs/grt-calibrated-rc``
 (worst -24.5 ps on ``5bf4dc1``) allows.
