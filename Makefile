@@ -94,7 +94,7 @@ PLACE_INPUTS       =
 CTS_INPUTS         = $(addprefix $(ROOT)/flow/,pre_cts.tcl post_cts.tcl) \
                      $(call flow_value,SDC_FILE) $(wildcard $(dir $(call flow_value,SDC_FILE))*.tcl)
 ROUTE_INPUTS       = $(addprefix $(ROOT)/flow/,post_grt.tcl clock_rc.tcl spef_merge.py)
-ECO_INPUTS         = $(ROOT)/flow/eco.tcl $(ROOT)/flow/eco_extract.tcl
+ECO_INPUTS         = $(addprefix $(ROOT)/flow/,eco.tcl eco_vt.tcl eco_extract.tcl)
 FINAL_INPUTS       =
 
 # ------------------------------------------------------------------------------
@@ -180,9 +180,14 @@ check-floorplan-bad: legalized-copy
 	grep -q '^FAIL *macro_orientation' $(CHECKS)/flipped_macro.log
 	@echo "check failed on the flipped macro as it should"
 
+# The ECO's reading of the slew report must stop on a line it does not know.
+.PHONY: eco-parse-check
+eco-parse-check:
+	$(OPENROAD) -exit -no_init -no_splash $(ROOT)/flow/eco_vt_parse.tcl
+
 # Checks of the continuous integration flow, which ends at global placement
 .PHONY: ci-flow
-ci-flow: check-floorplan check-floorplan-bad
+ci-flow: check-floorplan check-floorplan-bad eco-parse-check
 
 # Setup and hold at both corners after detailed placement
 .PHONY: place-timing

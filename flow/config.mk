@@ -125,16 +125,18 @@ export GRT_SETUP_SLACK_MARGIN = 40
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/post_grt.tcl
 export ECO_HOLD_SLACK_MARGIN  = 2
 # The ECO repairs setup with 10 ps to spare, for the wires of its new cells,
-# which the timer sees only after the route. A hold round that gains nothing
-# ends the hold repair.
+# which the timer sees only after the route. A swap of flavor for hold must
+# leave that much setup at SS. A hold round that gains nothing ends the hold
+# repair.
 export ECO_SETUP_SLACK_MARGIN = 10
-export ECO_HOLD_ROUNDS        = 2
+export ECO_HOLD_ROUNDS        = 6
 # The ECO repairs each corner in a session of its own. In a two-corner
 # session the port budgets' reference register took another corner's
 # latency and gave input hold misses of up to -153 ps that a one-corner
-# analysis does not show. Its repair stays off until a trial on a routed
-# database has shown the incremental route to converge.
-export ECO_REPAIR             = 0
+# analysis does not show. Repair by new cells (ECO_REPAIR = 1) needs an
+# incremental route that did not converge on the full design, so the ECO
+# only swaps threshold-voltage flavors (vt), which keeps every wire.
+export ECO_REPAIR             = vt
 
 # ------------------------------------------------------------------------------
 # Final stage

@@ -6,12 +6,14 @@
 # Run by 'make eco' through the flow's script runner in sessions of one
 # corner each. With two corners in one session the port budgets' reference
 # register takes the other corner's latency, so each corner is timed and
-# repaired alone. The slow session repairs slew, load, fanout, setup and hold
-# and leaves the changed nets unrouted with their new guides. The fast session
-# does the same at its corner and then routes every net that lacks wires, so
-# the detailed router runs once. Two last sessions, with repair off and no
-# output, time the routed result. Each session reads the SPEF that
-# eco_extract.tcl wrote for its input. The flow's constraints leave scan_en
+# repaired alone. With ECO_REPAIR = 1 the slow session repairs slew, load,
+# fanout, setup and hold and leaves the changed nets unrouted with their new
+# guides, and the fast session does the same at its corner and then routes
+# every net that lacks wires, so the detailed router runs once. With
+# ECO_REPAIR = vt the sessions only swap threshold-voltage flavors
+# (eco_vt.tcl) and no net loses its wires. Two last sessions, with repair
+# off and no output, time the routed result. Each session reads the SPEF
+# that eco_extract.tcl wrote for its input. The flow's constraints leave scan_en
 # and test_mode free, so each repair covers the functional and the shift
 # paths.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -130,7 +132,17 @@ report_figures "Routed, extracted" $before
 set failing [expr {[dict get $before hold] < $hold_margin || [dict get $before setup] < 0 ||
                    [dict get $before slew] > 0 || [dict get $before cap] > 0}]
 
-if {!$failing} {
+if {$repair eq "vt"} {
+  source [file join [file dirname [file normalize [info script]]] eco_vt.tcl]
+  if {$corner eq "slow"} {
+    vt_repair_slew 3
+    vt_write_setup [file rootname $output]_setup.txt
+  } else {
+    vt_repair_hold [vt_read_setup $::env(RESULTS_DIR)/[file rootname $::env(ECO_INPUT)]_setup.txt] \
+      $hold_margin $setup_margin $hold_rounds
+  }
+  report_figures "After swaps" [corner_figures]
+} elseif {!$failing} {
   log_line "Nothing to repair"
 } elseif {!$repair} {
   log_line "Misses left for the sign-off run: repair is off"

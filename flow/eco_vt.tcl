@@ -1,0 +1,199 @@
+# ==============================================================================
+# eco_vt.tcl
+# Threshold-voltage swaps for the ECO, no new wires
+# ==============================================================================
+
+# A cell and its other flavors share one layout, so a swap keeps every wire
+# and every placement, and the routed database needs no new route. The slow
+# session speeds up the drivers of pins over the slew limit. It also writes
+# each cell's setup slack, which the fast session reads to slow down cells
+# on hold paths only where setup can pay for it.
+
+# Flavors, fastest first
+set vt_flavors {SL L R}
+
+# Setup that one step of flavor costs a cell at SS, taken high. A step on a
+# hold path is charged to every cell of that path, so that several steps on
+# one path stay within its setup slack.
+set vt_step_cost 20.0
+
+# Setup slack assumed for cells that the slow session did not list
+set vt_setup_listed 200.0
+
+proc vt_other_flavor {master step} {
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> base flavor]} {
+    return ""
+  }
+  set index [expr {[lsearch -exact $::vt_flavors $flavor] + $step}]
+  if {$index < 0 || $index >= [llength $::vt_flavors]} {
+    return ""
+  }
+  return [lindex [get_lib_cells -quiet */$base[lindex $::vt_flavors $index]] 0]
+}
+
+proc vt_swap {inst step} {
+  set master [get_property $inst ref_name]
+  set cell [vt_other_flavor $master $step]
+  if {$cell eq ""} {
+    return 0
+  }
+  replace_cell $inst $cell
+  log_line [format "  %-60s %-24s -> %s" [get_full_name $inst] $master [get_name $cell]]
+  return 1
+}
+
+# ------------------------------------------------------------------------------
+# Slew at the slow corner
+# ------------------------------------------------------------------------------
+
+# Pins over the slew limit, read from the timer's own report. The number read
+# must equal the timer's count, so a line that is not understood stops the
+# session.
+proc vt_slew_pins {text count} {
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)\s*$} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  if {[llength $pins] != $count} {
+    utl::error FLW 964 "read [llength $pins] slew violators from the report, the timer counts $count"
+  }
+  return $pins
+}
+
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 4
+  set text [sta::redirect_string_end]
+  return [vt_slew_pins $text [sta::max_slew_violation_count]]
+}
+
+proc vt_repair_slew {rounds} {
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set pins [slew_violators]
+    if {[llength $pins] == 0} {
+      return
+    }
+    log_line "Slew round $round: [llength $pins] pins over the limit, drivers one flavor faster"
+    set drivers [dict create]
+    foreach name $pins {
+      set pin [get_pins $name]
+      set net [get_nets -of_objects $pin]
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+      }
+    }
+    set swapped 0
+    foreach name [dict keys $drivers] {
+      incr swapped [vt_swap [get_cells $name] -1]
+    }
+    if {$swapped == 0} {
+      log_line "Slew round $round: no driver has a faster flavor"
+      return
+    }
+    report_figures "After slew round $round" [corner_figures]
+  }
+}
+
+# Setup slack of each cell's output pins at this corner, for the fast session
+proc vt_write_setup {file_name} {
+  set file [open $file_name w]
+  foreach pin [get_pins -hierarchical * -filter "direction == output"] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack ne "INF" && $slack < $::vt_setup_listed} {
+      puts $file [format "%s %.3f" [get_full_name [get_cells -of_objects $pin]] $slack]
+    }
+  }
+  close $file
+}
+
+# ------------------------------------------------------------------------------
+# Hold at the fast corner
+# ------------------------------------------------------------------------------
+
+proc vt_read_setup {file_name} {
+  if {![file exists $file_name]} {
+    utl::error FLW 965 "no setup slack list $file_name from the slow session"
+  }
+  set budget [dict create]
+  set file [open $file_name]
+  foreach line [split [read $file] \n] {
+    if {[llength $line] != 2} {
+      continue
+    }
+    lassign $line inst slack
+    if {![dict exists $budget $inst] || $slack < [dict get $budget $inst]} {
+      dict set budget $inst $slack
+    }
+  }
+  close $file
+  return $budget
+}
+
+# Each round takes the hold paths under the margin and slows one cell of each
+# by a flavor: the data path cell with the most setup left after the step.
+# Clock network cells are not on a data path and are never chosen. The paths
+# are read out before any swap, since a swap updates the timing and leaves
+# the timer's path objects invalid.
+proc vt_hold_paths {margin} {
+  set found {}
+  foreach path [find_timing_paths -path_delay min -slack_max $margin \
+                  -group_path_count 1000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set cells {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      lappend cells [get_full_name [get_cells -of_objects $pin]]
+    }
+    lappend found [list [get_full_name [get_property $path endpoint]] [get_property $path slack] $cells]
+  }
+  return $found
+}
+
+proc vt_repair_hold {budget margin setup_margin rounds} {
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set paths [vt_hold_paths $margin]
+    if {[llength $paths] == 0} {
+      return
+    }
+    set swapped 0
+    foreach path $paths {
+      set cells [lindex $path 2]
+      set best ""
+      set best_left -1e9
+      foreach name $cells {
+        set left [expr {([dict exists $budget $name] ? [dict get $budget $name] : $::vt_setup_listed)
+                        - $::vt_step_cost}]
+        if {$left >= $setup_margin && $left > $best_left &&
+            [vt_other_flavor [get_property [get_cells $name] ref_name] 1] ne ""} {
+          set best $name
+          set best_left $left
+        }
+      }
+      if {$best eq ""} {
+        continue
+      }
+      incr swapped [vt_swap [get_cells $best] 1]
+      foreach name $cells {
+        set slack [expr {[dict exists $budget $name] ? [dict get $budget $name] : $::vt_setup_listed}]
+        dict set budget $name [expr {$slack - $::vt_step_cost}]
+      }
+    }
+    log_line [format "Hold round %d: %d paths under %.1f ps, %d cells one flavor slower" \
+      $round [llength $paths] $margin $swapped]
+    report_figures "After hold round $round" [corner_figures]
+    if {$swapped == 0} {
+      log_line "Hold round $round: no cell on these paths has setup left for a step"
+      foreach path [vt_hold_paths $margin] {
+        log_line [format "  %9.3f ps  %s" [lindex $path 1] [lindex $path 0]]
+        foreach name [lindex $path 2] {
+          log_line [format "      %-60s %s" $name [get_property [get_cells $name] ref_name]]
+        }
+      }
+      return
+    }
+  }
+}
