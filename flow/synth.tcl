@@ -4,7 +4,20 @@
 # ==============================================================================
 
 source $::env(SCRIPTS_DIR)/synth_preamble.tcl
-read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
+
+# Checkout path
+# The checkpoint names internal objects after the RTL's absolute path
+# ($add$/checkout/rtl/mdu_sad_lane.sv:53$14708_Y), and the netlist changed
+# with the folder of the checkout. The path is cut to the repository's own
+# before the design is read, so that every checkout maps alike.
+set root [file dirname [file dirname [file normalize [info script]]]]/
+set file [open $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil]
+set text [string map [list $root ""] [read $file]]
+close $file
+set file [open $::env(RESULTS_DIR)/1_1_yosys_relative.rtlil w]
+puts -nonewline $file $text
+close $file
+read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_relative.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
 # Kept hierarchy
