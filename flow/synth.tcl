@@ -91,27 +91,41 @@ clockgate -pos $::env(CLOCK_GATE_CELL) ENA:CLK:GCLK -tie_lo SE \
 # so that the constraints read after synthesis name the flops that stay.
 dfflibmap {*}$lib_args {*}$lib_dont_use_args
 techmap -map $::env(SCAN_MAP_FILE)
+attrmap -remove src t:SDF*
 opt
 setundef -zero
 
 # Logic mapping
+# From splitnets on, Yosys keeps wires and cells in an order that follows
+# their memory addresses, and later passes number new names in that order,
+# so two runs of one commit gave different netlists. The design is sorted by
+# name after each of these passes, as write_rtlil -sort does in place.
+proc sort_design {} {
+  tee -q write_rtlil -sort /dev/null
+}
 log_cmd abc {*}$abc_args
 splitnets
+sort_design
 opt_clean -purge
+sort_design
 
 # Flatten kept modules
 # Their cells get public names first, so that flattening prefixes them with
 # the instance path and the SAD array stays identifiable in the netlist.
 yosys rename -enumerate -pattern _%_ A:keep_hierarchy
+sort_design
 setattr -mod -unset keep_hierarchy
 flatten
+sort_design
 opt_clean -purge
+sort_design
 
 # Ties and port buffers
 hilomap -singleton \
   -hicell {*}$::env(TIEHI_CELL_AND_PORT) \
   -locell {*}$::env(TIELO_CELL_AND_PORT)
 insbuf -buf {*}$::env(MIN_BUF_CELL_AND_PORTS)
+sort_design
 
 # Reports
 tee -o $::env(REPORTS_DIR)/synth_check.txt check
