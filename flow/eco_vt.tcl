@@ -17,6 +17,10 @@ set vt_flavors {SL L R}
 # one path stay within its setup slack.
 set vt_step_cost 20.0
 
+# Hold that one step of a clock buffer's flavor can cost a register's inputs
+# at FF, taken high
+set vt_clock_step_hold 10.0
+
 # Setup slack assumed for cells that the slow session did not list
 set vt_setup_listed 200.0
 
@@ -131,11 +135,62 @@ proc vt_read_setup {file_name} {
   return $budget
 }
 
-# Each round takes the hold paths under the margin and slows one cell of each
-# by a flavor: the data path cell with the most setup left after the step.
-# Clock network cells are not on a data path and are never chosen. The paths
-# are read out before any swap, since a swap updates the timing and leaves
-# the timer's path objects invalid.
+# Clock pin of the register that a path starts or ends at
+proc register_clock_pin {pin} {
+  if {[get_property $pin is_port]} {
+    return ""
+  }
+  return [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "is_register_clock"]
+}
+
+# Buffer that drives a register's clock pin, or "" for any other driver
+proc clock_driver {pin} {
+  if {$pin eq "" || [get_property $pin is_port]} {
+    return ""
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    return ""
+  }
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    return ""
+  }
+  set inst [get_cells -of_objects $driver]
+  if {![string match BUF* [get_property $inst ref_name]]} {
+    return ""
+  }
+  return [get_full_name $inst]
+}
+
+# A slower clock buffer delays every register that it drives: their paths
+# start later, which costs setup at SS, and their own inputs are captured
+# later, which costs hold here. Its step is taken only where each of its
+# registers has the setup for a step and its inputs the hold for one. The
+# reason for a refusal is returned, or "" where the step may be taken.
+proc clock_step_refusal {name budget margin setup_margin} {
+  if {[vt_other_flavor [get_property [get_cells $name] ref_name] 1] eq ""} {
+    return "no slower flavor"
+  }
+  set net [get_nets -of_objects [get_pins -of_objects [get_cells $name] -filter "direction == output"]]
+  foreach load [get_pins -of_objects $net -filter "direction == input"] {
+    set sink [get_full_name [get_cells -of_objects $load]]
+    set setup [expr {[dict exists $budget $sink] ? [dict get $budget $sink] : $::vt_setup_listed}]
+    if {$setup - $::vt_step_cost < $setup_margin} {
+      return [format "%s has %.1f ps of setup" $sink $setup]
+    }
+    foreach input [get_pins -of_objects [get_cells $sink] -filter "direction == input && is_register_clock == 0"] {
+      set hold [get_property $input slack_min]
+      if {$hold ne "" && $hold ne "INF" && $hold - $::vt_clock_step_hold < $margin} {
+        return [format "%s has %.1f ps of hold" [get_full_name $input] $hold]
+      }
+    }
+  }
+  return ""
+}
+
+# Hold paths under the margin, read out before any swap, since a swap updates
+# the timing and leaves the timer's path objects invalid
 proc vt_hold_paths {margin} {
   set found {}
   foreach path [find_timing_paths -path_delay min -slack_max $margin \
@@ -148,12 +203,20 @@ proc vt_hold_paths {margin} {
       }
       lappend cells [get_full_name [get_cells -of_objects $pin]]
     }
-    lappend found [list [get_full_name [get_property $path endpoint]] [get_property $path slack] $cells]
+    set endpoint [get_property $path endpoint]
+    set launch [clock_driver [register_clock_pin [get_property $path startpoint]]]
+    set capture [clock_driver [register_clock_pin $endpoint]]
+    lappend found [list [get_full_name $endpoint] [get_property $path slack] $cells $launch $capture]
   }
   return $found
 }
 
+# Each round takes the hold paths under the margin and slows one cell of each
+# by a flavor: the data path cell with the most setup left after the step.
+# Where no data cell can take a step, the buffer that clocks the launching
+# register takes it, once, unless it clocks the capturing register too.
 proc vt_repair_hold {budget margin setup_margin rounds} {
+  set clock_swapped [dict create]
   for {set round 1} {$round <= $rounds} {incr round} {
     set paths [vt_hold_paths $margin]
     if {[llength $paths] == 0} {
@@ -174,6 +237,24 @@ proc vt_repair_hold {budget margin setup_margin rounds} {
         }
       }
       if {$best eq ""} {
+        lassign [lrange $path 3 4] launch capture
+        if {$launch eq "" || $launch eq $capture || [dict exists $clock_swapped $launch]} {
+          log_line "  no clock step for [lindex $path 0]: launch clock buffer '$launch', capture '$capture'"
+          continue
+        }
+        set refusal [clock_step_refusal $launch $budget $margin $setup_margin]
+        if {$refusal ne ""} {
+          log_line "  no clock step at $launch: $refusal"
+        } else {
+          dict set clock_swapped $launch 1
+          incr swapped [vt_swap [get_cells $launch] 1]
+          set net [get_nets -of_objects [get_pins -of_objects [get_cells $launch] -filter "direction == output"]]
+          foreach load [get_pins -of_objects $net -filter "direction == input"] {
+            set sink [get_full_name [get_cells -of_objects $load]]
+            set slack [expr {[dict exists $budget $sink] ? [dict get $budget $sink] : $::vt_setup_listed}]
+            dict set budget $sink [expr {$slack - $::vt_step_cost}]
+          }
+        }
         continue
       }
       incr swapped [vt_swap [get_cells $best] 1]
@@ -186,7 +267,7 @@ proc vt_repair_hold {budget margin setup_margin rounds} {
       $round [llength $paths] $margin $swapped]
     report_figures "After hold round $round" [corner_figures]
     if {$swapped == 0} {
-      log_line "Hold round $round: no cell on these paths has setup left for a step"
+      log_line "Hold round $round: no cell on these paths has a slower flavor with setup left for it"
       foreach path [vt_hold_paths $margin] {
         log_line [format "  %9.3f ps  %s" [lindex $path 1] [lindex $path 0]]
         foreach name [lindex $path 2] {
