@@ -163,6 +163,33 @@ not reach that stage or measure that figure.
      - 0 (global route)
      - 0 (router), 0 (sign-off drc)
      - 34,386 (cells and macros, no fill)
+   * - ``release-1.0``
+     - release 1.0 (``109040a``): whole sign-off run from a clean
+       checkout and ``signoff run --release`` on it
+     - +11.7 (sign-off, SS)
+     - 0
+     - -10.8 (FF, 5 endpoints), +4.9 (TT), +19.6 (SS)
+     - 0 (global route)
+     - 0 (router), 0 (sign-off drc)
+     - 34,431 (cells and macros, no fill)
+   * - ``eco-vt-swap``
+     - threshold-voltage swaps in the ECO: sign-off run on the routed
+       database of ``cfb6fe8``, ECO sessions on that of release 1.0
+     - +30.4 (sign-off, SS); +11.7 (release build, ECO timing)
+     - 0
+     - +0.3 (FF), +13.5 (TT), +20.4 (SS); +0.8 (FF, release build, ECO
+       timing)
+     - -
+     - 0 (sign-off drc, ``cfb6fe8``)
+     - 34,385 (cells and macros, no fill)
+   * - ``synth-repeat``
+     - synthesis alone, repeated in two checkout folders
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 48,931 cells (synthesized)
    * - ``signoff-clean-5bf4dc1``
      - whole sign-off run from a clean checkout, global-route hold margins,
        bump map, placement on 4 threads
