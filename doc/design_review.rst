@@ -120,7 +120,11 @@ it gave:
        263 ps at SS (``runs/signoff-clean-ec3e627``); in the run of
        ``370413c`` it misses by 18.0 ps on 92 endpoints, like ``func``
        (``runs/signoff-clean-370413c``); in the run of ``cfb6fe8`` by
-       9.6 ps on 5 endpoints, the same as ``func`` (``runs/signoff-cfb6fe8``)
+       9.6 ps on 5 endpoints, the same as ``func`` (``runs/signoff-cfb6fe8``);
+       in release 1.0 by 10.8 ps on the same 5 as ``func``
+       (``runs/release-1.0``). With the threshold-voltage swaps of the ECO,
+       ``shift`` hold passed at every corner on the database of ``cfb6fe8``
+       (+0.3 ps at FF, ``runs/eco-vt-swap``); that ECO is not in release 1.0
    * - DR-9
      - moderate
      - A one-``aclk`` strobe is high on two ``clk`` edges, so a
@@ -244,7 +248,11 @@ interface document or the specification and covered as shown.
        TT misses by 0.9 ps on one such path (``u_registers.readouts[21]``
        to ``read_data[21]``) (``runs/signoff-clean-370413c``). In the run
        of ``cfb6fe8`` TT hold passes (+5.1 ps) and the worst FF miss is
-       inside ``clk``; its other four misses were not read (``runs/signoff-cfb6fe8``)
+       inside ``clk``; its other four misses were not read (``runs/signoff-cfb6fe8``).
+       In release 1.0 TT hold passes (+4.9 ps) and the worst FF miss is again
+       inside ``clk`` (``runs/release-1.0``). With the ECO's swaps, hold
+       passed at every corner on the database of ``cfb6fe8``
+       (``runs/eco-vt-swap``)
    * - SR-6
      - serious
      - Asynchronous reset assertion reaches synchronous-reset flops inside
