@@ -19,35 +19,35 @@ source, and the sensor on an asynchronous 20 ns ``sensor_clk``. Its signals
 are routed on M2 to M7, and its supply pins are VDD and VSS straps on M9,
 which the chip's bumps feed from above.
 
-The block is not signed off. Its latest sign-off run, of commit
-``cfb6fe8`` (``runs/signoff-cfb6fe8``), misses hold at FF by 9.6 ps on 5
-endpoints inside the block, the slew limit on 5 pins at SS (329.8 ps at
-worst) and the ``clk`` port registers' window (82.6 ps against 47.05 ps,
-10 of 406 port registers); setup passes with +30.4 ps at SS, and clock
-slew, IR drop, DRC and LVS pass. The committed views come from that run.
-The figures below were measured on the earlier run of ``ec3e627`` and
-name it; they have not been measured again on ``cfb6fe8``, except where a
-section names that run. The whole sign-off run from a clean checkout
-of commit ``ec3e627`` (``runs/signoff-clean-ec3e627``) ended with SIGNOFF
-FAIL, and its open misses are the following, each with its row in
-``signoff/pending``:
+Release 1.0 (commit ``109040a``) is not signed off. Its clean-checkout
+build, which the chip takes, ended with SIGNOFF FAIL both in ``make
+signoff`` and under ``--release`` (``runs/release-1.0``). Setup passes at
+every corner, with +11.7 ps at SS, and clock slew, IR drop, routing, DRC
+and LVS pass. The open items of that build are the following, the first
+three each with its row in ``signoff/pending``:
 
-* hold at FF, -5.7 ps on 17 endpoints, all of them on paths inside the
+* hold at FF, -10.8 ps on 5 endpoints in both modes, all of them on paths
+  from ``u_bank_select.ref_window`` into SAD array registers inside the
   block (SS and TT pass);
-* slew over 320 ps on 7 pins at SS (3 at TT, 26 at FF, worst 350.7 ps);
-* clock slew over 60 ps on one pin, 82.7 ps at TT at the clock pin of
-  ``u_decision.res_valid``;
-* the ``clk`` port registers' window, 88.3 ps from the mean arrival at SS
-  against 47.05 ps, on 4 of 406 port registers.
+* the ``clk`` port registers' window, 72.7 ps from the mean arrival at SS
+  against 47.05 ps, on 4 of 406 port registers (section 4.2);
+* slew over 320 ps on 5 pins at SS, worst 342.9 ps at the output of the
+  sensor's clock gate (TT and FF pass);
+* ``rebuilt``: the Liberty models and constraints that ``make views``
+  built from the release database differ from the committed views
+  (section 10), because synthesis did not repeat between runs and
+  checkout folders. Synthesis was made to repeat after the release
+  (``runs/synth-repeat``); whether a clean checkout then rebuilds the
+  committed views has not been shown.
 
-The run's ``rtl``, ``ir`` and ``record`` checks failed only on pending rows
-under which nothing failed any longer, and those rows have been removed.
-Its ``rebuilt`` check failed on the bump feed points, which were still
-those of the previous die (section 8.2). The hand-off views built from that
-run's final database are ``runs/views-ec3e627``. Every measured figure
-below names the run that made it. The ports, streams and registers are
-given in the interface document, and the function, floorplan and timing in
-the specification.
+The threshold-voltage ECO that followed the release cleared every hold and
+slew miss in a sign-off run on the routed database of ``cfb6fe8``, leaving
+the port window open (``runs/eco-vt-swap``). It is not in release 1.0.
+
+Every measured figure below names the run that made it. Studies that were
+run only on older databases keep their own figures and runs. The ports,
+streams and registers are given in the interface document, and the
+function, floorplan and timing in the specification.
 
 2 Outline and layers
 ====================
@@ -56,7 +56,7 @@ The die adds one row (0.27 um) above and below the core and 0.108 um on
 either side, so that the rails of the outermost rows and the cells' own
 rails stay inside the outline, on which chip assembly abuts blocks. The
 following table gives the outline of the final database of
-``runs/signoff-clean-ec3e627``.
+``runs/release-1.0``.
 
 ============== ===================================== ==========
 Figure         Value                                 Unit
@@ -66,22 +66,22 @@ Core           (0.108, 0.270) to (315.684, 198.450)  um
 Core size      315.576 x 198.180                     um
 Die area       62,754.2                              um2
 Core area      62,540.9                              um2
-Utilization    53.03 at the floorplan, 54.79 final   %
+Utilization    53.03 at the floorplan, 55.05 final   %
 Aspect         1.589
 ============== ===================================== ==========
 
-The final utilization counts 8,049 um2 of cells and 26,218 um2 of macros
-in the core, without fill. The abstract of ``runs/views-ec3e627`` has the
-same size, 315.792 by 198.72 um. The synthesis of ``ec3e627`` added about
-1% of cell area, so the floorplan made the die 0.432 um wider than the
-315.360 um of the commits before it.
+The final utilization counts 8,213 um2 of cells and 26,218 um2 of macros
+in the core, without fill. The abstract built from that database has the
+same size, 315.792 by 198.72 um, and equals the committed one. The
+synthesis of ``ec3e627`` added about 1% of cell area, so the floorplan
+made the die 0.432 um wider than the 315.360 um of the commits before it.
 
 The SRAMs stand upright in a south and a north tier in the west and east
 zones, at the core edges, on the first M4 track grid point inside the core
 (0.144 um from the west and east die edges, 0.288 um from the south and
 north ones). The thermal sensor's centre lies at 40% of the die width and
 55% of its height, at (126.34, 109.30) um, which the floorplan check of
-``runs/signoff-clean-ec3e627`` found 0.02 and 0.00 um off. The layers are
+``runs/release-1.0`` found 0.02 and 0.00 um off. The layers are
 used as follows.
 
 ========= ================================================================
@@ -103,7 +103,7 @@ east groups therefore lie between the SRAM tiers, in the channels of the
 specification, section 7.2. Pins keep off every supply strap of their layer
 that ends within 1 um of the edge, with one pin spacing either side. The
 following table gives the signal pins of the abstract of
-``runs/views-ec3e627`` by edge and layer, with the span of their centres
+``runs/release-1.0`` by edge and layer, with the span of their centres
 along the edge.
 
 ======= ==================================== ===== ===== ===================
@@ -122,8 +122,8 @@ Total                                        547
 
 This gives 328 pins on M4 and 219 on M5, and no signal pin lies on another
 layer. The counts follow from the port widths of the interface document,
-section 1. The floorplan check of ``runs/signoff-clean-ec3e627`` found all
-547 signal pins on the side of their interface in the final database. Pin
+section 1. The floorplan check of ``runs/release-1.0`` found all 547
+signal pins on the side of their interface in the final database. Pin
 coordinates come from the placer and are read from the abstract.
 
 4 Clocks
@@ -149,7 +149,7 @@ clocks are timed as synchronous paths, and the constraints add the 10 ps
 to their uncertainty, which gives 38 ps for setup and 18 ps for hold
 against 28 ps and 8 ps on every other path. The two ports lie 79.4 um
 apart on the south edge, ``clk`` at x = 98.028 um and ``aclk`` at
-x = 177.420 um (``runs/views-ec3e627``). The crossings between
+x = 177.420 um (``runs/release-1.0``). The crossings between
 ``sensor_clk`` and ``clk`` go through two-flop synchronizers and need
 nothing of the chip.
 
@@ -158,42 +158,44 @@ nothing of the chip.
 
 Each clock has its own tree inside the block. The clock tree stage buffers
 the ``aclk`` port until the mean ``aclk`` latency at the registers reaches
-that of ``clk``. In ``runs/signoff-clean-ec3e627`` it added 13 buffers,
-which gave 508.1 ps against 501.5 ps with placement parasitics. The
-following table gives the insertion delays from the ports to the register
-and SRAM clock pins on the final extracted wires at the slow corner, as the
-project's targets script reported them for that run.
+that of ``clk``. In ``runs/release-1.0`` it added 15 buffers, which gave
+564.9 ps against 555.6 ps with placement parasitics. The following table
+gives the insertion delays from the ports to the register and SRAM clock
+pins on the final extracted wires at the slow corner, as the project's
+targets script reported them for that run.
 
 ============== ========== ================ ========= ==========
 Clock          Clock pins Insertion (ps)   Mean (ps) Spread (ps)
 ============== ========== ================ ========= ==========
-``clk``        7,656      389.9 to 550.8   460.4     160.9
-``aclk``       172        498.8 to 506.0   502.1     7.2
-``sensor_clk`` 27         200.0 to 217.9   213.4     18.0
+``clk``        7,656      463.5 to 597.7   524.2     134.2
+``aclk``       172        553.7 to 561.5   557.2     7.8
+``sensor_clk`` 27         269.3 to 288.0   278.9     18.7
 ============== ========== ================ ========= ==========
 
-On the final wires ``aclk`` arrives 41.7 ps later than ``clk`` on average.
-The sign-off timing counts both trees as built. Every path between the two
-clocks meets setup, and a ``clk`` to ``aclk`` read data path into
-``u_registers.read_data[17]`` misses hold by 1.4 ps at FF, one of the 17
-endpoints of section 1.
+On the final wires ``aclk`` arrives later than ``clk`` on average, at
+557.2 ps against 524.2 ps. The sign-off timing counts both trees as built.
+Of the endpoints whose worst path runs between the two clocks, the worst
+setup slack is +132.8 ps at SS (``aclk`` to ``clk``) and the worst hold
+slack +4.4 ps at FF (``clk`` to ``aclk``, into
+``u_registers.read_data[19]``). None of the 5 endpoints of the FF hold
+miss of section 1 lies on such a path.
 
 The port budgets of section 6 count from the mean clock arrival at the
 port registers. The sign-off clocks check measures how far each port
 register's clock arrival lies from that mean, and the following table gives
-its figures for mode ``func`` in ``runs/signoff-clean-ec3e627``.
+its figures for mode ``func`` in ``runs/release-1.0``.
 
 ============== ============== ========= ======= ======= =======
 Clock          Port registers Limit     SS      TT      FF
 ============== ============== ========= ======= ======= =======
-``clk``        406            47.05 ps  88.3 ps 81.5 ps 77.9 ps
-``aclk``       88             94.1 ps   2.7 ps  3.2 ps  3.8 ps
-``sensor_clk`` 2              1,000 ps  2.4 ps  1.1 ps  0.4 ps
+``clk``        406            47.05 ps  72.7 ps 67.5 ps 64.8 ps
+``aclk``       88             94.1 ps   3.8 ps  4.4 ps  4.8 ps
+``sensor_clk`` 2              1,000 ps  10.6 ps 8.8 ps  7.8 ps
 ============== ============== ========= ======= ======= =======
 
 At every corner 4 of the 406 ``clk`` port registers lie outside the
 window, which is an open miss. The worst is ``u_ctu_buffer.cur_ready``, at
-515.6 ps against the mean of 427.4 ps at SS. The ``aclk`` and
+560.5 ps against the mean of 487.8 ps at SS. The ``aclk`` and
 ``sensor_clk`` port registers are well inside theirs. In mode ``shift``
 the window is 500 ps, and every port register lies inside it.
 
@@ -229,13 +231,13 @@ document, section 5.3.
 
 The reset ports need no timing relation to the clocks. Inside the block
 the path from ``rst_n`` is bounded at 941 ps and that from ``aresetn`` at
-1,882 ps, without hold or removal checks. In ``runs/signoff-clean-ec3e627``
-the recovery paths met these bounds with 921.6 ps (``rst_n``) and
-1,875.6 ps (``aresetn``) to spare at SS. The four-state run of the same
-run's final netlist held both resets low for 40 ``clk`` cycles with all
-clocks running (``clk`` at 10 ns), and every control output was known from
-cycle 10 of the reset to cycle 600. The same run without reset found them
-unknown from cycle 10, so the check is seen to fail.
+1,882 ps, without hold or removal checks. In ``runs/release-1.0`` the
+recovery paths met these bounds with 918.9 ps (``rst_n``) and 1,876.5 ps
+(``aresetn``) to spare at SS. The four-state run of the same run's final
+netlist held both resets low for 40 ``clk`` cycles with all clocks running
+(``clk`` at 10 ns), and every control output was known from cycle 10 of
+the reset to cycle 600. The same run without reset found them unknown from
+cycle 10, so the check is seen to fail.
 
 6 Port budgets
 ==============
@@ -245,8 +247,8 @@ from the mean clock arrival at the block's port registers, and the minimum
 external delay is 0 ps on every interface. The block is timed with inputs
 driven by a BUFx2_ASAP7_75t_L and outputs loaded with 5 fF. The following
 table gives the budgets of mode ``func`` with the worst setup slack at SS
-and the worst hold slack at FF of each interface in
-``runs/signoff-clean-ec3e627``, the worst corners of every interface.
+and the worst hold slack at FF of each interface in ``runs/release-1.0``,
+the worst corners of every interface.
 
 .. list-table::
    :header-rows: 1
@@ -261,38 +263,38 @@ and the worst hold slack at FF of each interface in
      - ``clk``
      - 420 / 0
      - 420 / 0
-     - +172.9 / +170.2
-     - +13.2 / +145.2
+     - +32.3 / +159.7
+     - +28.6 / +149.3
    * - ``cur_*``
      - ``clk``
      - 375 / 0
      - 375 / 0
-     - +169.5 / +138.4
-     - +10.3 / +213.4
+     - +114.3 / +11.7
+     - +27.1 / +293.4
    * - ``col_*``
      - ``clk``
      - 470 / 0
      - 470 / 0
-     - +53.5 / +183.0
-     - +9.6 / +110.5
+     - +117.6 / +204.0
+     - +31.0 / +97.3
    * - ``res_*``
      - ``clk``
      - 420 / 0
      - 420 / 0
-     - +74.2 / +235.4
-     - +0.8 / +58.2
+     - +60.3 / +282.5
+     - +30.1 / +49.6
    * - ``s_axi_*``
      - ``aclk``
      - 940 / 0
      - 940 / 0
-     - +648.9 / +549.0
-     - +8.7 / +41.7
+     - +623.7 / +533.8
+     - +11.2 / +39.7
    * - ``scan_in``, ``scan_out``
      - chain's clock
      - 40% of the period / 0
      - 40% of the period / 0
-     - +241.1 / +208.1
-     - +0.5 / +49.7
+     - +196.4 / +214.5
+     - +19.0 / +60.2
 
 No figure read for an interface is negative, at SS, TT or FF in either
 mode. The figures come from the run's list of the worst slack at every
@@ -303,8 +305,9 @@ An input figure is the worst of the endpoints whose own worst path starts
 at a port of the interface. A path from a port into an endpoint with a
 worse path from inside the block does not appear in that list, so the
 input figures were not read in full and a worse input path may exist. The
-17 endpoints of the hold miss all have their worst paths from registers
-inside the block.
+5 endpoints of the hold miss all have their worst paths from registers
+inside the block. The block's worst setup slack at SS, +11.7 ps, is the
+output path from ``u_ctu_buffer.cur_ready`` to the ``cur_ready`` port.
 
 The budgets rest on ``at_mean_arrival`` of the sign-off kit's constraint
 procedures, which the chip does not have. The hand-off constraints of
@@ -317,10 +320,9 @@ section 10 therefore name the chosen register's clock pin as
 ``thermal_alert`` is a registered level in ``clk`` on the north edge, for
 the chip's power manager. It is valid at the port within 1,882 ps of the
 ``clk`` edge at the block's ``clk`` port, and it has no hold requirement,
-so the power manager takes it as a level. In
-``runs/signoff-clean-ec3e627`` the path from
-``u_sensor_interface.thermal_alert`` to the port met this bound with a
-slack of 1,137.3 ps at SS, 1,317.0 ps at TT and 1,416.4 ps at FF.
+so the power manager takes it as a level. In ``runs/release-1.0`` the path
+from ``u_sensor_interface.thermal_alert`` to the port met this bound with a
+slack of 1,110.3 ps at SS, 1,301.7 ps at TT and 1,408.9 ps at FF.
 
 The alert changes only at the end of a readout. A readout starts on a
 write to ``SENSOR_REQUEST`` or when the sampling interval of
@@ -395,16 +397,16 @@ the M9 strap under its pad, 200 points per rail in all. ``make
 update-power-sources`` writes them from the floorplan into
 ``signoff/power_sources.toml``. The limits are 3% per rail and 1% at the
 sensor's supply pins. The following table gives the static drop of the
-routed database of ``runs/signoff-clean-ec3e627`` at the power of section
-8.3 (0.195 W on VDD). Its feed points were computed for the previous die,
-0.432 um narrower, and have been regenerated for the current die since.
+routed database of ``runs/release-1.0`` at the power of section 8.3
+(0.196 W on VDD). Its feed points equal those written from its own
+floorplan.
 
 =============== ========= ======== ========================================
 Figure          Drop      Limit    Worst pin
 =============== ========= ======== ========================================
 VDD drop        2.71%,    3%       ``ref_field[3].ref_bank[3]``, north-east
                 18.9 mV            SRAM, (307.288, 156.336) um
-VSS rise        2.27%,    3%       ``ref_field[0].ref_bank[0]``, south-west
+VSS rise        2.28%,    3%       ``ref_field[0].ref_bank[0]``, south-west
                 15.9 mV            SRAM, (8.504, 42.192) um
 Sensor VDD      0.478%,   1%       Sensor supply pins
                 3.3 mV
@@ -450,15 +452,21 @@ rebuilt on their databases.
      - 2.27% (15.9 mV)
      - 0.48% (3.3 mV)
      - 0.34% (2.3 mV)
+   * - Routed, ``runs/release-1.0``
+     - 2.71% (18.9 mV)
+     - 2.28% (15.9 mV)
+     - 0.48% (3.3 mV)
+     - 0.34% (2.3 mV)
 
-On the database of ``ec3e627`` the worst VDD pin is at the corner of the
-east SRAM tier (``ref_field[3].ref_bank[3]``, (307.29, 156.34) um) and the
+On the release database the worst VDD pin is at the corner of the east
+SRAM tier (``ref_field[3].ref_bank[3]``, (307.29, 156.34) um) and the
 worst VSS pin at the west tier's (``ref_field[0].ref_bank[0]``, (8.50,
-42.19) um). Within 10 um of the sensor's halo the VDD drop is at most
-10.8 mV (1.54%) with the current bump map and grid, against 13.4 mV
-(1.91%) with the lattice sites left out. The routed run of ``4ec4efd``
-had its worst VDD pin in that ring, at (131.81, 126.36) um. The sign-off
-IR run of the closing run replaces these figures.
+42.19) um), as on the database of ``ec3e627``. The ring around the sensor
+was studied on the database of ``ec3e627`` only (``runs/ir-sensor-bumps``).
+There, within 10 um of the sensor's halo, the VDD drop is at most 10.8 mV
+(1.54%) with the current bump map and grid, against 13.4 mV (1.91%) with
+the lattice sites left out. The routed run of ``4ec4efd`` had its worst
+VDD pin in that ring, at (131.81, 126.36) um.
 
 These figures are the block's own share of the drop, taken from an ideal
 supply at every feed point. The chip's drop from its supply to the bumps
@@ -467,29 +475,29 @@ adds to them, so the chip's budget must hold the sum.
 8.3 Power at the bench workload
 -------------------------------
 
-The sign-off power of ``runs/signoff-clean-ec3e627`` is 195.4 mW at the
-typical corner, on the bench's sustained workload of 204,107.7 ns
-(216,905 ``clk`` cycles at 0.941 ns) with the extracted parasitics, which
-is 39,890 nJ. All 193,895 pins are annotated with workload activity. The
-activity comes from a run without cell delays, so glitch power is left
-out. The specification's estimate was 152 to 192 mW (section 7.3). The
-following table gives the split by group.
+The sign-off power of ``runs/release-1.0`` is 195.9 mW at the typical
+corner, on the bench's sustained workload of 204,107.7 ns (216,905 ``clk``
+cycles at 0.941 ns) with the extracted parasitics, which is 39,977 nJ. All
+197,857 pins are annotated with workload activity. The activity comes from
+a run without cell delays, so glitch power is left out. The specification's
+estimate was 152 to 192 mW (section 7.3). The following table gives the
+split by group.
 
 =============== ======== ==================================================
 Group           mW       Basis
 =============== ======== ==================================================
 Macros          169.4    112.05 added for the 20 macros (section 11) and
                          57.4 from the SRAMs' own Liberty views
-Clock network   9.8      Liberty, workload activity
+Clock network   10.1     Liberty, workload activity
 Sequential      7.6      Liberty, workload activity
-Combinational   8.6      Liberty, workload activity
-Total           195.4
+Combinational   8.8      Liberty, workload activity
+Total           195.9
 =============== ======== ==================================================
 
-Of the 83.4 mW that Liberty gives without the added macro figures,
-71.3 mW is internal power, 9.6 mW switching power and 2.5 mW leakage. The
-SRAMs and the sensor enter the figure with the estimates of section 11, so
-the total and the IR drop of section 8.2 are estimates.
+Without the added macro figures, Liberty gives 71.6 mW of internal power,
+9.6 mW of switching power and 2.5 mW of leakage. The SRAMs and the sensor
+enter the figure with the estimates of section 11, so the total and the IR
+drop of section 8.2 are estimates.
 
 9 Test
 ======
@@ -502,8 +510,8 @@ stitched after global placement into 16 chains that never cross a clock
 domain. The kit's scan flop has only an inverted output, so each stage
 inverts and a chain of odd length delivers its input inverted. The
 following table gives the chains of the final database of
-``runs/signoff-clean-ec3e627``, 7,829 scan flops in all, with the length
-that the scan shift run traced on each.
+``runs/release-1.0``, 7,829 scan flops in all, with the length that the
+scan shift run traced on each.
 
 =========================== ============== ===== ==============================
 Chains                      Clock          Flops ``scan_out`` against ``scan_in``
@@ -548,13 +556,12 @@ shift period) with no hold check, and the sign-off modes hold them
 constant. Each scan port takes 40% of its chain's clock period outside the
 block, which is 4,000 ps in shift.
 
-``runs/signoff-clean-ec3e627`` timed the shift mode at a setup slack of
-+263.4 ps at SS, on the 941 ps bound of ``rst_n``, and hold slacks of
-+3.7 ps at SS and -5.7 ps at FF, with 17 endpoints missing by 46.2 ps in
-all, as in mode ``func``. In that mode the scan ports had setup slacks of
-+5,676.5 ps (``scan_in``) and +5,643.5 ps (``scan_out``) at SS and hold
-slacks of +0.5 ps and +49.7 ps at FF. Capture is not a sign-off mode of
-the block.
+``runs/release-1.0`` timed the shift mode at a setup slack of +234.6 ps at
+SS, on the 941 ps bound of ``rst_n``, and hold slacks of +19.6 ps at SS and
+-10.8 ps at FF, with 5 endpoints missing by 25.8 ps in all, as in mode
+``func``. In that mode the scan ports had setup slacks of +5,631.8 ps
+(``scan_in``) and +5,649.9 ps (``scan_out``) at SS and hold slacks of
++19.0 ps and +60.2 ps at FF. Capture is not a sign-off mode of the block.
 
 10 Hand-off views
 =================
@@ -594,34 +601,45 @@ must then fail on renamed reference pins and on a model without the arc of
    * - ``ashcroft_mdu_slacks.txt``
      - Worst slacks of the read-back check
 
-The committed views come from the final database of
-``runs/signoff-cfb6fe8``, whose delivered constraints read back with the
-sign-off run's worst slacks (+30.4 ps setup and +12.5 ps hold at SS,
--9.6 ps hold at FF in ``func``). The description below is of the earlier
-build ``runs/views-ec3e627``, from the final database of
-``runs/signoff-clean-ec3e627``. Its GDS is the file whose DRC and LVS that
-run passed. The abstract has the outline of section 2, the pins of
+The views committed in ``views/`` (the abstract, both timing models, the
+six constraint files and the macro power table) come from the final
+database of ``cfb6fe8`` (``runs/signoff-cfb6fe8``), not from the release
+build. ``make views`` on a checkout builds the views from that checkout's
+own final database, and sign-off compares them with the committed copies.
+In ``runs/release-1.0`` the abstract and the macro power table equal the
+committed ones, but both timing models (2,187 entries of the slow model
+and 2,216 of the fast one) and all six constraint files differ, since the
+release build started from another synthesized netlist. The timing models
+and constraints must therefore come from the same build as the GDS and
+netlists they are used with. The committed constraints read back with the
+worst slacks of ``runs/signoff-cfb6fe8`` (+30.4 ps setup and +12.5 ps hold
+at SS, -9.6 ps hold at FF in ``func``) and name other reference registers
+than the release build's.
+
+The description below is of the views that ``make views`` built from the
+final database of ``runs/release-1.0``. The GDS is the file whose DRC and
+LVS that run passed. The abstract has the outline of section 2, the pins of
 section 3, 12 VDD and 13 VSS straps on M9 as pins, obstructions over the
 whole block on the implant layers and M1 to M7, and one on each of the 35
 M8 strap shapes. The netlist without physical cells is the final stage's
-own, and the physical netlist adds 3,690 taps, 31,647 fillers and 81,063
-decaps. The constraints name ``u_merge_builder.stage_record[43]``
-(``clk``), ``u_registers.read_data[10]`` (``aclk``) and
-``u_sensor_interface.mode_sensor[1]`` (``sensor_clk``) as reference
-registers at the slow corner, the same as the sign-off run at SS. The
-register differs by corner, hence one file per mode and corner. The
-following table gives the read-back worst slacks, which equal the sign-off
-run's in all 12 figures.
+own, and the physical netlist adds 3,690 taps, 32,242 fillers and 80,520
+decaps. The constraints name ``u_sad_array.lane[2].u_lane.carry_q[7]``
+(``clk``), ``u_registers.alert_on`` (``aclk``) and
+``u_sensor_interface.u_sensor_reset.hold[0]`` (``sensor_clk``) as
+reference registers at the slow corner, the same as the sign-off run at
+SS. The register differs by corner, hence one file per mode and corner.
+The following table gives the read-back worst slacks, which equal the
+sign-off run's in all 12 figures.
 
 ============ ============ ===========
 Mode, corner Setup (ps)   Hold (ps)
 ============ ============ ===========
-func, slow   +18.436      +3.684
-func, typ.   +130.529     +1.967
-func, fast   +173.136     -5.719
-shift, slow  +263.355     +3.684
-shift, typ.  +425.703     +1.967
-shift, fast  +512.689     -5.719
+func, slow   +11.674      +19.601
+func, typ.   +112.651     +4.863
+func, fast   +158.950     -10.840
+shift, slow  +234.580     +19.601
+shift, typ.  +408.712     +4.863
+shift, fast  +506.417     -10.840
 ============ ============ ===========
 
 The kit's extraction rules hold a single process corner, and the flow's
@@ -631,14 +649,16 @@ but for its date line, equals the sign-off run's, which reads the same
 file at SS, TT and FF.
 
 The timing models carry neither the 5% timing derate nor the 10% on the
-SRAMs and the sensor. Of the 547 ports, 499 have arcs in both models
-(376 setup, 373 hold and 124 clock to output). The 48 without are the three
-clocks, ``scan_en`` and ``test_mode``, the 41 unread inputs and the two
-constant response bits. The sensor's views are copies of the project's
-own. ``make views-check-bad`` failed on both bad inputs with these views,
-as it should (``runs/views-ec3e627``). The following were not checked:
-the abstract in a chip-level route (the cut layers carry no obstruction), the models against flat timing in a context, and
-the constraints in a timer other than OpenSTA.
+SRAMs and the sensor. Of the 547 ports, 499 have arcs in both models (375
+setup, 373 hold and 124 clock to output), in the release build's models as
+in the committed ones. The 48 without are the three clocks, ``scan_en`` and
+``test_mode``, the 41 unread inputs and the two constant response bits. The
+sensor's views are copies of the project's own. ``make views-check-bad``
+was not run on the views of the release build. It failed on both bad inputs
+with the committed views, as it should (``runs/signoff-cfb6fe8``). The
+following were not checked: the abstract in a chip-level route (the cut
+layers carry no obstruction), the models against flat timing in a context,
+and the constraints in a timer other than OpenSTA.
 
 11 Estimates
 ============
@@ -646,8 +666,9 @@ the constraints in a timer other than OpenSTA.
 The kit's SRAMs are abstract and have no power view, and the sensor's
 figure comes from its sheet. The locked limits
 (``signoff/ashcroft_mdu.limits.toml``) give the power that sign-off adds
-for each macro, and the hand-off views of ``runs/views-ec3e627`` carry the
-same figures, listed in the following table.
+for each macro. The macro power table of the hand-off views carries the
+same figures, in ``runs/release-1.0`` as in the committed views, and the
+following table lists them.
 
 =================== ========= ======= ========= ==========================
 Macro               Instances mW each mW total  Basis
@@ -660,7 +681,7 @@ Total                                 112.05
 =================== ========= ======= ========= ==========================
 
 Sign-off adds these figures to what the SRAMs' own Liberty views give,
-57.4 mW at the bench workload in ``runs/signoff-clean-ec3e627``, while the
+57.4 mW at the bench workload in ``runs/release-1.0``, while the
 sensor's views give none. The power of section 8.3 and the IR drop of
 section 8.2 rest on these figures and are estimates. The SRAMs have a
 single typical timing view and the sensor's sheet gives one delay for
@@ -669,23 +690,21 @@ them is an estimate too. The kit ships no model of fakeram7_128x64, so the
 project provides one with the kit's ports (``tb/fakeram7_128x64_model.sv``)
 for simulation.
 
-The views and the figures of ``runs/signoff-clean-ec3e627`` come from a
-database that is not signed off, with the open misses of section 1. The
-closing run replaces the following figures.
+The views and the figures of ``runs/release-1.0`` come from a database
+that is not signed off, with the open items of section 1. A signed-off run
+replaces the following figures.
 
 ======================= ====================== ==============================
 Figure                  Value now              Run
 ======================= ====================== ==============================
-Outline                 315.792 x 198.720 um   ``runs/signoff-clean-ec3e627``
-IR drop VDD / VSS       2.71% / 2.27%, on feed ``runs/signoff-clean-ec3e627``
-                        points of the previous
-                        die
-Sensor supply VDD / VSS 0.478% / 0.335%        ``runs/signoff-clean-ec3e627``
-Power, bench workload   195.4 mW               ``runs/signoff-clean-ec3e627``
-``clk`` insertion       389.9 to 550.8 ps      ``runs/signoff-clean-ec3e627``
-Port register window    88.3 ps at SS          ``runs/signoff-clean-ec3e627``
-Worst setup and hold    +18.4 ps (SS), -5.7 ps ``runs/signoff-clean-ec3e627``
-                        (FF)
-Chain lengths           545, 546, 170, 24      ``runs/signoff-clean-ec3e627``
-Read-back worst slacks  as the sign-off run's  ``runs/views-ec3e627``
+Outline                 315.792 x 198.720 um   ``runs/release-1.0``
+IR drop VDD / VSS       2.71% / 2.28%          ``runs/release-1.0``
+Sensor supply VDD / VSS 0.478% / 0.335%        ``runs/release-1.0``
+Power, bench workload   195.9 mW               ``runs/release-1.0``
+``clk`` insertion       463.5 to 597.7 ps      ``runs/release-1.0``
+Port register window    72.7 ps at SS          ``runs/release-1.0``
+Worst setup and hold    +11.7 ps (SS),         ``runs/release-1.0``
+                        -10.8 ps (FF)
+Chain lengths           545, 546, 170, 24      ``runs/release-1.0``
+Read-back worst slacks  as the sign-off run's  ``runs/release-1.0``
 ======================= ====================== ==============================
