@@ -94,7 +94,7 @@ PLACE_INPUTS       =
 CTS_INPUTS         = $(addprefix $(ROOT)/flow/,pre_cts.tcl post_cts.tcl) \
                      $(call flow_value,SDC_FILE) $(wildcard $(dir $(call flow_value,SDC_FILE))*.tcl)
 ROUTE_INPUTS       = $(addprefix $(ROOT)/flow/,post_grt.tcl clock_rc.tcl spef_merge.py)
-ECO_INPUTS         = $(addprefix $(ROOT)/flow/,eco.tcl eco_vt.tcl eco_extract.tcl)
+ECO_INPUTS         = $(addprefix $(ROOT)/flow/,eco.tcl eco_vt.tcl eco_repeat.tcl eco_extract.tcl)
 FINAL_INPUTS       =
 
 # ------------------------------------------------------------------------------

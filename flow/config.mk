@@ -133,9 +133,11 @@ export ECO_HOLD_ROUNDS        = 6
 # The ECO repairs each corner in a session of its own. In a two-corner
 # session the port budgets' reference register took another corner's
 # latency and gave input hold misses of up to -153 ps that a one-corner
-# analysis does not show. Repair by new cells (ECO_REPAIR = 1) needs an
-# incremental route that did not converge on the full design, so the ECO
-# only swaps threshold-voltage flavors (vt), which keeps every wire.
+# analysis does not show. Repair by new cells (ECO_REPAIR = 1) rewrites
+# many nets, and its incremental route did not converge on the full design.
+# The ECO swaps threshold-voltage flavors instead (vt), which keeps every
+# wire, and adds a repeater only on a net whose pins stay over the slew
+# limit once its driver is at the fastest flavor.
 export ECO_REPAIR             = vt
 
 # ------------------------------------------------------------------------------

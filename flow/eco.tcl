@@ -10,8 +10,10 @@
 # fanout, setup and hold and leaves the changed nets unrouted with their new
 # guides, and the fast session does the same at its corner and then routes
 # every net that lacks wires, so the detailed router runs once. With
-# ECO_REPAIR = vt the sessions only swap threshold-voltage flavors
-# (eco_vt.tcl) and no net loses its wires. Two last sessions, with repair
+# ECO_REPAIR = vt the sessions swap threshold-voltage flavors (eco_vt.tcl),
+# which keeps every wire. The slow session then puts a repeater on each net
+# that stays over the slew limit (eco_repeat.tcl), and the fast session
+# routes those nets. Two last sessions, with repair
 # off and no output, time the routed result. Each session reads the SPEF
 # that eco_extract.tcl wrote for its input. The flow's constraints leave scan_en
 # and test_mode free, so each repair covers the functional and the shift
@@ -124,6 +126,87 @@ proc worst_slack {delay} {
 }
 
 # ------------------------------------------------------------------------------
+# Edits that move cells or change connections
+# ------------------------------------------------------------------------------
+
+# Pin connections and cells are noted before the edits, and the global
+# router follows them incrementally.
+proc eco_edit_begin {} {
+  set ::pins_before [dict create]
+  set ::cells_before [dict create]
+  foreach inst [$::block getInsts] {
+    dict set ::cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        dict set ::pins_before [$iterm getName] [[$iterm getNet] getName]
+      }
+    }
+  }
+
+  remove_fillers
+  global_route -start_incremental
+}
+
+proc eco_edit_end {} {
+  # Only new and resized cells move in legalization.
+  set unchanged {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::cells_before $name] &&
+        [lindex [dict get $::cells_before $name] 0] eq [[$inst getMaster] getName] &&
+        [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend unchanged $inst
+    }
+  }
+  detailed_placement
+  foreach inst $unchanged {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Nets whose pins changed, moved or were resized lose their wires. A swap
+  # of threshold voltage keeps the cell's layout, so its nets keep theirs.
+  set touched [dict create]
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    set moved 1
+    if {[dict exists $::cells_before $name]} {
+      lassign [dict get $::cells_before $name] old_master old_location
+      set same_layout [expr {[regsub {_ASAP7_75t_(R|L|SL)$} $old_master {}] eq
+                             [regsub {_ASAP7_75t_(R|L|SL)$} $master {}]}]
+      set moved [expr {!$same_layout || $old_location ne [$inst getLocation]}]
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      set net_name [expr {$net eq "NULL" ? "" : [$net getName]}]
+      set old_name [expr {[dict exists $::pins_before [$iterm getName]] ? [dict get $::pins_before [$iterm getName]] : ""}]
+      if {$moved || $net_name ne $old_name} {
+        foreach net_changed [list $net_name $old_name] {
+          if {$net_changed ne ""} {
+            dict set touched $net_changed 1
+          }
+        }
+      }
+    }
+  }
+  set unrouted 0
+  foreach net_name [dict keys $touched] {
+    set net [$::block findNet $net_name]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr unrouted
+    }
+  }
+  log_line "Nets whose wires were removed: $unrouted"
+  global_route -end_incremental -allow_congestion -verbose
+}
+
+# ------------------------------------------------------------------------------
 # Timing as routed
 # ------------------------------------------------------------------------------
 
@@ -135,9 +218,22 @@ set failing [expr {[dict get $before hold] < $hold_margin || [dict get $before s
 if {$repair eq "vt"} {
   source [file join [file dirname [file normalize [info script]]] eco_vt.tcl]
   if {$corner eq "slow"} {
+    vt_port_window $setup_margin
+    report_figures "After port window swaps" [corner_figures]
     vt_repair_slew 3
+    set left [slew_violators]
+    if {[llength $left] > 0} {
+      source [file join [file dirname [file normalize [info script]]] eco_repeat.tcl]
+      eco_edit_begin
+      repeat_slew_pins $left
+      eco_edit_end
+      report_repeater_places
+      report_figures "After repeaters" [corner_figures]
+    }
     vt_write_setup [file rootname $output]_setup.txt
+    vt_write_kept [file rootname $output]_kept.txt
   } else {
+    vt_read_kept $::env(RESULTS_DIR)/[file rootname $::env(ECO_INPUT)]_kept.txt
     vt_repair_hold [vt_read_setup $::env(RESULTS_DIR)/[file rootname $::env(ECO_INPUT)]_setup.txt] \
       $hold_margin $setup_margin $hold_rounds
   }
@@ -147,20 +243,7 @@ if {$repair eq "vt"} {
 } elseif {!$repair} {
   log_line "Misses left for the sign-off run: repair is off"
 } else {
-  # Pin connections and cells before the repair
-  set pins_before [dict create]
-  set cells_before [dict create]
-  foreach inst [$block getInsts] {
-    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL"} {
-        dict set pins_before [$iterm getName] [[$iterm getNet] getName]
-      }
-    }
-  }
-
-  remove_fillers
-  global_route -start_incremental
+  eco_edit_begin
 
   # Slew, load and fanout, then setup
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
@@ -198,62 +281,7 @@ if {$repair eq "vt"} {
     }
   }
 
-  # Only new and resized cells move in legalization.
-  set unchanged {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $cells_before $name] &&
-        [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName] &&
-        [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend unchanged $inst
-    }
-  }
-  detailed_placement
-  foreach inst $unchanged {
-    $inst setPlacementStatus PLACED
-  }
-
-  # Nets whose pins changed, moved or were resized lose their wires. A swap
-  # of threshold voltage keeps the cell's layout, so its nets keep theirs.
-  set touched [dict create]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set master [[$inst getMaster] getName]
-    set moved 1
-    if {[dict exists $cells_before $name]} {
-      lassign [dict get $cells_before $name] old_master old_location
-      set same_layout [expr {[regsub {_ASAP7_75t_(R|L|SL)$} $old_master {}] eq
-                             [regsub {_ASAP7_75t_(R|L|SL)$} $master {}]}]
-      set moved [expr {!$same_layout || $old_location ne [$inst getLocation]}]
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      set net_name [expr {$net eq "NULL" ? "" : [$net getName]}]
-      set old_name [expr {[dict exists $pins_before [$iterm getName]] ? [dict get $pins_before [$iterm getName]] : ""}]
-      if {$moved || $net_name ne $old_name} {
-        foreach net_changed [list $net_name $old_name] {
-          if {$net_changed ne ""} {
-            dict set touched $net_changed 1
-          }
-        }
-      }
-    }
-  }
-  set unrouted 0
-  foreach net_name [dict keys $touched] {
-    set net [$block findNet $net_name]
-    if {$net eq "NULL" || [$net isSpecial]} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr unrouted
-    }
-  }
-  log_line "Nets whose wires were removed: $unrouted"
-  global_route -end_incremental -allow_congestion -verbose
+  eco_edit_end
 }
 
 # ------------------------------------------------------------------------------

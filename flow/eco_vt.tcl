@@ -24,6 +24,11 @@ set vt_clock_step_hold 10.0
 # Setup slack assumed for cells that the slow session did not list
 set vt_setup_listed 200.0
 
+# Ports with a budget, and the room kept inside the port window, whose limit
+# is 5% of the clock period either side of the mean clock arrival
+set vt_budget_ports {ref_* cur_* col_* res_* s_axi_*}
+set vt_window_margin 6.0
+
 proc vt_other_flavor {master step} {
   if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> base flavor]} {
     return ""
@@ -80,6 +85,9 @@ proc vt_repair_slew {rounds} {
       return
     }
     log_line "Slew round $round: [llength $pins] pins over the limit, drivers one flavor faster"
+    foreach name $pins {
+      log_line [format "  %-60s %.1f ps" $name [get_property [get_pins $name] slew_max]]
+    }
     set drivers [dict create]
     foreach name $pins {
       set pin [get_pins $name]
@@ -90,7 +98,10 @@ proc vt_repair_slew {rounds} {
     }
     set swapped 0
     foreach name [dict keys $drivers] {
-      incr swapped [vt_swap [get_cells $name] -1]
+      if {[vt_swap [get_cells $name] -1]} {
+        dict set ::vt_kept $name 1
+        incr swapped
+      }
     }
     if {$swapped == 0} {
       log_line "Slew round $round: no driver has a faster flavor"
@@ -98,6 +109,149 @@ proc vt_repair_slew {rounds} {
     }
     report_figures "After slew round $round" [corner_figures]
   }
+}
+
+# ------------------------------------------------------------------------------
+# Port window at the slow corner
+# ------------------------------------------------------------------------------
+
+# Clock pins of the registers on paths from and to the ports with a budget,
+# with their clocks. Each search is read out before the next, since a new
+# search leaves the timer's earlier path objects invalid.
+proc port_register_pins {} {
+  set ports [get_ports -quiet $::vt_budget_ports]
+  set pins [dict create]
+  foreach direction {input output} {
+    set selected [get_ports -quiet -filter "direction == $direction" $ports]
+    if {$direction eq "input"} {
+      set paths [find_timing_paths -from $selected -path_delay max -group_path_count 100000 \
+                   -endpoint_path_count 1 -unique_paths_to_endpoint]
+    } else {
+      set paths [find_timing_paths -to $selected -path_delay max -group_path_count 100000 \
+                   -endpoint_path_count 200 -unique_paths_to_endpoint]
+    }
+    foreach path $paths {
+      foreach end {startpoint endpoint} {
+        set clock_pin [register_clock_pin [get_property $path $end]]
+        if {$clock_pin ne ""} {
+          dict set pins [get_full_name $clock_pin] [get_name [get_property $path ${end}_clock]]
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+# Clock arrival midway between the early and the late edge
+proc nominal_arrival {pin} {
+  expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}
+}
+
+# Port registers further from their clock's mean than the window less its
+# margin, as {pin offset} pairs. The mean is the one that the constraints'
+# port budgets count from.
+proc window_misses {pins} {
+  set misses {}
+  foreach clock [lsort -unique [dict values $pins]] {
+    set mean   [mean_clock_arrival $clock]
+    set target [expr {0.05 * [get_property [get_clocks $clock] period] - $::vt_window_margin}]
+    dict for {name pin_clock} $pins {
+      if {$pin_clock ne $clock} {
+        continue
+      }
+      set offset [expr {[nominal_arrival [get_pins $name]] - $mean}]
+      if {abs($offset) > $target} {
+        lappend misses [list $name $offset]
+      }
+    }
+  }
+  return $misses
+}
+
+# Worst setup slack at the data inputs (capture) or outputs (launch) of the
+# cells that a clock buffer drives
+proc clock_load_setup {buffer side} {
+  set worst 1e9
+  set net [get_nets -of_objects [get_pins -of_objects [get_cells $buffer] -filter "direction == output"]]
+  foreach load [get_pins -of_objects $net -filter "direction == input"] {
+    set filter [expr {$side eq "capture" ? "direction == input && is_register_clock == 0" : "direction == output"}]
+    foreach pin [get_pins -of_objects [get_cells -of_objects $load] -filter $filter] {
+      set slack [get_property $pin slack_max]
+      if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
+# A port register late against the mean gets its clock buffer one flavor
+# faster, an early one slower. The step moves every register on that
+# buffer, so it is undone where one of them ends up outside the window on
+# the other side, or where the paths that now capture earlier or launch
+# later lose the setup margin. Hold at FF is left to the fast session.
+proc vt_port_window {setup_margin} {
+  set pins [port_register_pins]
+  log_line "Port window: [dict size $pins] port register clock pins"
+  set buffers [dict create]
+  foreach miss [window_misses $pins] {
+    lassign $miss name offset
+    set buffer [clock_driver [get_pins $name]]
+    log_line [format "  %-60s %+8.3f ps from the mean, clock buffer '%s'" $name $offset $buffer]
+    if {$buffer ne ""} {
+      dict set buffers $buffer [expr {$offset > 0 ? -1 : 1}]
+    }
+  }
+  dict for {buffer step} $buffers {
+    if {![vt_swap [get_cells $buffer] $step]} {
+      log_line "  no other flavor for $buffer"
+      continue
+    }
+    set setup [clock_load_setup $buffer [expr {$step < 0 ? "capture" : "launch"}]]
+    set overshoot 0
+    foreach miss [window_misses $pins] {
+      lassign $miss name offset
+      if {[clock_driver [get_pins $name]] eq $buffer && $offset * $step > 0} {
+        incr overshoot
+      }
+    }
+    if {$setup < $setup_margin || $overshoot > 0} {
+      log_line [format "  step at %s undone: setup %.1f ps, %d registers past the other side" \
+        $buffer $setup $overshoot]
+      vt_swap [get_cells $buffer] [expr {-$step}]
+    } else {
+      log_line [format "  step at %s kept: setup %.1f ps at its registers" $buffer $setup]
+      dict set ::vt_kept $buffer 1
+    }
+  }
+  foreach miss [window_misses $pins] {
+    log_line [format "  inside the margin still: %-42s %+8.3f ps" {*}$miss]
+  }
+}
+
+# Cells that the slow session took faster for slew or moved for the port
+# window, which the fast session leaves alone
+set vt_kept [dict create]
+
+proc vt_write_kept {file_name} {
+  set file [open $file_name w]
+  foreach name [lsort [dict keys $::vt_kept]] {
+    puts $file $name
+  }
+  close $file
+}
+
+proc vt_read_kept {file_name} {
+  if {![file exists $file_name]} {
+    utl::error FLW 967 "no list of kept cells $file_name from the slow session"
+  }
+  set file [open $file_name]
+  foreach line [split [read $file] \n] {
+    if {[string trim $line] ne ""} {
+      dict set ::vt_kept [string trim $line] 1
+    }
+  }
+  close $file
 }
 
 # Setup slack of each cell's output pins at this corner, for the fast session
@@ -166,14 +320,22 @@ proc clock_driver {pin} {
 # A slower clock buffer delays every register that it drives: their paths
 # start later, which costs setup at SS, and their own inputs are captured
 # later, which costs hold here. Its step is taken only where each of its
-# registers has the setup for a step and its inputs the hold for one. The
+# registers has the setup for a step and its inputs the hold for one, and
+# never on a buffer that clocks a port register, whose arrival the port
+# window bounds. The
 # reason for a refusal is returned, or "" where the step may be taken.
 proc clock_step_refusal {name budget margin setup_margin} {
   if {[vt_other_flavor [get_property [get_cells $name] ref_name] 1] eq ""} {
     return "no slower flavor"
   }
+  if {[dict exists $::vt_kept $name]} {
+    return "the slow session took it faster"
+  }
   set net [get_nets -of_objects [get_pins -of_objects [get_cells $name] -filter "direction == output"]]
   foreach load [get_pins -of_objects $net -filter "direction == input"] {
+    if {[dict exists $::port_clock_pins [get_full_name $load]]} {
+      return "[get_full_name $load] clocks a port register"
+    }
     set sink [get_full_name [get_cells -of_objects $load]]
     set setup [expr {[dict exists $budget $sink] ? [dict get $budget $sink] : $::vt_setup_listed}]
     if {$setup - $::vt_step_cost < $setup_margin} {
@@ -216,6 +378,7 @@ proc vt_hold_paths {margin} {
 # Where no data cell can take a step, the buffer that clocks the launching
 # register takes it, once, unless it clocks the capturing register too.
 proc vt_repair_hold {budget margin setup_margin rounds} {
+  set ::port_clock_pins [port_register_pins]
   set clock_swapped [dict create]
   for {set round 1} {$round <= $rounds} {incr round} {
     set paths [vt_hold_paths $margin]
@@ -230,7 +393,7 @@ proc vt_repair_hold {budget margin setup_margin rounds} {
       foreach name $cells {
         set left [expr {([dict exists $budget $name] ? [dict get $budget $name] : $::vt_setup_listed)
                         - $::vt_step_cost}]
-        if {$left >= $setup_margin && $left > $best_left &&
+        if {$left >= $setup_margin && $left > $best_left && ![dict exists $::vt_kept $name] &&
             [vt_other_flavor [get_property [get_cells $name] ref_name] 1] ne ""} {
           set best $name
           set best_left $left
