@@ -104,6 +104,9 @@ FINAL_INPUTS       =
 # A stage is stamped with a hash of its input files' content, its settings and
 # the stamp of the stage before it, so that a fresh checkout reuses the build
 # cache while any change of content redoes the stage and all after it.
+# A stamp is written only when every command of the stage succeeded. The
+# ECO's sessions are one && chain, whose failure bash's -e does not catch,
+# so the stamp must follow it by && as well.
 # $(1) stage, $(2) and $(3) names of its input file and setting lists,
 # $(4) previous stage, $(5) ORFS targets, $(6) result
 stage_hash = $$( { sha256sum /dev/null $($(1)) | cut -d' ' -f1; \
@@ -119,7 +122,7 @@ $(1): $(4)
 	  echo "$(1): inputs unchanged ($$$$hash), reusing $(6)"; \
 	else \
 	  rm -f $(STAMPS)/$(1).hash; \
-	  $(if $(7),$(7),$(ORFS)) $(5); \
+	  $(if $(7),$(7),$(ORFS)) $(5) && \
 	  echo "$$$$hash" > $(STAMPS)/$(1).hash; \
 	fi
 
