@@ -172,6 +172,15 @@ not reach that stage or measure that figure.
      - 0 (global route)
      - 0 (router), 0 (sign-off drc)
      - 34,350 (cells and macros, no fill)
+   * - ``signoff-clean-dbe4a4a``
+     - second whole sign-off run from a clean checkout in another folder;
+       ``rebuilt`` passes on the committed views
+     - +7.8 (sign-off, SS)
+     - 0
+     - +2.0 (FF), +12.6 (TT), +18.5 (SS)
+     - 0 (global route)
+     - 0 (router), 0 (sign-off drc)
+     - 34,350 (cells and macros, no fill)
    * - ``release-1.0``
      - release 1.0 (``109040a``): whole sign-off run from a clean
        checkout and ``signoff run --release`` on it
