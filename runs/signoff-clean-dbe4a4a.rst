@@ -4,9 +4,9 @@
    Second clean-checkout run: the build repeats the committed views
    ==========================================================================
 
-=============================================================
+================================================================
 Second clean-checkout run: the build repeats the committed views
-=============================================================
+================================================================
 
 A fresh clone of ``dbe4a4a`` ran ``make signoff NUM_CORES=8
 SIGNOFF_ARGS=--record`` from an empty build folder, in another folder than
