@@ -136,9 +136,14 @@ export ECO_HOLD_ROUNDS        = 6
 # analysis does not show. Repair by new cells (ECO_REPAIR = 1) rewrites
 # many nets, and its incremental route did not converge on the full design.
 # The ECO swaps threshold-voltage flavors instead (vt), which keeps every
-# wire, and adds a repeater only on a net whose pins stay over the slew
-# limit once its driver is at the fastest flavor.
+# wire. It can add a repeater on a net whose pins stay over the slew limit
+# once its driver is at the fastest flavor (ECO_SLEW_REPEATERS).
 export ECO_REPAIR             = vt
+# A repeater needs the detailed router, which visits the whole die in every
+# pass even for two new nets. In its first trial a pass took 19 minutes and
+# the violations fell only from 527 to 499 in two passes, so repeaters are
+# off and the pins are listed by the slow session.
+export ECO_SLEW_REPEATERS     = 0
 
 # ------------------------------------------------------------------------------
 # Final stage

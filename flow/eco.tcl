@@ -222,7 +222,9 @@ if {$repair eq "vt"} {
     report_figures "After port window swaps" [corner_figures]
     vt_repair_slew 3
     set left [slew_violators]
-    if {[llength $left] > 0} {
+    if {[llength $left] > 0 && !$::env(ECO_SLEW_REPEATERS)} {
+      log_line "Repeaters are off: [llength $left] pins stay over the slew limit ([join $left {, }])"
+    } elseif {[llength $left] > 0} {
       source [file join [file dirname [file normalize [info script]]] eco_repeat.tcl]
       eco_edit_begin
       repeat_slew_pins $left
