@@ -140,10 +140,10 @@ export ECO_HOLD_ROUNDS        = 6
 # once its driver is at the fastest flavor (ECO_SLEW_REPEATERS).
 export ECO_REPAIR             = vt
 # A repeater needs the detailed router, which visits the whole die in every
-# pass even for two new nets. In its first trial a pass took 19 minutes and
-# the violations fell only from 527 to 499 in two passes, so repeaters are
-# off and the pins are listed by the slow session.
-export ECO_SLEW_REPEATERS     = 0
+# pass even for two new nets: about 50 minutes and 31 GB for one repeater,
+# with 527 violations after the first pass and none after the fourth. With
+# repeaters off the slow session lists the pins that stay over the limit.
+export ECO_SLEW_REPEATERS     = 1
 
 # ------------------------------------------------------------------------------
 # Final stage
