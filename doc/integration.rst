@@ -44,6 +44,14 @@ The threshold-voltage ECO that followed the release cleared every hold and
 slew miss in a sign-off run on the routed database of ``cfb6fe8``, leaving
 the port window open (``runs/eco-vt-swap``). It is not in release 1.0.
 
+The newest build (``runs/eco-window-repeater``) passes setup (+7.7 ps at
+SS), hold (+2.6 ps at FF), the port window (44.3 ps at SS) and slew at
+every corner. Its ECO takes the clock leaf of the two last port registers
+outside the window to SLVT and puts one repeater on a 178 um net. The
+views committed in ``views/`` are this build's (section 10). The other
+sections keep the figures of release 1.0 and older runs, each naming its
+run.
+
 Every measured figure below names the run that made it. Studies that were
 run only on older databases keep their own figures and runs. The ports,
 streams and registers are given in the interface document, and the
@@ -603,8 +611,8 @@ must then fail on renamed reference pins and on a model without the arc of
 
 The views committed in ``views/`` (the abstract, both timing models, the
 six constraint files and the macro power table) come from the final
-database of ``cfb6fe8`` (``runs/signoff-cfb6fe8``), not from the release
-build. ``make views`` on a checkout builds the views from that checkout's
+database of the newest build (``runs/eco-window-repeater``), not from the
+release build, which carries those of ``cfb6fe8``. ``make views`` on a checkout builds the views from that checkout's
 own final database, and sign-off compares them with the committed copies.
 In ``runs/release-1.0`` the abstract and the macro power table equal the
 committed ones, but both timing models (2,187 entries of the slow model
@@ -614,7 +622,23 @@ and constraints must therefore come from the same build as the GDS and
 netlists they are used with. The committed constraints read back with the
 worst slacks of ``runs/signoff-cfb6fe8`` (+30.4 ps setup and +12.5 ps hold
 at SS, -9.6 ps hold at FF in ``func``) and name other reference registers
-than the release build's.
+than the release build's. The newest build's constraints read back with
+the following worst slacks, equal to its sign-off run's, and name
+``u_sad_array.lane[7].u_lane.cost[18]`` (``clk``),
+``u_registers.counter_clear_toggle`` (``aclk``) and
+``u_sensor_interface.u_sensor_reset.hold[1]`` (``sensor_clk``) as
+reference registers at the slow corner.
+
+============ ============ ===========
+Mode, corner Setup (ps)   Hold (ps)
+============ ============ ===========
+func, slow   +7.693       +18.575
+func, typ.   +128.735     +12.442
+func, fast   +174.809     +2.568
+shift, slow  +252.384     +18.575
+shift, typ.  +437.705     +12.442
+shift, fast  +529.053     +2.568
+============ ============ ===========
 
 The description below is of the views that ``make views`` built from the
 final database of ``runs/release-1.0``. The GDS is the file whose DRC and
