@@ -114,8 +114,12 @@ it gave:
      - ``sensor`` (sensor clock stopped in test mode); the scan shift
        simulation through every chain; sign-off timing in ``shift`` at the
        fast corner
-     - open: bench part passed; the scan shift simulation passed on the
-       placed and the final netlist; ``shift`` timing at FF after routing
+     - passed: in the signed-off build ``shift`` hold passes at every
+       corner (+2.6 ps at FF, +18.6 ps at SS) and setup has 252.4 ps at SS
+       (``runs/eco-window-repeater``), as in the clean-checkout runs of
+       ``b15e81d`` and ``dbe4a4a`` (+2.0 ps at FF); the bench part and the
+       scan shift simulation on the placed and the final netlist passed.
+       Earlier: ``shift`` timing at FF after routing
        misses hold by 5.7 ps on 17 endpoints and setup passes with
        263 ps at SS (``runs/signoff-clean-ec3e627``); in the run of
        ``370413c`` it misses by 18.0 ps on 92 endpoints, like ``func``
@@ -181,7 +185,10 @@ it gave:
      - measured: the global route has no overflow on any layer (18.45% of
        the resources used) and detailed routing ended with no violation after six passes; the
        congestion map is ``runs/route-clean-ec3e627-congestion.png``
-       (``runs/signoff-clean-ec3e627``)
+       (``runs/signoff-clean-ec3e627``). In the signed-off build detailed
+       routing again left no violation and sign-off ``routing`` and ``drc``
+       passed (``runs/eco-window-repeater``, congestion map
+       ``runs/route-eco-2a5b1ae-congestion.png``)
 
 2 Second reading
 ================
@@ -240,7 +247,9 @@ interface document or the specification and covered as shown.
      - At most 10 ps at the ports, stated as an integration requirement and
        added to the uncertainty between the two clocks in every SDC.
      - Sign-off timing in ``func`` at both corners
-     - open: setup passes at every corner; hold at FF misses by 1.4 ps on
+     - passed: in the signed-off build setup and hold pass at every corner
+       in ``func``, the ``clk`` to ``aclk`` paths included
+       (``runs/eco-window-repeater``). Earlier: hold at FF missed by 1.4 ps on
        a ``clk`` to ``aclk`` path (``u_sensor_interface.busy`` to
        ``u_registers.read_data[17]``), beside the 5.7 ps miss inside
        ``clk``; only the worst path of each clock pair was read

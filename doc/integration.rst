@@ -44,9 +44,10 @@ The threshold-voltage ECO that followed the release cleared every hold and
 slew miss in a sign-off run on the routed database of ``cfb6fe8``, leaving
 the port window open (``runs/eco-vt-swap``). It is not in release 1.0.
 
-The newest build (``runs/eco-window-repeater``) passes setup (+7.7 ps at
-SS), hold (+2.6 ps at FF), the port window (44.3 ps at SS) and slew at
-every corner. Its ECO takes the clock leaf of the two last port registers
+The newest build (``runs/eco-window-repeater``) is signed off (SIGNOFF
+PASS, 29 checks passed). It passes setup (+7.7 ps at SS), hold (+2.6 ps
+at FF), the port window (44.3 ps at worst, at FF) and slew at every
+corner. Its ECO takes the clock leaf of the two last port registers
 outside the window to SLVT and puts one repeater on a 178 um net. The
 views committed in ``views/`` are this build's (section 10). The other
 sections keep the figures of release 1.0 and older runs, each naming its

@@ -90,12 +90,12 @@ hashes differ, so the ECO was not run again.
    * - Figure
      - ``runs/signoff-clean-dbe4a4a``
      - This build
-   * - Port registers from the mean, SS
-     - 51.6 ps, 2 of 406 over
-     - 44.3 ps, none over
+   * - Port registers from the mean, SS / TT / FF
+     - 51.6 / 49.4 / 48.0 ps, 2 of 406 over
+     - 42.8 / 43.3 / 44.3 ps, none over
    * - Slew over 320 ps, SS
      - 1 pin, 328.3 ps
-     - none
+     - none, worst 314.5 ps (``_45156_/A2``)
    * - Setup, SS / TT / FF (func)
      - +7.8 / +130.3 / +175.1 ps
      - +7.7 / +128.7 / +174.8 ps
@@ -112,7 +112,22 @@ hashes differ, so the ECO was not run again.
      - 195.7 mW
      - 195.7 mW
 
-4. Failures on the way
+4. Sign-off
+===========
+
+With the views, the recorded figures and the removal of the pending rows
+committed (``d630884``), ``signoff run signoff/ashcroft_mdu.toml`` on this
+build, with its checkout at ``d630884``, took 13 min 49 s:
+
+.. code-block:: text
+
+   SIGNOFF PASS ashcroft_mdu: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+     port_skew/func/FF/clk: 0.04432 ns (at most 0.04705), u_ctu_buffer.in_valid$_SDFF_PP0_/CLK
+          at 0.3251, mean 0.2807; 0 of 406 port registers over
+     slew/func/SS: 0 pins over; worst _45156_/A2 0.3145 ns (at most 0.32)
+     rebuilt: 11 of 11; record: every recorded figure within its band
+
+5. Failures on the way
 ======================
 
 * The first ``make signoff`` of this build ran beside the sign-off run of
@@ -127,7 +142,7 @@ hashes differ, so the ECO was not run again.
   ``e8ca464`` with repeaters off listed the pin (``Repeaters are off: 1
   pins stay over the slew limit (place13440/A)``) and was not signed off.
 
-5. Not done
+6. Not done
 ===========
 
 * The ECO of the committed flow has not been run from a clean checkout;
