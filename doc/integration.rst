@@ -24,7 +24,7 @@ build, which the chip takes, ended with SIGNOFF FAIL both in ``make
 signoff`` and under ``--release`` (``runs/release-1.0``). Setup passes at
 every corner, with +11.7 ps at SS, and clock slew, IR drop, routing, DRC
 and LVS pass. The open items of that build are the following, the first
-three each with its row in ``signoff/pending``:
+three each with a row in ``signoff/pending`` until the newest build:
 
 * hold at FF, -10.8 ps on 5 endpoints in both modes, all of them on paths
   from ``u_bank_select.ref_window`` into SAD array registers inside the
