@@ -127,7 +127,19 @@ build, with its checkout at ``d630884``, took 13 min 49 s:
      slew/func/SS: 0 pins over; worst _45156_/A2 0.3145 ns (at most 0.32)
      rebuilt: 11 of 11; record: every recorded figure within its band
 
-5. Failures on the way
+5. Repeat at the committed flow
+===============================
+
+The clean-checkout build of ``dbe4a4a`` (``runs/signoff-clean-dbe4a4a``)
+was advanced to ``99397ab`` and ran ``make views NUM_CORES=8``, which
+reused every stage to the route and ran the ECO of the committed flow.
+Its slow session's database and its routed result (``5_4_eco_slow.odb``,
+``5_route.odb``) equal this build's bit for bit, and its check sessions
+read the same figures (SS setup +7.693 ps, FF hold +2.568 ps, no slew
+pin). Its route took 42 min 18 s at a peak of 30.1 GB and left no
+violation.
+
+6. Failures on the way
 ======================
 
 * The first ``make signoff`` of this build ran beside the sign-off run of
@@ -142,11 +154,12 @@ build, with its checkout at ``d630884``, took 13 min 49 s:
   ``e8ca464`` with repeaters off listed the pin (``Repeaters are off: 1
   pins stay over the slew limit (place13440/A)``) and was not signed off.
 
-6. Not done
+7. Not done
 ===========
 
-* The ECO of the committed flow has not been run from a clean checkout;
-  this build's ECO ran at ``2a5b1ae``.
+* No whole ``make signoff`` of the committed flow has been made from a
+  clean checkout; the repeat above reused the clean-checkout build's stages
+  to the route, and its final stage and views were not compared here.
 * The 527 violations of the route's first pass were not looked into; they
   were gone after the fourth.
 * ``FLW-0966`` (a slew pin without a layout pin) has not been seen to fire.
