@@ -403,6 +403,26 @@ views-check-bad:
 	grep '^FAIL' $(VIEWS)/logs/missing_arc.log | cut -c1-160
 	@echo "check failed on both bad inputs as it should"
 
+# Worst setup and hold slack of each interface, timed on the views after
+# 'make views'. Not part of sign-off.
+INTERFACE_CORNERS := slow typical fast
+INTERFACES_TXT    := $(VIEWS)/ashcroft_mdu_interfaces.txt
+
+.PHONY: views-interfaces
+views-interfaces:
+	@test -f $(VIEWS)/ashcroft_mdu.v || { echo "no views in $(VIEWS)"; exit 1; }
+	rm -f $(INTERFACES_TXT) $(VIEWS)/logs/interfaces.txt
+	for mode in $(VIEW_MODES); do for corner in $(INTERFACE_CORNERS); do \
+	  $(call view_env,$$corner) NETLIST=$(VIEWS)/ashcroft_mdu.v SDC=$(VIEWS)/ashcroft_mdu_$${mode}_$$corner.sdc \
+	    MODE=$$mode CORNER=$$corner RESULT=$(VIEWS)/logs/interfaces.txt \
+	    $(VIEW_STA) $(ROOT)/flow/views_interfaces.tcl > $(VIEWS)/logs/interfaces_$${mode}_$$corner.log 2>&1 \
+	    || { grep '^FAIL' $(VIEWS)/logs/interfaces_$${mode}_$$corner.log || tail -3 $(VIEWS)/logs/interfaces_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	{ printf '%-6s %-8s %-14s %-7s %-6s %5s %6s %10s  %s\n' \
+	    mode corner interface dir check ports paths slack_ps "worst path"; \
+	  cat $(VIEWS)/logs/interfaces.txt; } > $(INTERFACES_TXT)
+	cat $(INTERFACES_TXT)
+
 # ------------------------------------------------------------------------------
 # Flow access
 # ------------------------------------------------------------------------------
