@@ -19,44 +19,44 @@ source, and the sensor on an asynchronous 20 ns ``sensor_clk``. Its signals
 are routed on M2 to M7, and its supply pins are VDD and VSS straps on M9,
 which the chip's bumps feed from above.
 
-Release 1.0 (commit ``109040a``) is not signed off. Its clean-checkout
-build, which the chip takes, ended with SIGNOFF FAIL both in ``make
-signoff`` and under ``--release`` (``runs/release-1.0``). Setup passes at
-every corner, with +11.7 ps at SS, and clock slew, IR drop, routing, DRC
-and LVS pass. The open items of that build are the following, the first
-three each with a row in ``signoff/pending`` until the newest build:
+The block is signed off on the newest build (``runs/eco-window-repeater``),
+with SIGNOFF PASS and 29 checks passed. It passes setup (+7.7 ps at SS),
+hold (+2.6 ps at FF), the port window (44.3 ps at worst, at FF, against
+47.05 ps) and slew at every corner in both modes. Its ECO takes the clock
+leaf of the two last port registers outside the window to SLVT and puts
+one repeater on a 178 um net. The views committed in ``views/`` are this
+build's (section 10).
 
-* hold at FF, -10.8 ps on 5 endpoints in both modes, all of them on paths
-  from ``u_bank_select.ref_window`` into SAD array registers inside the
-  block (SS and TT pass);
-* the ``clk`` port registers' window, 72.7 ps from the mean arrival at SS
-  against 47.05 ps, on 4 of 406 port registers (section 4.2);
-* slew over 320 ps on 5 pins at SS, worst 342.9 ps at the output of the
-  sensor's clock gate (TT and FF pass);
-* ``rebuilt``: the Liberty models and constraints that ``make views``
-  built from the release database differ from the committed views
-  (section 10), because synthesis did not repeat between runs and
-  checkout folders. Synthesis was made to repeat after the release
-  (``runs/synth-repeat``); whether a clean checkout then rebuilds the
-  committed views has not been shown.
+Release 1.0 (commit ``109040a``, ``runs/release-1.0``) was not signed off.
+It missed hold at FF, the port window and the slew limit, and its views
+did not rebuild. The ECO and the repeatable synthesis that came after it
+closed these misses.
 
-The threshold-voltage ECO that followed the release cleared every hold and
-slew miss in a sign-off run on the routed database of ``cfb6fe8``, leaving
-the port window open (``runs/eco-vt-swap``). It is not in release 1.0.
+The following items are open:
 
-The newest build (``runs/eco-window-repeater``) is signed off (SIGNOFF
-PASS, 29 checks passed). It passes setup (+7.7 ps at SS), hold (+2.6 ps
-at FF), the port window (44.3 ps at worst, at FF) and slew at every
-corner. Its ECO takes the clock leaf of the two last port registers
-outside the window to SLVT and puts one repeater on a 178 um net. The
-views committed in ``views/`` are this build's (section 10). The other
-sections keep the figures of release 1.0 and older runs, each naming its
-run.
+* No whole ``make signoff`` of the committed flow has been made from a
+  clean checkout. The signed-off build's stages to the route are those of
+  the clean-checkout runs, and its ECO and final stage ran at
+  ``2a5b1ae``. The ECO of ``99397ab`` on the clean-checkout build of
+  ``dbe4a4a`` gave the same routed database bit for bit.
+* The ``clk`` tree still has about 360 ps of delay buffers in front of the
+  register tree, and the mean ``clk`` arrival at the registers is 448 ps at
+  SS. Three trees without them each lost the port window, clock slew or
+  the ``aclk`` match. The port window passes by the ECO's clock leaf step,
+  with 2.7 ps to spare at FF.
+* The ECO's route visits the whole die in every pass, so one repeater cost
+  50 min and 31 GB.
+* Three mutants survive the sign-off check (28 of 30 caught, 19 of 20 in
+  control). All three are proved equal to the RTL by k-induction, two of
+  them with ``scan_en`` at 0 only, and the proofs are not part of CI.
+* The power and timing of the SRAMs and the sensor are estimates
+  (section 11).
 
-Every measured figure below names the run that made it. Studies that were
-run only on older databases keep their own figures and runs. The ports,
-streams and registers are given in the interface document, and the
-function, floorplan and timing in the specification.
+Every measured figure below is of ``runs/eco-window-repeater`` unless it
+names another run. Studies that were run only on older databases keep
+their own figures and runs. The ports, streams and registers are given in
+the interface document, and the function, floorplan and timing in the
+specification.
 
 2 Outline and layers
 ====================
@@ -65,7 +65,7 @@ The die adds one row (0.27 um) above and below the core and 0.108 um on
 either side, so that the rails of the outermost rows and the cells' own
 rails stay inside the outline, on which chip assembly abuts blocks. The
 following table gives the outline of the final database of
-``runs/release-1.0``.
+``runs/eco-window-repeater``.
 
 ============== ===================================== ==========
 Figure         Value                                 Unit
@@ -75,23 +75,25 @@ Core           (0.108, 0.270) to (315.684, 198.450)  um
 Core size      315.576 x 198.180                     um
 Die area       62,754.2                              um2
 Core area      62,540.9                              um2
-Utilization    53.03 at the floorplan, 55.05 final   %
+Utilization    53.03 at the floorplan, 54.92 final   %
 Aspect         1.589
 ============== ===================================== ==========
 
-The final utilization counts 8,213 um2 of cells and 26,218 um2 of macros
-in the core, without fill. The abstract built from that database has the
-same size, 315.792 by 198.72 um, and equals the committed one. The
-synthesis of ``ec3e627`` added about 1% of cell area, so the floorplan
-made the die 0.432 um wider than the 315.360 um of the commits before it.
+The final utilization is the targets script's and counts 8,132 um2 of
+cells and 26,218 um2 of macros in the core, without fill. The abstract
+built from that database has the same size, 315.792 by 198.72 um, and
+equals the committed one. The synthesis of ``ec3e627`` added about 1% of
+cell area, so the floorplan made the die 0.432 um wider than the
+315.360 um of the commits before it.
 
 The SRAMs stand upright in a south and a north tier in the west and east
 zones, at the core edges, on the first M4 track grid point inside the core
 (0.144 um from the west and east die edges, 0.288 um from the south and
 north ones). The thermal sensor's centre lies at 40% of the die width and
-55% of its height, at (126.34, 109.30) um, which the floorplan check of
-``runs/release-1.0`` found 0.02 and 0.00 um off. The layers are
-used as follows.
+55% of its height. The final database places its centre at
+(126.34, 109.30) um, 0.02 and 0.00 um off. The floorplan check, which also
+holds the sensor's halo free of cells, was not run on the final database
+of this build. The layers are used as follows.
 
 ========= ================================================================
 Layers    Use
@@ -112,16 +114,16 @@ east groups therefore lie between the SRAM tiers, in the channels of the
 specification, section 7.2. Pins keep off every supply strap of their layer
 that ends within 1 um of the edge, with one pin spacing either side. The
 following table gives the signal pins of the abstract of
-``runs/release-1.0`` by edge and layer, with the span of their centres
-along the edge.
+``runs/eco-window-repeater`` by edge and layer, with the span of their
+centres along the edge.
 
 ======= ==================================== ===== ===== ===================
 Edge    Ports                                Pins  Layer Centres (um)
 ======= ==================================== ===== ===== ===================
 West    ``ref_*``, ``cur_*``                 262   M4    y 85.356 to 113.388
 East    ``res_*``                            66    M4    y 85.356 to 113.388
-North   ``col_*``, ``thermal_alert``         68    M5    x 192.012 to 237.804
-South   ``s_axi_*``, ``clk``, ``aclk``,      151   M5    x 98.028 to 208.428
+North   ``col_*``, ``thermal_alert``         68    M5    x 192.300 to 237.804
+South   ``s_axi_*``, ``clk``, ``aclk``,      151   M5    x 98.028 to 208.044
         ``sensor_clk``, ``rst_n``,
         ``aresetn``, ``scan_en``,
         ``scan_in``, ``scan_out``,
@@ -131,9 +133,9 @@ Total                                        547
 
 This gives 328 pins on M4 and 219 on M5, and no signal pin lies on another
 layer. The counts follow from the port widths of the interface document,
-section 1. The floorplan check of ``runs/release-1.0`` found all 547
-signal pins on the side of their interface in the final database. Pin
-coordinates come from the placer and are read from the abstract.
+section 1. Every one of the 547 signal pins of the abstract lies on the
+edge of its interface. Pin coordinates come from the placer and are read
+from the abstract.
 
 4 Clocks
 ========
@@ -158,55 +160,56 @@ clocks are timed as synchronous paths, and the constraints add the 10 ps
 to their uncertainty, which gives 38 ps for setup and 18 ps for hold
 against 28 ps and 8 ps on every other path. The two ports lie 79.4 um
 apart on the south edge, ``clk`` at x = 98.028 um and ``aclk`` at
-x = 177.420 um (``runs/release-1.0``). The crossings between
-``sensor_clk`` and ``clk`` go through two-flop synchronizers and need
-nothing of the chip.
+x = 177.420 um in the abstract of ``runs/eco-window-repeater``. The
+crossings between ``sensor_clk`` and ``clk`` go through two-flop
+synchronizers and need nothing of the chip.
 
 4.2 Clock insertion
 -------------------
 
 Each clock has its own tree inside the block. The clock tree stage buffers
 the ``aclk`` port until the mean ``aclk`` latency at the registers reaches
-that of ``clk``. In ``runs/release-1.0`` it added 15 buffers, which gave
-564.9 ps against 555.6 ps with placement parasitics. The following table
-gives the insertion delays from the ports to the register and SRAM clock
-pins on the final extracted wires at the slow corner, as the project's
-targets script reported them for that run.
+that of ``clk``. In ``runs/eco-window-repeater`` it added 13 buffers, which
+gave 507.5 ps against 513.9 ps with placement parasitics. The following
+table gives the insertion delays from the ports to the register and SRAM
+clock pins on the final extracted wires at the slow corner, as the
+project's targets script reported them for ``runs/eco-window-repeater``.
 
 ============== ========== ================ ========= ==========
 Clock          Clock pins Insertion (ps)   Mean (ps) Spread (ps)
 ============== ========== ================ ========= ==========
-``clk``        7,656      463.5 to 597.7   524.2     134.2
-``aclk``       172        553.7 to 561.5   557.2     7.8
-``sensor_clk`` 27         269.3 to 288.0   278.9     18.7
+``clk``        7,656      419.8 to 536.4   482.5     116.6
+``aclk``       172        500.2 to 507.6   503.5     7.4
+``sensor_clk`` 27         196.9 to 234.3   224.9     37.4
 ============== ========== ================ ========= ==========
 
 On the final wires ``aclk`` arrives later than ``clk`` on average, at
-557.2 ps against 524.2 ps. The sign-off timing counts both trees as built.
-Of the endpoints whose worst path runs between the two clocks, the worst
-setup slack is +132.8 ps at SS (``aclk`` to ``clk``) and the worst hold
-slack +4.4 ps at FF (``clk`` to ``aclk``, into
-``u_registers.read_data[19]``). None of the 5 endpoints of the FF hold
-miss of section 1 lies on such a path.
+503.5 ps against 482.5 ps. The sign-off timing counts both trees as built.
+Of the endpoints in the sign-off run's endpoint list whose worst path runs
+between the two clocks, the worst setup slack is +123.6 ps at SS (``aclk``
+to ``clk``, into ``u_sensor_interface.interval_due``) and the worst hold
+slack +3.9 ps at FF (``clk`` to ``aclk``, from
+``u_registers.commit_taken`` into ``u_registers.commit``).
 
 The port budgets of section 6 count from the mean clock arrival at the
 port registers. The sign-off clocks check measures how far each port
 register's clock arrival lies from that mean, and the following table gives
-its figures for mode ``func`` in ``runs/release-1.0``.
+its figures for mode ``func`` in ``runs/eco-window-repeater``.
 
 ============== ============== ========= ======= ======= =======
 Clock          Port registers Limit     SS      TT      FF
 ============== ============== ========= ======= ======= =======
-``clk``        406            47.05 ps  72.7 ps 67.5 ps 64.8 ps
-``aclk``       88             94.1 ps   3.8 ps  4.4 ps  4.8 ps
-``sensor_clk`` 2              1,000 ps  10.6 ps 8.8 ps  7.8 ps
+``clk``        406            47.05 ps  42.8 ps 43.3 ps 44.3 ps
+``aclk``       88             94.1 ps   3.2 ps  3.7 ps  4.1 ps
+``sensor_clk`` 2              1,000 ps  9.8 ps  8.2 ps  7.3 ps
 ============== ============== ========= ======= ======= =======
 
-At every corner 4 of the 406 ``clk`` port registers lie outside the
-window, which is an open miss. The worst is ``u_ctu_buffer.cur_ready``, at
-560.5 ps against the mean of 487.8 ps at SS. The ``aclk`` and
-``sensor_clk`` port registers are well inside theirs. In mode ``shift``
-the window is 500 ps, and every port register lies inside it.
+Every port register lies inside its window at every corner. The worst
+``clk`` port registers are ``u_ctu_buffer.cur_ready``, at 491.2 ps against
+the mean of 448.4 ps at SS, and ``u_ctu_buffer.in_valid``, at 325.1 ps
+against 280.7 ps at FF. Both sit on the one clock leaf that the ECO took
+to SLVT. In mode ``shift`` the window is 500 ps, and every port register
+lies inside it.
 
 5 Resets
 ========
@@ -240,13 +243,14 @@ document, section 5.3.
 
 The reset ports need no timing relation to the clocks. Inside the block
 the path from ``rst_n`` is bounded at 941 ps and that from ``aresetn`` at
-1,882 ps, without hold or removal checks. In ``runs/release-1.0`` the
-recovery paths met these bounds with 918.9 ps (``rst_n``) and 1,876.5 ps
-(``aresetn``) to spare at SS. The four-state run of the same run's final
-netlist held both resets low for 40 ``clk`` cycles with all clocks running
-(``clk`` at 10 ns), and every control output was known from cycle 10 of
-the reset to cycle 600. The same run without reset found them unknown from
-cycle 10, so the check is seen to fail.
+1,882 ps, without hold or removal checks. In the endpoint list of the
+sign-off run of ``runs/eco-window-repeater`` the recovery paths met these
+bounds with 926.8 ps (``rst_n``) and 1,875.0 ps (``aresetn``) to spare at
+SS. The four-state run of the same build's final netlist held both resets
+low for 40 ``clk`` cycles with all clocks running (``clk`` at 10 ns), and
+every control output was known from cycle 10 of the reset to cycle 600.
+The same run without reset found them unknown from cycle 10, so the check
+is seen to fail.
 
 6 Port budgets
 ==============
@@ -256,8 +260,9 @@ from the mean clock arrival at the block's port registers, and the minimum
 external delay is 0 ps on every interface. The block is timed with inputs
 driven by a BUFx2_ASAP7_75t_L and outputs loaded with 5 fF. The following
 table gives the budgets of mode ``func`` with the worst setup slack at SS
-and the worst hold slack at FF of each interface in ``runs/release-1.0``,
-the worst corners of every interface.
+and the worst hold slack at FF of each interface, which are its worst
+corners, read from the views of ``runs/eco-window-repeater`` with ``make
+views-interfaces``.
 
 .. list-table::
    :header-rows: 1
@@ -272,51 +277,76 @@ the worst corners of every interface.
      - ``clk``
      - 420 / 0
      - 420 / 0
-     - +32.3 / +159.7
-     - +28.6 / +149.3
+     - +19.9 / +140.1
+     - +23.1 / +151.9
    * - ``cur_*``
      - ``clk``
      - 375 / 0
      - 375 / 0
-     - +114.3 / +11.7
-     - +27.1 / +293.4
+     - +51.9 / +206.2
+     - +21.6 / +173.8
    * - ``col_*``
      - ``clk``
      - 470 / 0
      - 470 / 0
-     - +117.6 / +204.0
-     - +31.0 / +97.3
+     - +53.1 / +254.2
+     - +19.2 / +92.8
    * - ``res_*``
      - ``clk``
      - 420 / 0
      - 420 / 0
-     - +60.3 / +282.5
-     - +30.1 / +49.6
+     - +68.7 / +272.8
+     - +23.7 / +46.8
    * - ``s_axi_*``
      - ``aclk``
      - 940 / 0
      - 940 / 0
-     - +623.7 / +533.8
-     - +11.2 / +39.7
+     - +636.0 / +483.6
+     - +10.3 / +41.3
    * - ``scan_in``, ``scan_out``
      - chain's clock
      - 40% of the period / 0
      - 40% of the period / 0
-     - +196.4 / +214.5
-     - +19.0 / +60.2
+     - +233.8 / +234.3
+     - +7.6 / +47.1
+   * - ``thermal_alert``
+     - ``clk``
+     - none
+     - bounded at 1,882 ps (section 7)
+     - none / +1,056.7
+     - none / not timed
 
-No figure read for an interface is negative, at SS, TT or FF in either
-mode. The figures come from the run's list of the worst slack at every
-timing endpoint with the start of that path, since its path reports keep
-only the five worst paths of each path group and give nothing per
-interface. An output figure is the worst path to a port of the interface.
-An input figure is the worst of the endpoints whose own worst path starts
-at a port of the interface. A path from a port into an endpoint with a
-worse path from inside the block does not appear in that list, so the
-input figures were not read in full and a worse input path may exist. The
-5 endpoints of the hold miss all have their worst paths from registers
-inside the block. The block's worst setup slack at SS, +11.7 ps, is the
-output path from ``u_ctu_buffer.cur_ready`` to the ``cur_ready`` port.
+``make views-interfaces`` reads each corner's libraries, the view netlist,
+the stand-alone constraints of the mode and corner and the SPEF into a
+fresh OpenSTA, as the read-back check of section 10 does. For each
+interface it searches every path from its input ports and every path to
+its output ports, with the worst path of each endpoint kept, and reports
+the worst setup and hold slack with the path's start and end. It fails if
+an interface matches no port or gives no path. It was run for both modes
+at the slow, typical and fast corners, and ``ashcroft_mdu_interfaces.txt``
+in the views holds all 150 figures, each with the number of the
+interface's ports on that side and of the paths found, one per endpoint.
+No figure is negative. The following lines of the file give the two
+smallest setup figures at SS and the two smallest hold figures at FF.
+
+.. code-block:: text
+
+   mode   corner   interface      dir     check  ports  paths   slack_ps  worst path
+   func   slow     ref            input   setup    130    131     19.886  ref_valid -> status_waiting$_SDFF_PP0_/D
+   func   slow     cur            input   setup    130    131     51.856  cur_valid -> status_waiting$_SDFF_PP0_/D
+   func   fast     s_axi          input   hold      71     52     10.345  s_axi_wdata[2] -> u_registers.write_data[2]$_DFFE_PN_/D
+   func   fast     scan           input   hold      16     16      7.630  scan_in[14] -> u_registers.write_address[1]$_DFFE_PN_/SI
+
+The worst setup paths from ``ref_*``, ``cur_*`` and ``col_*`` all end at
+``status_waiting``. The block's worst setup slack at SS, +7.7 ps, lies on a
+path inside the block, from ``u_window_loader.in_data[47]`` to an SRAM
+data pin, and its worst hold slack at FF, +2.6 ps, from
+``u_ctu_buffer.in_data[104]`` into an SRAM. Where the sign-off run's list
+of the worst path at each endpoint holds the same path, it gives the same
+slack (for example +19.9 ps from ``ref_valid``, +140.1 ps to ``ref_ready``
+and +41.3 ps to ``s_axi_rdata[0]``). The reset ports are left to section 5,
+and ``scan_en`` and ``test_mode`` are constants in both modes. The
+interface figures of the timing models were not compared with these.
 
 The budgets rest on ``at_mean_arrival`` of the sign-off kit's constraint
 procedures, which the chip does not have. The hand-off constraints of
@@ -329,9 +359,11 @@ section 10 therefore name the chosen register's clock pin as
 ``thermal_alert`` is a registered level in ``clk`` on the north edge, for
 the chip's power manager. It is valid at the port within 1,882 ps of the
 ``clk`` edge at the block's ``clk`` port, and it has no hold requirement,
-so the power manager takes it as a level. In ``runs/release-1.0`` the path
-from ``u_sensor_interface.thermal_alert`` to the port met this bound with a
-slack of 1,110.3 ps at SS, 1,301.7 ps at TT and 1,408.9 ps at FF.
+so the power manager takes it as a level. In ``runs/eco-window-repeater``
+the path from ``u_sensor_interface.thermal_alert`` to the port met this
+bound with a slack of 1,056.7 ps at SS, 1,242.9 ps at TT and 1,346.2 ps at
+FF, read from its views with ``make views-interfaces``. The sign-off run's
+endpoint list gives the same three figures.
 
 The alert changes only at the end of a readout. A readout starts on a
 write to ``SENSOR_REQUEST`` or when the sampling interval of
@@ -406,8 +438,8 @@ the M9 strap under its pad, 200 points per rail in all. ``make
 update-power-sources`` writes them from the floorplan into
 ``signoff/power_sources.toml``. The limits are 3% per rail and 1% at the
 sensor's supply pins. The following table gives the static drop of the
-routed database of ``runs/release-1.0`` at the power of section 8.3
-(0.196 W on VDD). Its feed points equal those written from its own
+routed database of ``runs/eco-window-repeater`` at the power of section
+8.3 (0.196 W on VDD). Its feed points equal those written from its own
 floorplan.
 
 =============== ========= ======== ========================================
@@ -461,20 +493,21 @@ rebuilt on their databases.
      - 2.27% (15.9 mV)
      - 0.48% (3.3 mV)
      - 0.34% (2.3 mV)
-   * - Routed, ``runs/release-1.0``
+   * - Routed, ``runs/eco-window-repeater``
      - 2.71% (18.9 mV)
      - 2.28% (15.9 mV)
      - 0.48% (3.3 mV)
      - 0.34% (2.3 mV)
 
-On the release database the worst VDD pin is at the corner of the east
-SRAM tier (``ref_field[3].ref_bank[3]``, (307.29, 156.34) um) and the
-worst VSS pin at the west tier's (``ref_field[0].ref_bank[0]``, (8.50,
-42.19) um), as on the database of ``ec3e627``. The ring around the sensor
-was studied on the database of ``ec3e627`` only (``runs/ir-sensor-bumps``).
-There, within 10 um of the sensor's halo, the VDD drop is at most 10.8 mV
-(1.54%) with the current bump map and grid, against 13.4 mV (1.91%) with
-the lattice sites left out. The routed run of ``4ec4efd`` had its worst
+On the database of ``runs/eco-window-repeater`` the worst VDD pin is at
+the corner of the east SRAM tier (``ref_field[3].ref_bank[3]``, (307.29,
+156.34) um) and the worst VSS pin at the west tier's
+(``ref_field[0].ref_bank[0]``, (8.50, 42.19) um), as on the database of
+``ec3e627``. The ring around the sensor was studied on the database of
+``ec3e627`` only (``runs/ir-sensor-bumps``). There, within 10 um of the
+sensor's halo, the VDD drop is at most 10.8 mV (1.54%) with the current
+bump map and grid, against 13.4 mV (1.91%) with the lattice sites left
+out. The routed run of ``4ec4efd`` had its worst
 VDD pin in that ring, at (131.81, 126.36) um.
 
 These figures are the block's own share of the drop, taken from an ideal
@@ -484,27 +517,27 @@ adds to them, so the chip's budget must hold the sum.
 8.3 Power at the bench workload
 -------------------------------
 
-The sign-off power of ``runs/release-1.0`` is 195.9 mW at the typical
-corner, on the bench's sustained workload of 204,107.7 ns (216,905 ``clk``
-cycles at 0.941 ns) with the extracted parasitics, which is 39,977 nJ. All
-197,857 pins are annotated with workload activity. The activity comes from
-a run without cell delays, so glitch power is left out. The specification's
-estimate was 152 to 192 mW (section 7.3). The following table gives the
-split by group.
+The sign-off power of ``runs/eco-window-repeater`` is 195.7 mW at the
+typical corner, on the bench's sustained workload of 204,107.7 ns (216,905
+``clk`` cycles at 0.941 ns) with the extracted parasitics, which is
+39,943 nJ. All 196,225 pins are annotated with workload activity. The
+activity comes from a run without cell delays, so glitch power is left
+out. The specification's estimate was 152 to 192 mW (section 7.3). The
+following table gives the split by group.
 
 =============== ======== ==================================================
 Group           mW       Basis
 =============== ======== ==================================================
 Macros          169.4    112.05 added for the 20 macros (section 11) and
                          57.4 from the SRAMs' own Liberty views
-Clock network   10.1     Liberty, workload activity
+Clock network   10.0     Liberty, workload activity
 Sequential      7.6      Liberty, workload activity
-Combinational   8.8      Liberty, workload activity
-Total           195.9
+Combinational   8.7      Liberty, workload activity
+Total           195.7
 =============== ======== ==================================================
 
-Without the added macro figures, Liberty gives 71.6 mW of internal power,
-9.6 mW of switching power and 2.5 mW of leakage. The SRAMs and the sensor
+Without the added macro figures, Liberty gives 71.4 mW of internal power,
+9.7 mW of switching power and 2.5 mW of leakage. The SRAMs and the sensor
 enter the figure with the estimates of section 11, so the total and the IR
 drop of section 8.2 are estimates.
 
@@ -519,8 +552,8 @@ stitched after global placement into 16 chains that never cross a clock
 domain. The kit's scan flop has only an inverted output, so each stage
 inverts and a chain of odd length delivers its input inverted. The
 following table gives the chains of the final database of
-``runs/release-1.0``, 7,829 scan flops in all, with the length that the
-scan shift run traced on each.
+``runs/eco-window-repeater``, 7,829 scan flops in all, with the length
+that the scan shift run traced on each.
 
 =========================== ============== ===== ==============================
 Chains                      Clock          Flops ``scan_out`` against ``scan_in``
@@ -565,12 +598,13 @@ shift period) with no hold check, and the sign-off modes hold them
 constant. Each scan port takes 40% of its chain's clock period outside the
 block, which is 4,000 ps in shift.
 
-``runs/release-1.0`` timed the shift mode at a setup slack of +234.6 ps at
-SS, on the 941 ps bound of ``rst_n``, and hold slacks of +19.6 ps at SS and
--10.8 ps at FF, with 5 endpoints missing by 25.8 ps in all, as in mode
-``func``. In that mode the scan ports had setup slacks of +5,631.8 ps
-(``scan_in``) and +5,649.9 ps (``scan_out``) at SS and hold slacks of
-+19.0 ps and +60.2 ps at FF. Capture is not a sign-off mode of the block.
+The sign-off run of ``runs/eco-window-repeater`` timed the shift mode at a
+setup slack of +252.4 ps at SS, on the 941 ps bound of ``rst_n``, and hold
+slacks of +18.6 ps at SS and +2.6 ps at FF, the same as in mode ``func``.
+In that mode the scan ports have setup slacks of +5,669.2 ps (``scan_in``)
+and +5,669.7 ps (``scan_out``) at SS and hold slacks of +7.6 ps and
++47.1 ps at FF, read from its views with ``make views-interfaces``.
+Capture is not a sign-off mode of the block.
 
 10 Hand-off views
 =================
@@ -579,7 +613,8 @@ SS, on the 941 ps bound of ``rst_n``, and hold slacks of +19.6 ps at SS and
 ``build/views``, reads each constraint file back in a fresh OpenSTA with
 the netlist and SPEF, and writes the worst slacks. ``make views-check-bad``
 must then fail on renamed reference pins and on a model without the arc of
-``res_valid``. The following table lists the views.
+``res_valid``, and ``make views-interfaces`` times every interface on the
+views (section 6). The following table lists the views.
 
 .. list-table::
    :header-rows: 1
@@ -609,26 +644,31 @@ must then fail on renamed reference pins and on a model without the arc of
      - Macro power figures of section 11, each with its basis
    * - ``ashcroft_mdu_slacks.txt``
      - Worst slacks of the read-back check
+   * - ``ashcroft_mdu_interfaces.txt``
+     - Worst slacks of each interface, written by ``make views-interfaces``
 
 The views committed in ``views/`` (the abstract, both timing models, the
-six constraint files and the macro power table) come from the final
-database of the newest build (``runs/eco-window-repeater``), not from the
-release build, which carries those of ``cfb6fe8``. ``make views`` on a checkout builds the views from that checkout's
-own final database, and sign-off compares them with the committed copies.
-In ``runs/release-1.0`` the abstract and the macro power table equal the
-committed ones, but both timing models (2,187 entries of the slow model
-and 2,216 of the fast one) and all six constraint files differ, since the
-release build started from another synthesized netlist. The timing models
-and constraints must therefore come from the same build as the GDS and
-netlists they are used with. The committed constraints read back with the
-worst slacks of ``runs/signoff-cfb6fe8`` (+30.4 ps setup and +12.5 ps hold
-at SS, -9.6 ps hold at FF in ``func``) and name other reference registers
-than the release build's. The newest build's constraints read back with
-the following worst slacks, equal to its sign-off run's, and name
+six constraint files, the macro power table and the sensor's views) equal,
+file for file, those that ``make views`` built from the final database of
+``runs/eco-window-repeater``. ``make views`` on a checkout builds the views
+from that checkout's own final database, and sign-off compares them with
+the committed copies. The timing models and constraints must come from the
+same build as the GDS and netlists they are used with.
+
+In ``runs/eco-window-repeater`` the GDS is the final stage's, whose DRC and
+LVS the sign-off run passed. The abstract has the outline of section 2, the
+pins of section 3, 12 VDD and 13 VSS straps on M9 as pins, obstructions
+over the whole block on the implant layers and M1 to M7, and one on each of
+the 35 M8 strap shapes. The netlist without physical cells is the final
+stage's own, and the physical netlist adds 3,690 taps, 32,025 fillers and
+80,791 decaps. The constraints name the reference registers that the
+sign-off run chose at each corner. At the slow corner these are
 ``u_sad_array.lane[7].u_lane.cost[18]`` (``clk``),
 ``u_registers.counter_clear_toggle`` (``aclk``) and
-``u_sensor_interface.u_sensor_reset.hold[1]`` (``sensor_clk``) as
-reference registers at the slow corner.
+``u_sensor_interface.u_sensor_reset.hold[1]`` (``sensor_clk``). The ``clk``
+and ``aclk`` registers differ by corner, hence one file per mode and
+corner. The following table gives the read-back worst slacks, which equal
+the sign-off run's in all 12 figures.
 
 ============ ============ ===========
 Mode, corner Setup (ps)   Hold (ps)
@@ -641,32 +681,6 @@ shift, typ.  +437.705     +12.442
 shift, fast  +529.053     +2.568
 ============ ============ ===========
 
-The description below is of the views that ``make views`` built from the
-final database of ``runs/release-1.0``. The GDS is the file whose DRC and
-LVS that run passed. The abstract has the outline of section 2, the pins of
-section 3, 12 VDD and 13 VSS straps on M9 as pins, obstructions over the
-whole block on the implant layers and M1 to M7, and one on each of the 35
-M8 strap shapes. The netlist without physical cells is the final stage's
-own, and the physical netlist adds 3,690 taps, 32,242 fillers and 80,520
-decaps. The constraints name ``u_sad_array.lane[2].u_lane.carry_q[7]``
-(``clk``), ``u_registers.alert_on`` (``aclk``) and
-``u_sensor_interface.u_sensor_reset.hold[0]`` (``sensor_clk``) as
-reference registers at the slow corner, the same as the sign-off run at
-SS. The register differs by corner, hence one file per mode and corner.
-The following table gives the read-back worst slacks, which equal the
-sign-off run's in all 12 figures.
-
-============ ============ ===========
-Mode, corner Setup (ps)   Hold (ps)
-============ ============ ===========
-func, slow   +11.674      +19.601
-func, typ.   +112.651     +4.863
-func, fast   +158.950     -10.840
-shift, slow  +234.580     +19.601
-shift, typ.  +408.712     +4.863
-shift, fast  +506.417     -10.840
-============ ============ ===========
-
 The kit's extraction rules hold a single process corner, and the flow's
 final stage extracts the routed design once with them. The views therefore
 carry one SPEF for every corner. It is the final stage's extraction and,
@@ -675,12 +689,11 @@ file at SS, TT and FF.
 
 The timing models carry neither the 5% timing derate nor the 10% on the
 SRAMs and the sensor. Of the 547 ports, 499 have arcs in both models (375
-setup, 373 hold and 124 clock to output), in the release build's models as
-in the committed ones. The 48 without are the three clocks, ``scan_en`` and
-``test_mode``, the 41 unread inputs and the two constant response bits. The
-sensor's views are copies of the project's own. ``make views-check-bad``
-was not run on the views of the release build. It failed on both bad inputs
-with the committed views, as it should (``runs/signoff-cfb6fe8``). The
+setup, 373 hold and 124 clock to output). The 48 without are the three
+clocks, ``scan_en`` and ``test_mode``, the 41 unread inputs and the two
+constant response bits. The sensor's views are copies of the project's
+own. ``make views-check-bad`` on copies of the views of
+``runs/eco-window-repeater`` failed on both bad inputs, as it should. The
 following were not checked: the abstract in a chip-level route (the cut
 layers carry no obstruction), the models against flat timing in a context,
 and the constraints in a timer other than OpenSTA.
@@ -692,8 +705,8 @@ The kit's SRAMs are abstract and have no power view, and the sensor's
 figure comes from its sheet. The locked limits
 (``signoff/ashcroft_mdu.limits.toml``) give the power that sign-off adds
 for each macro. The macro power table of the hand-off views carries the
-same figures, in ``runs/release-1.0`` as in the committed views, and the
-following table lists them.
+same figures, in ``runs/eco-window-repeater`` as in the committed views,
+and the following table lists them.
 
 =================== ========= ======= ========= ==========================
 Macro               Instances mW each mW total  Basis
@@ -706,7 +719,7 @@ Total                                 112.05
 =================== ========= ======= ========= ==========================
 
 Sign-off adds these figures to what the SRAMs' own Liberty views give,
-57.4 mW at the bench workload in ``runs/release-1.0``, while the
+57.4 mW at the bench workload in ``runs/eco-window-repeater``, while the
 sensor's views give none. The power of section 8.3 and the IR drop of
 section 8.2 rest on these figures and are estimates. The SRAMs have a
 single typical timing view and the sensor's sheet gives one delay for
@@ -715,21 +728,32 @@ them is an estimate too. The kit ships no model of fakeram7_128x64, so the
 project provides one with the kit's ports (``tb/fakeram7_128x64_model.sv``)
 for simulation.
 
-The views and the figures of ``runs/release-1.0`` come from a database
-that is not signed off, with the open items of section 1. A signed-off run
-replaces the following figures.
+12 Main figures
+===============
 
-======================= ====================== ==============================
-Figure                  Value now              Run
-======================= ====================== ==============================
-Outline                 315.792 x 198.720 um   ``runs/release-1.0``
-IR drop VDD / VSS       2.71% / 2.28%          ``runs/release-1.0``
-Sensor supply VDD / VSS 0.478% / 0.335%        ``runs/release-1.0``
-Power, bench workload   195.9 mW               ``runs/release-1.0``
-``clk`` insertion       463.5 to 597.7 ps      ``runs/release-1.0``
-Port register window    72.7 ps at SS          ``runs/release-1.0``
-Worst setup and hold    +11.7 ps (SS),         ``runs/release-1.0``
-                        -10.8 ps (FF)
-Chain lengths           545, 546, 170, 24      ``runs/release-1.0``
-Read-back worst slacks  as the sign-off run's  ``runs/release-1.0``
-======================= ====================== ==============================
+The following table gives the main figures of the signed-off build,
+``runs/eco-window-repeater``, against their limits.
+
+======================== ============================ =====================
+Figure                   Value                        Limit
+======================== ============================ =====================
+Die                      315.792 x 198.720 um,        61,800 to 63,100 um2
+                         62,754 um2
+Utilization, final       54.92%                       none stated
+Setup, SS / TT / FF      +7.7 / +128.7 / +174.8 ps    slack 0
+Hold, SS / TT / FF       +18.6 / +12.4 / +2.6 ps      slack 0
+Port register window     42.8 / 43.3 / 44.3 ps        47.05 ps
+Slew, SS                 314.5 ps                     320 ps
+Clock slew, TT           52.9 ps                      60 ps
+``clk`` insertion, SS    419.8 to 536.4 ps            none stated
+IR drop VDD / VSS        2.71% / 2.28%                3%
+Sensor supply VDD / VSS  0.478% / 0.335%              1%
+Power, bench workload    195.7 mW                     none, estimate 152 to
+                                                      192 mW
+Chain lengths            545, 546, 170 and 24 flops   none stated
+======================== ============================ =====================
+
+The timing figures are those of mode ``func``, and the port register
+window is given at SS, TT and FF. The power and the IR drop rest on the
+macro estimates of section 11. The power lies 3.7 mW above the
+specification's estimate, to which sign-off does not hold it.
