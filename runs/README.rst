@@ -199,6 +199,15 @@ not reach that stage or measure that figure.
      - 0 (global route)
      - 0 (router), 0 (sign-off drc)
      - 34,350 (cells and macros, no fill)
+   * - ``signoff-clean-731be66``
+     - closing whole sign-off run from a clean checkout: SIGNOFF PASS,
+       every project check passed, same build as ``eco-window-repeater``
+     - +7.7 (sign-off, SS)
+     - 0
+     - +2.6 (FF), +12.4 (TT), +18.6 (SS)
+     - 0 (global route)
+     - 0 (router), 0 (sign-off drc)
+     - 34,350 (cells and macros, no fill)
    * - ``eco-vt-swap``
      - threshold-voltage swaps in the ECO: sign-off run on the routed
        database of ``cfb6fe8``, ECO sessions on that of release 1.0
