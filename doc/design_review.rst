@@ -116,7 +116,9 @@ it gave:
        fast corner
      - passed: in the signed-off build ``shift`` hold passes at every
        corner (+2.6 ps at FF, +18.6 ps at SS) and setup has 252.4 ps at SS
-       (``runs/eco-window-repeater``), as in the clean-checkout runs of
+       (``runs/eco-window-repeater``, and the same in the closing
+       clean-checkout run ``runs/signoff-clean-731be66``), as in the
+       clean-checkout runs of
        ``b15e81d`` and ``dbe4a4a`` (+2.0 ps at FF); the bench part and the
        scan shift simulation on the placed and the final netlist passed.
        Earlier: ``shift`` timing at FF after routing
@@ -155,15 +157,17 @@ it gave:
      - M7 straps over the whole core, densest over the tiers, joined to M6
        and M8 with the kit's cut pitches.
      - IR run of the first full pass, per rail, with the stated bump model
-     - passed: VDD drops 2.71% at the north-east SRAM and VSS rises 2.27%
-       (``runs/signoff-clean-ec3e627``, on bump feed points computed for
-       the previous die, 0.432 um narrower), against 3.55% and 2.80% with
-       the first grid (``runs/signoff-clean-b13b945``). The lattice sites
-       beside the sensor now move 25 um east instead of being left out, and
-       the sensor grid's edges lie between rails, so the row above the
-       sensor keeps its via stacks: with the grid rebuilt so on the same
-       database, VDD reads at most 1.54% within 10 um of the sensor's halo,
-       against 1.91% (``runs/ir-sensor-bumps``); not yet routed
+     - passed: in the closing clean-checkout run VDD drops 2.71% at the
+       north-east SRAM and VSS rises 2.28%, with the lattice sites beside
+       the sensor moved 25 um east and the sensor grid's edges between
+       rails (``runs/signoff-clean-731be66``, the same in
+       ``runs/eco-window-repeater``), against 3.55% and 2.80% with the
+       first grid (``runs/signoff-clean-b13b945``). Earlier: 2.71% and
+       2.27% (``runs/signoff-clean-ec3e627``, on bump feed points computed
+       for the previous die, 0.432 um narrower); with the grid rebuilt on
+       that database, VDD reads at most 1.54% within 10 um of the sensor's
+       halo, against 1.91% with the sites left out
+       (``runs/ir-sensor-bumps``)
    * - DR-12
      - serious
      - The sensor on the shared mesh in the hot array drops 2.3 to 2.9%
@@ -173,8 +177,10 @@ it gave:
        joined to the nearest lattice bumps.
      - The project's IR script at the sensor supply pins
      - passed: 0.478% (VDD) and 0.335% (VSS) at the sensor pins with the
-       sensor bumps (``runs/signoff-clean-ec3e627``), against 2.07% and
-       1.15% before (``runs/signoff-clean-b13b945``)
+       sensor bumps in the closing clean-checkout run
+       (``runs/signoff-clean-731be66``; the same in
+       ``runs/signoff-clean-ec3e627``), against 2.07% and 1.15% before
+       (``runs/signoff-clean-b13b945``)
    * - DR-13
      - moderate
      - About 690 east-west wires run in line with the sensor, where only M6
@@ -188,7 +194,9 @@ it gave:
        (``runs/signoff-clean-ec3e627``). In the signed-off build detailed
        routing again left no violation and sign-off ``routing`` and ``drc``
        passed (``runs/eco-window-repeater``, congestion map
-       ``runs/route-eco-2a5b1ae-congestion.png``)
+       ``runs/route-eco-2a5b1ae-congestion.png``), and again in the closing
+       clean-checkout run with the same layout
+       (``runs/signoff-clean-731be66``)
 
 2 Second reading
 ================
@@ -249,7 +257,10 @@ interface document or the specification and covered as shown.
      - Sign-off timing in ``func`` at both corners
      - passed: in the signed-off build setup and hold pass at every corner
        in ``func``, the ``clk`` to ``aclk`` paths included
-       (``runs/eco-window-repeater``). Earlier: hold at FF missed by 1.4 ps on
+       (``runs/eco-window-repeater``, and the closing clean-checkout run
+       ``runs/signoff-clean-731be66``); the worst hold slack between the
+       two clocks is +3.9 ps at FF (``u_registers.commit_taken`` to
+       ``u_registers.commit``). Earlier: hold at FF missed by 1.4 ps on
        a ``clk`` to ``aclk`` path (``u_sensor_interface.busy`` to
        ``u_registers.read_data[17]``), beside the 5.7 ps miss inside
        ``clk``; only the worst path of each clock pair was read

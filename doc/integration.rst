@@ -19,13 +19,15 @@ source, and the sensor on an asynchronous 20 ns ``sensor_clk``. Its signals
 are routed on M2 to M7, and its supply pins are VDD and VSS straps on M9,
 which the chip's bumps feed from above.
 
-The block is signed off on the newest build (``runs/eco-window-repeater``),
-with SIGNOFF PASS and 29 checks passed. It passes setup (+7.7 ps at SS),
-hold (+2.6 ps at FF), the port window (44.3 ps at worst, at FF, against
-47.05 ps) and slew at every corner in both modes. Its ECO takes the clock
-leaf of the two last port registers outside the window to SLVT and puts
-one repeater on a 178 um net. The views committed in ``views/`` are this
-build's (section 10).
+The block is signed off. A whole ``make signoff`` from a clean checkout of
+``731be66`` (``runs/signoff-clean-731be66``) gave SIGNOFF PASS, and every
+project check passed. That build is bit for bit the build of
+``runs/eco-window-repeater``, whose sign-off run passed 29 checks and whose
+views are committed in ``views/`` (section 10). It passes setup (+7.7 ps
+at SS), hold (+2.6 ps at FF), the port window (44.3 ps at worst, at FF,
+against 47.05 ps) and slew at every corner in both modes. Its ECO takes
+the clock leaf of the two last port registers outside the window to SLVT
+and puts one repeater on a 178 um net.
 
 Release 1.0 (commit ``109040a``, ``runs/release-1.0``) was not signed off.
 It missed hold at FF, the port window and the slew limit, and its views
@@ -34,18 +36,13 @@ closed these misses.
 
 The following items are open:
 
-* No whole ``make signoff`` of the committed flow has been made from a
-  clean checkout. The signed-off build's stages to the route are those of
-  the clean-checkout runs, and its ECO and final stage ran at
-  ``2a5b1ae``. The ECO of ``99397ab`` on the clean-checkout build of
-  ``dbe4a4a`` gave the same routed database bit for bit.
 * The ``clk`` tree still has about 360 ps of delay buffers in front of the
   register tree, and the mean ``clk`` arrival at the registers is 448 ps at
   SS. Three trees without them each lost the port window, clock slew or
   the ``aclk`` match. The port window passes by the ECO's clock leaf step,
   with 2.7 ps to spare at FF.
 * The ECO's route visits the whole die in every pass, so one repeater cost
-  50 min and 31 GB.
+  42 to 51 min and 31 GB.
 * Three mutants survive the sign-off check (28 of 30 caught, 19 of 20 in
   control). All three are proved equal to the RTL by k-induction, two of
   them with ``scan_en`` at 0 only, and the proofs are not part of CI.
@@ -53,10 +50,11 @@ The following items are open:
   (section 11).
 
 Every measured figure below is of ``runs/eco-window-repeater`` unless it
-names another run. Studies that were run only on older databases keep
-their own figures and runs. The ports, streams and registers are given in
-the interface document, and the function, floorplan and timing in the
-specification.
+names another run. The closing run built the same databases and views and
+gave the same sign-off figures. Studies that were run only on older
+databases keep their own figures and runs. The ports, streams and
+registers are given in the interface document, and the function,
+floorplan and timing in the specification.
 
 2 Outline and layers
 ====================
@@ -90,10 +88,10 @@ The SRAMs stand upright in a south and a north tier in the west and east
 zones, at the core edges, on the first M4 track grid point inside the core
 (0.144 um from the west and east die edges, 0.288 um from the south and
 north ones). The thermal sensor's centre lies at 40% of the die width and
-55% of its height. The final database places its centre at
-(126.34, 109.30) um, 0.02 and 0.00 um off. The floorplan check, which also
-holds the sensor's halo free of cells, was not run on the final database
-of this build. The layers are used as follows.
+55% of its height. The floorplan check of ``runs/signoff-clean-731be66``
+on the final database found its centre at (126.34, 109.30) um, 0.02 and
+0.00 um off, and no standard cell within the 5 um halo. The layers are
+used as follows.
 
 ========= ================================================================
 Layers    Use
@@ -134,7 +132,8 @@ Total                                        547
 This gives 328 pins on M4 and 219 on M5, and no signal pin lies on another
 layer. The counts follow from the port widths of the interface document,
 section 1. Every one of the 547 signal pins of the abstract lies on the
-edge of its interface. Pin coordinates come from the placer and are read
+edge of its interface, as the floorplan check of
+``runs/signoff-clean-731be66`` found in the final database. Pin coordinates come from the placer and are read
 from the abstract.
 
 4 Clocks
@@ -732,7 +731,8 @@ for simulation.
 ===============
 
 The following table gives the main figures of the signed-off build,
-``runs/eco-window-repeater``, against their limits.
+``runs/eco-window-repeater``, against their limits. The closing run
+``runs/signoff-clean-731be66`` gave the same figures.
 
 ======================== ============================ =====================
 Figure                   Value                        Limit
