@@ -229,6 +229,8 @@ SWEEP_INVARIANTS = after_reset(
       f" && !gold_{SEQUENCER}lambda_bank)))" for name in SWEEP_LAMBDA),
 )
 
+WEIGHTS_RESET = ("rtl/mdu_sequencer.sv", 512, "weights_active <= 1'b0;", "weights_active <= 1'b1;")
+
 # A proof expected to pass is one of the mutants. A bad input is a change
 # that is not equivalent, which its proof must reject.
 PROOFS = {
@@ -250,8 +252,16 @@ PROOFS = {
     },
     "weights_active_reset": {
         "keep": SWEEP_SCOPE,
-        "edit": ("rtl/mdu_sequencer.sv", 512, "weights_active <= 1'b0;", "weights_active <= 1'b1;"),
+        "edit": WEIGHTS_RESET,
         "hold": ["scan_en"],
+        "apart": SWEEP_APART,
+        "invariants": ARRAY_INVARIANTS + after_reset(*sweep_invariants(True)) + SWEEP_INVARIANTS,
+        "depth": 2,
+        "expect": "PASS",
+    },
+    "weights_active_reset_scan": {
+        "keep": SWEEP_SCOPE,
+        "edit": WEIGHTS_RESET,
         "apart": SWEEP_APART,
         "invariants": ARRAY_INVARIANTS + after_reset(*sweep_invariants(True)) + SWEEP_INVARIANTS,
         "depth": 2,
@@ -259,8 +269,16 @@ PROOFS = {
     },
     "weights_active_reset_unloaded": {
         "keep": SWEEP_SCOPE - {"mdu_window_loader"},
-        "edit": ("rtl/mdu_sequencer.sv", 512, "weights_active <= 1'b0;", "weights_active <= 1'b1;"),
+        "edit": WEIGHTS_RESET,
         "hold": ["scan_en"],
+        "apart": SWEEP_APART,
+        "invariants": ARRAY_INVARIANTS + after_reset(*sweep_invariants(False)) + SWEEP_INVARIANTS,
+        "depth": 2,
+        "expect": "REJECT",
+    },
+    "weights_active_reset_scan_unloaded": {
+        "keep": SWEEP_SCOPE - {"mdu_window_loader"},
+        "edit": WEIGHTS_RESET,
         "apart": SWEEP_APART,
         "invariants": ARRAY_INVARIANTS + after_reset(*sweep_invariants(False)) + SWEEP_INVARIANTS,
         "depth": 2,

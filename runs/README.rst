@@ -270,7 +270,7 @@ not reach that stage or measure that figure.
      - -
      - -
    * - ``bench-survivors-formal``
-     - equivalence proofs of the surviving mutants (3 of 3 proved)
+     - equivalence proofs of the surviving mutants (3 of 3 proved, 2 with ``scan_en`` free)
      - -
      - -
      - -

@@ -11,8 +11,10 @@ Equivalence proofs of the surviving mutants
 The three mutants that survive ``runs/bench-survivors`` had been argued
 equivalent from the RTL only. Each now has a formal run of its own in
 ``formal/miter.py`` (``make formal``), and all three are proved equal to
-the RTL by k-induction. The bench is unchanged, because no mutant turned
-out to be observable.
+the RTL by k-induction. The weights reset mutant is proved a second time
+with ``scan_en`` free, so two of the three are proved with the clock
+gates' test enable free as well. The
+bench is unchanged, because no mutant turned out to be observable.
 
 Method
 ======
@@ -33,7 +35,9 @@ both copies, as in the netlist that the mutants check draws from.
 
 Both copies start from one arbitrary state, with the core reset asserted
 in the first cycle, since the design is used only after a reset. From then
-on every input is free, later resets included. The wrapper
+on every input is free, later resets included, except that two proofs hold
+``scan_en`` at 0. ``test_mode`` reaches only the cut reset synchronizers and
+sensor interface, so it never needs a value. The wrapper
 asserts in every cycle that every output and every register of the two
 copies are equal, apart from a listed set of registers. Each of these has
 an invariant instead, which says that it may differ only where nothing
@@ -82,6 +86,10 @@ Yosys 0.69, SBY 0.68 and Yices 2.7.0.
        select, current-CTU buffer
      - 2
      - proved with ``scan_en`` at 0, 16 min
+   * - ``mdu_sequencer.sv:511``, as above, ``scan_en`` free
+     - as above
+     - 2
+     - proved, 22 min
 
 Above-right forwarding. The mutant's flag differs from the RTL's only when
 the next CTU has no above-right neighbour in the window of the search
@@ -103,7 +111,9 @@ row (which begins a pass and clears the block sum at line 0), the tree and
 the cost stage whenever their valid bit is set. The mutant changes only
 which idle cycles load these registers, so only power shows it. With
 ``scan_en`` at 1 (mode ``shift``) the mutant's gate follows its enable
-while the RTL's is held open; that case was not proved.
+while the RTL's is held open, so the gated registers of the array differ in
+idle cycles. That case was not run, and whether it reaches an output is not
+known.
 
 Weights after reset. The mutant starts a weight sweep of up to 34 cycles at
 every reset. The window loader is kept, because its ``field_loaded`` needs
@@ -114,9 +124,25 @@ not read: bank 0 of the rate weights until the first candidate pass
 rewrites it in every lane, the sequencer's gated registers until the
 first weight sweep of the RTL reloads them, the bank select, the array
 stages and the lane pipelines ahead of the first row, and the SRAM
-addresses while ``ce`` is low. ``scan_en`` is held at 0, as for the
-clock gate. Every output of the seven modules and every other register is
-equal in every cycle.
+addresses while ``ce`` is low. Every output of the seven modules and every
+other register is equal in every cycle.
+
+The proof was run twice, once with ``scan_en`` held at 0 as for the clock
+gate (``weights_active_reset``) and once with ``scan_en`` and ``test_mode``
+free (``weights_active_reset_scan``). Both pass with the same invariants
+and at the same depth. In the model all 14 clock gates of the seven
+modules take ``scan_en`` on ``SE``, so the second run lets any gate be open
+in any cycle, in both copies alike. A register behind an open gate loads
+in both copies at once, so in those cycles the mutant's sweep no longer
+opens the sequencer's and the lanes' gates in one copy only. The sweep and
+its lambda writes still end before the loader can complete a field.
+
+This covers the RTL in shift mode, where ``scan_en`` only opens the gates.
+It does not cover a shift of the netlist, in which every scan register
+takes the data of its chain instead of its function. A shift leaves one
+arbitrary state, and a reset after it gives the proof's own start, so the
+result applies again from that reset on. Capture cycles that follow a
+shift without a reset are not covered by either run.
 
 Bad inputs
 ==========
@@ -136,6 +162,9 @@ it (``make formal-bad``):
    weights_active_reset_unloaded (the mutant, with the window loader cut
    out, so that field_loaded is free): UNKNOWN
      induction step fails at read_row equal at the loader's inputs
+   weights_active_reset_scan_unloaded (the same, with scan_en free): UNKNOWN
+     induction step fails at lambda_write equal or the sequencer quiet,
+     after 218 s
 
 In every case the base case passes to the proof's depth, so the rejection
 is a failed induction step and not a trace from reset; the first
@@ -165,9 +194,14 @@ survivors (16 of 16 bench runs, mutants check 913 s).
    * - Survivors open
      - 3
      - 0
+   * - Survivors proved with ``scan_en`` free
+     - 0 of 3
+     - 2 of 3 (above-right forwarding, weights after reset)
 
 Not checked
 ===========
 
-* The clock gate and weights reset mutants with ``scan_en`` at 1.
-* The proofs hold for ``LANES`` = 8 and the RTL only, not for the netlists.
+* The clock gate mutant with ``scan_en`` at 1. Its gated registers
+  differ in idle cycles, and no run checked whether an output differs.
+* The proofs hold for ``LANES`` = 8 and the RTL only, not for the netlists
+  and so not for a shift of the netlist's scan chains.
