@@ -260,7 +260,7 @@ sensor-ir:
 	python3 $(ROOT)/flow/sensor_ir.py build/signoff/ashcroft_mdu/ir $(CHECKS)/sensor_ir.txt
 
 # Every check runs, whatever an earlier one gave; make fails if any failed.
-SIGNOFF_STEPS = signoff-run targets scan-sim-final xcheck-final sensor-ir
+SIGNOFF_STEPS = signoff-run views-repeat targets scan-sim-final xcheck-final sensor-ir
 
 # The closing run of a change renews runs/signoff.csv with SIGNOFF_ARGS=--record.
 SIGNOFF_ARGS ?=
@@ -354,7 +354,8 @@ views: final
 	    LIBRARY_NAME=ashcroft_mdu_$$corner OUT=$(VIEWS)/ashcroft_mdu_$$corner.lib \
 	    $(VIEW_STA) $(ROOT)/flow/views_model.tcl > $(VIEWS)/logs/model_$$corner.log 2>&1 || exit 1; \
 	done
-	$(MAKE) --no-print-directory views-headers
+	python3 $(ROOT)/flow/lib_order.py $(addprefix $(VIEWS)/ashcroft_mdu_,$(addsuffix .lib,$(MODEL_CORNERS)))
+	$(MAKE) --no-print-directory views-headers VIEWS=$(VIEWS)
 	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
 	  model=; if [ $$mode = func ] && [ -f $(VIEWS)/ashcroft_mdu_$$corner.lib ]; then model=$(VIEWS)/ashcroft_mdu_$$corner.lib; fi; \
 	  $(call view_env,$$corner) NETLIST=$(VIEWS)/ashcroft_mdu.v SDC=$(VIEWS)/ashcroft_mdu_$${mode}_$$corner.sdc \
@@ -368,15 +369,63 @@ views: final
 # The committed copies of the views say how they were made. The same lines
 # go into every build, so that [[rebuilt]] compares like with like.
 VIEW_HEADER = Written by make views from the final database; do not edit
+LIB_HEADER  = Written by make views from the final database (flow/views_model.tcl, timing groups ordered by flow/lib_order.py); do not edit
 
 .PHONY: views-headers
 views-headers:
 	sed -i '1i # $(VIEW_HEADER)' $(VIEWS)/ashcroft_mdu.lef $(VIEWS)/ashcroft_mdu_macro_power.txt
 	sed -i '1i # $(VIEW_HEADER)' $(addprefix $(VIEWS)/ashcroft_mdu_,$(foreach mode,$(VIEW_MODES),$(addprefix $(mode)_,$(addsuffix .sdc,$(VIEW_CORNERS)))))
-	sed -i '0,/^  comment *: "";/s//  comment : "$(VIEW_HEADER)";/' $(addprefix $(VIEWS)/ashcroft_mdu_,$(addsuffix .lib,$(MODEL_CORNERS)))
+	sed -i '0,/^  comment *: "";/s||  comment : "$(LIB_HEADER)";|' $(addprefix $(VIEWS)/ashcroft_mdu_,$(addsuffix .lib,$(MODEL_CORNERS)))
 	for lib in $(addprefix $(VIEWS)/ashcroft_mdu_,$(addsuffix .lib,$(MODEL_CORNERS))); do \
-	  grep -q '$(VIEW_HEADER)' $$lib || { echo "no comment line in $$lib"; exit 1; }; \
+	  grep -qF '$(LIB_HEADER)' $$lib || { echo "no comment line in $$lib"; exit 1; }; \
 	done
+
+# Repeat of the views: each is written twice more from the same final
+# database, in folders of its own and in tool runs of its own, and every file
+# must equal the one in build/views.
+VIEW_REPEATS := 1 2
+
+.PHONY: views-repeat
+views-repeat: final
+	@test -f $(VIEWS)/ashcroft_mdu.lef || { echo "no views in $(VIEWS)"; exit 1; }
+	rm -rf $(ROOT)/build/views_repeat
+	for run in $(VIEW_REPEATS); do \
+	  $(MAKE) --no-print-directory views VIEWS=$(ROOT)/build/views_repeat/$$run \
+	    > $(ROOT)/build/views_repeat_$$run.log 2>&1 & \
+	done; \
+	failed=0; for run in $(VIEW_REPEATS); do wait -n || failed=1; done; \
+	[ $$failed -eq 0 ] || { tail -5 $(ROOT)/build/views_repeat_*.log; exit 1; }
+	mv $(ROOT)/build/views_repeat_*.log $(ROOT)/build/views_repeat/
+	failed=0; for run in $(VIEW_REPEATS); do \
+	  for view in $$(cd $(VIEWS) && find . -maxdepth 1 -type f | sort); do \
+	    cmp -s $(VIEWS)/$$view $(ROOT)/build/views_repeat/$$run/$$view \
+	      || { echo "differs in repeat $$run: $$view"; failed=1; }; \
+	  done; \
+	  echo "repeat $$run: $$(cd $(VIEWS) && find . -maxdepth 1 -type f | wc -l) views compared"; \
+	done; \
+	python3 $(ROOT)/flow/lib_order.py --check $(VIEWS)/ashcroft_mdu_*.lib || failed=1; \
+	[ $$failed -eq 0 ] && echo "VIEWS REPEAT PASS" || { echo "VIEWS REPEAT FAIL"; exit 1; }
+
+# The order check must fail on the committed fast model with the timing
+# groups of rst_n swapped, and the repeat's compare on that copy
+.PHONY: views-order-bad
+views-order-bad:
+	python3 $(ROOT)/flow/lib_order.py --check $(ROOT)/views/ashcroft_mdu_fast.lib $(ROOT)/views/ashcroft_mdu_slow.lib
+	@mkdir -p $(ROOT)/build/views_order_bad
+	awk '/pin\("rst_n"\)/ { in_pin = 1 } \
+	  in_pin && /timing\(\) *\{/ { grab = 1; depth = 0; group = "" } \
+	  grab { group = group $$0 "\n"; depth += gsub(/\{/, "{"); depth -= gsub(/\}/, "}"); \
+	    if (depth == 0) { grab = 0; groups[++count] = group } next } \
+	  in_pin && /^    \}/ { for (i = count; i >= 1; i--) printf "%s", groups[i]; in_pin = 0 } { print }' \
+	  $(ROOT)/views/ashcroft_mdu_fast.lib > $(ROOT)/build/views_order_bad/ashcroft_mdu_fast.lib
+	if python3 $(ROOT)/flow/lib_order.py --check $(ROOT)/build/views_order_bad/ashcroft_mdu_fast.lib; then \
+	  echo "order check passed rst_n with its timing groups swapped"; exit 1; fi
+	if cmp -s $(ROOT)/views/ashcroft_mdu_fast.lib $(ROOT)/build/views_order_bad/ashcroft_mdu_fast.lib; then \
+	  echo "compare passed rst_n with its timing groups swapped"; exit 1; fi
+	cp $(ROOT)/build/views_order_bad/ashcroft_mdu_fast.lib $(ROOT)/build/views_order_bad/reordered.lib
+	python3 $(ROOT)/flow/lib_order.py $(ROOT)/build/views_order_bad/reordered.lib
+	cmp $(ROOT)/views/ashcroft_mdu_fast.lib $(ROOT)/build/views_order_bad/reordered.lib
+	@echo "order check and compare failed on the swapped copy as they should, and ordering restores it"
 
 # After 'make views', the read-back check must fail on the func slow
 # constraints with their reference pins renamed, and on the slow model
