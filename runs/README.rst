@@ -208,6 +208,15 @@ not reach that stage or measure that figure.
      - 0 (global route)
      - 0 (router), 0 (sign-off drc)
      - 34,350 (cells and macros, no fill)
+   * - ``views-order``
+     - views of the signed-off build written three times, with the
+       models' timing groups put in a fixed order: equal every time
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
    * - ``eco-vt-swap``
      - threshold-voltage swaps in the ECO: sign-off run on the routed
        database of ``cfb6fe8``, ECO sessions on that of release 1.0
@@ -427,6 +436,8 @@ not reach that stage or measure that figure.
      - 0 (global route)
      - -
      - -
+
+Releases are listed by commit in ``releases.rst``.
 
 Layout pictures: ``place-811eebb.png`` and ``place-811eebb-congestion.png``
 (placement), ``route-first-pass.png`` (signal routing of the second routed

@@ -1,0 +1,36 @@
+..
+   ==========================================================================
+   releases.rst
+   Releases of the block, by commit
+   ==========================================================================
+
+========
+Releases
+========
+
+A release is one commit on ``main`` that holds the flow, the constraints
+and the committed views of one build. Releases are named by their commit,
+since the repository carries no tags. Commits after a release that change
+only documents and run records leave its build unchanged.
+
+The following table lists every release with its state and its run record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 30 48
+
+   * - Release
+     - Commit
+     - Record
+     - State
+   * - 1.0
+     - ``109040a``
+     - ``runs/release-1.0``
+     - Superseded by 1.1 and not for integration. Routed to GDS but not
+       signed off: hold at FF, the port window, slew at SS and ``rebuilt``
+       missed.
+   * - 1.1
+     - see ``runs/release-1.1``
+     - ``runs/release-1.1``
+     - The signed-off flow of ``731be66`` with timing groups of the
+       Liberty models in a fixed order. Release run in progress.
