@@ -19,20 +19,22 @@ source, and the sensor on an asynchronous 20 ns ``sensor_clk``. Its signals
 are routed on M2 to M7, and its supply pins are VDD and VSS straps on M9,
 which the chip's bumps feed from above.
 
-The block is signed off. A whole ``make signoff`` from a clean checkout of
-``731be66`` (``runs/signoff-clean-731be66``) gave SIGNOFF PASS, and every
-project check passed. That build is bit for bit the build of
-``runs/eco-window-repeater``, whose sign-off run passed 29 checks and whose
-views are committed in ``views/`` (section 10). It passes setup (+7.7 ps
-at SS), hold (+2.6 ps at FF), the port window (44.3 ps at worst, at FF,
-against 47.05 ps) and slew at every corner in both modes. Its ECO takes
-the clock leaf of the two last port registers outside the window to SLVT
-and puts one repeater on a 178 um net.
+Chip integration takes release 1.1, commit ``6797dda`` (``runs/releases``),
+and its views in ``views/`` (section 10). Its flow is that of ``731be66``,
+whose whole ``make signoff`` from a clean checkout
+(``runs/signoff-clean-731be66``) gave SIGNOFF PASS with every project
+check passed. Release 1.1 adds only a fixed order of the timing groups in
+the Liberty models, which changes no figure (``runs/views-order``). Its
+own clean-checkout run and release sign-off are recorded in
+``runs/release-1.1``. The build passes setup (+7.7 ps at SS), hold
+(+2.6 ps at FF), the port window (44.3 ps at worst, at FF, against
+47.05 ps) and slew at every corner in both modes. Its ECO takes the clock
+leaf of the two last port registers outside the window to SLVT and puts
+one repeater on a 178 um net.
 
-Release 1.0 (commit ``109040a``, ``runs/release-1.0``) was not signed off.
-It missed hold at FF, the port window and the slew limit, and its views
-did not rebuild. The ECO and the repeatable synthesis that came after it
-closed these misses.
+Release 1.0 (commit ``109040a``, ``runs/release-1.0``) is superseded by
+release 1.1 and is not for integration. It missed hold at FF, the port
+window and the slew limit, and its views did not rebuild.
 
 The following items are open:
 
@@ -647,9 +649,11 @@ views (section 6). The following table lists the views.
      - Worst slacks of each interface, written by ``make views-interfaces``
 
 The views committed in ``views/`` (the abstract, both timing models, the
-six constraint files, the macro power table and the sensor's views) equal,
-file for file, those that ``make views`` built from the final database of
-``runs/eco-window-repeater``. ``make views`` on a checkout builds the views
+six constraint files, the macro power table and the sensor's views) are
+those of release 1.1. They equal, file for file, those that ``make views``
+built from the final database of ``runs/eco-window-repeater``, with the
+timing groups of the two models put in a fixed order by
+``flow/lib_order.py`` (``runs/views-order``). ``make views`` on a checkout builds the views
 from that checkout's own final database, and sign-off compares them with
 the committed copies. The timing models and constraints must come from the
 same build as the GDS and netlists they are used with.
