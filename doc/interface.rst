@@ -11,7 +11,8 @@ Ashcroft-MDU interface
 Ashcroft-MDU is the integer-pel motion decision unit of a field-coded 1080i
 HEVC encoder. This document gives everything that is seen at its ports and
 registers. The algorithm behind the result beats is in the specification,
-section 3.
+section 3. It describes release 1.2, and section 6 gives what differs from
+release 1.1.
 
 1 Ports
 =======
@@ -331,7 +332,9 @@ Register              Bits      Field
 ``SENSOR_CONTROL``    [31:16]   Sampling interval in units of 256 ``clk``
                                 cycles, 0 for none
 ``SENSOR_REQUEST``    [0]       Writing 1 requests one readout
-``SENSOR_THRESHOLD``  [11:0]    Alert threshold
+``SENSOR_THRESHOLD``  [11:0]    Alert set level
+``SENSOR_THRESHOLD``  [27:16]   Alert hysteresis width, from release 1.2
+                                (reset 0)
 ``SENSOR_RESULT``     [11:0]    Last readout
 ``SENSOR_RESULT``     [16]      Valid: a readout has completed since ``rst_n``
 ``SENSOR_RESULT``     [17]      Busy: a readout is in flight
@@ -368,15 +371,45 @@ does not disturb the readout. Each completed readout updates
 ``SENSOR_RESULT``, adds one to ``SENSOR_READOUTS`` and updates
 ``thermal_alert``:
 
-* With the alert enabled, ``thermal_alert`` becomes 1 when the result exceeds
-  ``SENSOR_THRESHOLD`` and 0 otherwise.
+* With the alert enabled, ``thermal_alert`` becomes 1 when the result
+  exceeds the set level, becomes 0 when the result is at or below the clear
+  level, and keeps its value otherwise (section 4.1).
 * With the alert disabled, ``thermal_alert`` is 0.
 * It is 0 during and after ``rst_n`` until the first readout that completes
   with the alert enabled.
 
-A readout takes the sensor's conversion time plus at most four
-``sensor_clk`` periods and four ``clk`` cycles for the crossings. In test
-mode the sensor's clock is stopped and its ``start`` input is low.
+Between readouts ``thermal_alert`` keeps its value. A readout takes the
+sensor's conversion time plus at most four ``sensor_clk`` periods and four
+``clk`` cycles for the crossings. In test mode the sensor's clock is
+stopped and its ``start`` input is low.
+
+4.1 Alert levels
+----------------
+
+The set level is ``SENSOR_THRESHOLD``\ [11:0]. The clear level is the set
+level minus the hysteresis width ``SENSOR_THRESHOLD``\ [27:16], and 0 where
+the width is equal to or greater than the set level. The table below gives
+the levels at the limits of the encoding.
+
+=================== ============= ============= ==============================
+Set level, width    Clear level   Alert set by  Alert cleared by
+=================== ============= ============= ==============================
+S, 0                S             result > S    result <= S
+S, W with W < S     S - W         result > S    result <= S - W
+S, W with W >= S    0             result > S    result of 0
+0xFFF, any          0xFFF - W     never         result <= 0xFFF - W (or 0)
+=================== ============= ============= ==============================
+
+A width of 0 gives the single level of release 1.1, so the reset value
+(set level 0xFFF, width 0) and every write with bits [27:16] at 0 behave
+exactly as in release 1.1. Release 1.1 reads bits [27:16] as 0 and ignores
+them on a write.
+
+A readout decides the alert with the levels that ``SENSOR_THRESHOLD`` holds
+in the ``clk`` cycle in which it completes. A write whose response has been
+given before then applies to that readout. Both levels come from one write,
+so a readout never sees the set level of one write with the width of
+another.
 
 5 Ordering and simultaneous events
 ==================================
@@ -418,6 +451,9 @@ start                                           committed before, ``COMMIT``
                                                 configuration in that cycle
                                                 is refused with SLVERR
 ``SENSOR_REQUEST`` while a readout is in flight Refused, ``STATUS``\ [8] set
+Write to ``SENSOR_THRESHOLD`` while a readout   The readout takes the levels
+is in flight                                    held when it completes
+                                                (section 4.1)
 ``SENSOR_REQUEST`` in the cycle that the        The interval's readout
 interval expires                                starts, and the request is
                                                 refused
@@ -451,3 +487,14 @@ An event from ``aclk`` to ``clk`` (``SENSOR_REQUEST``, ``COUNTER_CLEAR`` and
 pulse. While either domain is in reset, the ``clk`` copy follows the toggle
 and no pulse is made. A write accepted before a reset takes effect, and no
 write is accepted during one.
+
+6 Changes from release 1.1
+==========================
+
+Release 1.2 adds the alert's hysteresis width in ``SENSOR_THRESHOLD``\
+[27:16] (sections 3.2 and 4.1). In release 1.1 ``thermal_alert`` followed
+each readout against one level, so a temperature that stays near the level
+could set and clear it on alternate readouts. Release 1.2 behaves as
+release 1.1 while the width is 0, which is its reset value. No other
+register, port or timing changes, and ``ID`` is unchanged. Software that
+needs the width can find it by writing a width and reading it back.

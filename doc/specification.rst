@@ -240,7 +240,8 @@ the table says otherwise.
      - AXI4-Lite slave and configuration on ``aclk``, status and counters on ``clk``
    * - ``mdu_sensor_interface``
      - ``u_sensor_interface``
-     - Readout handshake across ``sensor_clk`` and ``clk``, alert
+     - Readout handshake across ``sensor_clk`` and ``clk``, alert with set
+       and clear levels
    * - ``thermal_sensor``
      - ``u_thermal_sensor``
      - Thermal sensor black box
@@ -601,3 +602,21 @@ sustained workload prints ``FIGURE ctu_cycles N``, the longest interval
 between the last result beats of successive CTUs after the first, and
 ``FIGURE merge_loop_cycles N`` from ``MERGE_LOOP_MAX``. The design review
 table lists the run that covers each finding.
+
+10 Release 1.2
+==============
+
+Release 1.2 is a functional ECO on the database of release 1.1. It gives
+``thermal_alert`` a clear level below its set level, so that the alert no
+longer follows each readout at a temperature near the level (interface
+document, section 4.1). The hysteresis width is a 12-bit field of
+``SENSOR_THRESHOLD`` on ``aclk`` in ``u_registers``, reset to 0. The
+clear level and the alert's next state are formed in
+``u_sensor_interface`` on ``clk``, where the set level is already
+compared, so the alert stays one register on ``clk``. The width crosses
+from ``aclk`` to ``clk`` as the set level does, as a register on the
+related clock that changes only on a write.
+
+The RTL of release 1.1 stays locked. The ECO's RTL and testbench changes
+are patches in ``eco/`` that the build applies to a copy of the tree. The
+reference model covers the result beats only, so it has no change.
