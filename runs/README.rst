@@ -277,6 +277,15 @@ not reach that stage or measure that figure.
      - -
      - -
      - -
+   * - ``bench-gate-shift``
+     - RTL bench with a clock gate check in shift, mutants (29 of 30,
+       control 19 of 20)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
    * - ``cts-trial3-sram-hang``
      - clock tree with the SRAMs on register leaves (stopped)
      - -432.3

@@ -169,5 +169,7 @@ survivors (16 of 16 bench runs, mutants check 913 s).
 Not checked
 ===========
 
-* The clock gate and weights reset mutants with ``scan_en`` at 1.
+* The weights reset mutant with ``scan_en`` at 1. The clock gate mutant
+  with ``scan_en`` at 1 has no proof either, but the bench's shift check
+  catches it (``runs/bench-gate-shift``).
 * The proofs hold for ``LANES`` = 8 and the RTL only, not for the netlists.
