@@ -106,9 +106,13 @@ changed. Draw 1 (``mdu_sequencer.sv:226``) and control draw 97
 Not checked
 ===========
 
-* Gate-level simulation was not run. On the final netlist the flattened
-  gates are not cells, so the checker binds to nothing there, and the
-  shift phase shifts every scan flop before the reset.
+* Gate-level simulation binds the checker to nothing, because it flattens
+  both netlists and the gates are no longer cells there. ``signoff run
+  signoff/ashcroft_mdu.toml --only gatesim -j 4`` on a copy of the
+  signed-off build's synthesis netlist and final database, with this
+  bench, passed 22 of 22 items (618 s), so the shift phase, which shifts
+  every scan flop of the final netlist, leaves the run passing. That copy
+  is not a sign-off run of this commit.
 * The shift phase runs at the functional clock periods, not at the 10 ns
   shift clock, and no capture cycle follows it.
 * The weights reset mutant (control draw 97) with ``scan_en`` at 1.
