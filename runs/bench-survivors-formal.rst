@@ -201,7 +201,8 @@ survivors (16 of 16 bench runs, mutants check 913 s).
 Not checked
 ===========
 
-* The clock gate mutant with ``scan_en`` at 1. Its gated registers
-  differ in idle cycles, and no run checked whether an output differs.
+* The clock gate mutant with ``scan_en`` at 1 has no proof. Its gated
+  registers differ in idle cycles, and the bench's shift check catches it
+  (``runs/bench-gate-shift``).
 * The proofs hold for ``LANES`` = 8 and the RTL only, not for the netlists
   and so not for a shift of the netlist's scan chains.
