@@ -473,6 +473,28 @@ views-interfaces:
 	cat $(INTERFACES_TXT)
 
 # ------------------------------------------------------------------------------
+# ECO 1 sources
+# ------------------------------------------------------------------------------
+
+# The RTL and testbench of release 1.1 stay locked, so release 1.2 is built
+# from a copy in build/eco1 with every ECO 1 patch of eco/ applied. A hunk
+# that is rejected or would need fuzz stops the target and removes the copy.
+ECO1         := $(ROOT)/build/eco1
+ECO1_PATCHES  = $(sort $(wildcard $(ROOT)/eco/eco1_*.patch))
+
+.PHONY: eco1-sources
+eco1-sources:
+	rm -rf $(ECO1)
+	@test -n '$(ECO1_PATCHES)' || { echo "no ECO 1 patch in eco/"; exit 1; }
+	@mkdir -p $(ECO1)
+	cp -r $(ROOT)/rtl $(ROOT)/tb $(ECO1)/
+	for file in $(ECO1_PATCHES); do \
+	  patch -p1 --fuzz=0 --forward --batch --no-backup-if-mismatch --reject-file=- \
+	    -d $(ECO1) -i $$file || { rm -rf $(ECO1); echo "$${file#$(ROOT)/} does not apply"; exit 1; }; \
+	done
+	@echo "ECO 1 sources: $(ECO1)"
+
+# ------------------------------------------------------------------------------
 # Flow access
 # ------------------------------------------------------------------------------
 
