@@ -74,7 +74,8 @@
       "+test=axi_reset",
       "+test=registers",
       "+test=sensor",
-      "+test=counters"
+      "+test=counters",
+      "+test=alert"
     ]
   },
   "spec": "doc/specification.rst",

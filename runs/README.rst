@@ -288,7 +288,8 @@ not reach that stage or measure that figure.
      - -
    * - ``bench-gate-shift``
      - RTL bench with a clock gate check in shift, mutants (29 of 30,
-       control 19 of 20)
+       control 19 of 20); withdrawn, since the sign-off design check
+       rejects a bench bound inside the design
      - -
      - -
      - -

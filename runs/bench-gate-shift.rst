@@ -8,6 +8,26 @@
 Clock gates in shift
 =====================
 
+The check that this record describes was withdrawn, and the bench is back
+as release 1.1 has it. A bench bound to a cell inside the design fails the
+sign-off ``design`` check:
+
+.. code-block:: text
+
+   FAIL  design       13 of 14 items passed, 15 s
+     fail bench/inside: 1 places where the bench reaches inside the design:
+     .../tb/mdu_tb.sv:2172 bind ICGx1_ASAP7_75t_L
+
+The run below was made with ``--only bench`` and ``--only
+bench,coverage,mutants``, which leave ``design`` out, so the failure showed
+only when the ECO 1 configuration ran ``design`` on the same bench. At the
+ports the mutant shows in no way that the bench could test: with
+``scan_en`` at 0 it is proved equal, and with ``scan_en`` at 1 the gates
+only load registers in idle cycles. It stays a survivor of the mutants
+check (28 of 30), and its proof with ``scan_en`` free is taken up in
+``runs/bench-survivors-formal``. The sections below record what the
+withdrawn check did and gave.
+
 Every clock gate on ``clk`` has its test enable on ``scan_en``, so in
 shift it must pass the clock whatever its enable. The one exception is the
 sensor's gate (``u_sensor_interface.u_sensor_clock_gate``), which runs on

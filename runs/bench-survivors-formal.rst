@@ -202,7 +202,8 @@ Not checked
 ===========
 
 * The clock gate mutant with ``scan_en`` at 1 has no proof. Its gated
-  registers differ in idle cycles, and the bench's shift check catches it
-  (``runs/bench-gate-shift``).
+  registers differ in idle cycles. A bench check on the gated clock
+  caught it but reached inside the design, which the sign-off ``design``
+  check rejects, so it was withdrawn (``runs/bench-gate-shift``).
 * The proofs hold for ``LANES`` = 8 and the RTL only, not for the netlists
   and so not for a shift of the netlist's scan chains.

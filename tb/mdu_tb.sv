@@ -38,7 +38,6 @@ module mdu_tb;
   localparam int          MERGE_LOOP_BUDGET     = 6;
   localparam int          RESET_SETTLE          = 6;
   localparam int          AXI_TIMEOUT           = 5000;
-  localparam int          SHIFT_CYCLES          = 40;
 
   // ===========================================================================
   // Clocks, resets and run options
@@ -292,7 +291,7 @@ module mdu_tb;
   endfunction
 
   always @(negedge clk) begin
-    if (rst_n !== 1'b1 || scan_en !== 1'b0) begin
+    if (rst_n !== 1'b1) begin
       fakeram7_128x64_pkg::write_addresses.delete();
       above_written = '0;
       group_columns.delete();
@@ -1725,29 +1724,18 @@ module mdu_tb;
     starts = sensor_starts();
     write_okay(ADDR_SENSOR_REQUEST, 32'h1);
     ticks(2000);
-
-    // Shift with the design idle, so that every gate on clk is open only
-    // through its test enable (gate_check). Outputs are not judged in shift,
-    // and both domains are reset after it, because a netlist with scan
-    // chains shifts every flop.
-    sink.armed = 1'b0;
-    scan_en    = 1'b1;
-    ticks(SHIFT_CYCLES);
-    scan_en    = 1'b0;
-    rst_n      = 1'b0;
-    aresetn    = 1'b0;
     if (sensor_edges() != edges)
       fail($sformatf("test mode: sensor saw %0d clock edges", sensor_edges() - edges));
     if (sensor_starts() != starts)
       fail($sformatf("test mode: sensor saw %0d starts", sensor_starts() - starts));
 
-    // Leave test mode through the reset, then one ordinary readout
+    // Leave test mode through a reset, then one ordinary readout
+    @(negedge clk);
+    rst_n = 1'b0;
     ticks(20);
-    test_mode  = 1'b0;
-    sink.armed = 1'b1;
+    test_mode = 1'b0;
     ticks(20);
-    rst_n   = 1'b1;
-    aresetn = 1'b1;
+    rst_n = 1'b1;
     axi_strict = 1'b0;
     write_okay(ADDR_SENSOR_CONTROL, 32'h0);
     axi_strict = 1'b1;
@@ -1859,40 +1847,3 @@ module mdu_tb;
   end
 
 endmodule
-
-// ============================================================================
-// Clock gates in shift
-// ============================================================================
-
-// While scan_en is high every kit clock gate on clk must pass clk. The check
-// is bound to the kit cell rather than to mdu_clock_gate, so that it also
-// holds on flattened netlists, and it takes scan_en from the bench, since a
-// fault may lie on the cell's own SE pin.
-module mdu_tb_gate_check (
-  input logic CLK,
-  input logic GCLK
-);
-
-  // The sensor's gate runs on sensor_clk with its test enable tied low, and
-  // is closed in test mode by design, so only gates clocked by clk count.
-  bit   on_clk   = 1'b1;
-  logic shifting = 1'b0;
-
-  always @(CLK) if (CLK !== mdu_tb.clk) on_clk = 1'b0;
-
-  // Judged 50 ps after each clock edge, once scan_en has been high since the
-  // edge before, so that a change of scan_en at an edge is never raced. The
-  // delay is taken only around shift, because it slows every run otherwise.
-  always @(CLK) begin
-    if (on_clk && (shifting || mdu_tb.scan_en === 1'b1)) begin
-      #0.05;
-      if (shifting && mdu_tb.scan_en === 1'b1)
-        assert (GCLK === CLK)
-          else $error("%m: gated clock %b against clock %b with scan_en high", GCLK, CLK);
-      shifting = (mdu_tb.scan_en === 1'b1);
-    end
-  end
-
-endmodule
-
-bind ICGx1_ASAP7_75t_L mdu_tb_gate_check gate_check (.CLK(CLK), .GCLK(GCLK));
