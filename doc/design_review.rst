@@ -282,3 +282,53 @@ interface document or the specification and covered as shown.
      - ``axi_reset``; sign-off crossings
      - passed: ``axi_reset``, and the sign-off crossings check on the
        final netlist (``runs/signoff-first-pass``)
+
+2 ECO 1 review cases
+====================
+
+The plan of ECO 1 (the alert's clear level, interface document section
+4.1) was reviewed once, by reading. The cases it raised are listed below
+with the test or run that covers each and its status, in the terms of
+section 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 30 28
+
+   * - Id
+     - Case
+     - Covered by
+     - Status
+   * - EC-1
+     - A driver written for release 1.1 writes ``SENSOR_THRESHOLD`` whole
+       with 0 in the new bits. A clear level that took 0 from such a write
+       would latch the alert, which would then never clear.
+     - The encoding (a width, 0 at reset, so that 0 gives the single
+       level); ``alert`` run of the ECO 1 bench, its 1.1-style write of
+       0x0000_0A00 and its reset-value case
+     - passed: ``alert`` on the patched RTL, and the same run fails its
+       width checks on the RTL of release 1.1 (``runs/eco1-function``)
+   * - EC-2
+     - The old cones of the changed registers are removed start cells,
+       which ``[frozen]`` placement counts as moved or removed.
+     - The ``except`` list of the ECO 1 sign-off configuration; its
+       ``frozen`` check
+     - built, not run: the ECO's netlist edit is not finished
+   * - EC-3
+     - The base configuration's ``[[rebuilt]]`` would compare the views of
+       release 1.2 with the build of release 1.1.
+     - A view folder for each build; the clean-checkout ``make signoff``
+       with both configurations
+     - built, not run
+   * - EC-4
+     - New ``aclk`` sinks and new cells beside ``u_registers`` take
+       picoseconds from paths with 2.6 to 3.9 ps of hold.
+     - Whole-design timing after the edit at every corner; sign-off
+       ``slack`` of the ECO build
+     - built, not run
+   * - EC-5
+     - The router reroutes kept nets after its first passes, so the ECO's
+       route may move wires far from its own nets.
+     - The nets-rerouted goal, set from a measured route; the ECO route
+       record
+     - open: the repeater ECO's first-pass violations are not located yet
