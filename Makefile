@@ -473,6 +473,68 @@ views-interfaces:
 	cat $(INTERFACES_TXT)
 
 # ------------------------------------------------------------------------------
+# ECO 1 netlist edit
+# ------------------------------------------------------------------------------
+
+# Release 1.2 is synthesized as its own variant with the settings of release
+# 1.1. Its netlist is compared with release 1.1's register by register, and
+# the changed cones are copied into release 1.1's routed database, which is
+# then routed globally and timed at each corner.
+ECO1_VARIANT  := eco1
+ECO1_RESULTS   = $(WORK_HOME)/results/asap7/ashcroft_mdu/$(ECO1_VARIANT)
+ECO1_REPORTS   = $(WORK_HOME)/reports/asap7/ashcroft_mdu/$(ECO1_VARIANT)
+BASE_RESULTS   = $(WORK_HOME)/results/asap7/ashcroft_mdu/base
+
+.PHONY: eco1-synth
+eco1-synth: eco1-sources
+	$(MAKE) --no-print-directory synth VARIANT=$(ECO1_VARIANT)
+
+ECO1_CHANGES = $(ECO1_RESULTS)/eco1_changes.txt
+
+.PHONY: eco1-extract
+eco1-extract: eco1-synth
+	@mkdir -p $(ECO1_REPORTS)
+	python3 $(ROOT)/flow/eco1_extract.py --base $(BASE_RESULTS)/1_2_yosys.v --eco $(ECO1_RESULTS)/1_2_yosys.v \
+	  --out $(ECO1_CHANGES) --report $(ECO1_REPORTS)/eco1_compare.txt $(call flow_value,SLOW_LIB_FILES) \
+	  | tee $(ECO1_REPORTS)/eco1_extract.log
+
+# The comparison must fail on release 1.1 against itself, where no register
+# of the RTL change is new or changed.
+.PHONY: eco1-extract-bad
+eco1-extract-bad:
+	@mkdir -p $(ECO1_REPORTS)
+	if python3 $(ROOT)/flow/eco1_extract.py --base $(BASE_RESULTS)/1_2_yosys.v --eco $(BASE_RESULTS)/1_2_yosys.v \
+	  --out $(ECO1_REPORTS)/eco1_bad_changes.txt --report $(ECO1_REPORTS)/eco1_bad_compare.txt \
+	  $(call flow_value,SLOW_LIB_FILES) > $(ECO1_REPORTS)/eco1_extract_bad.log 2>&1; then \
+	  cat $(ECO1_REPORTS)/eco1_extract_bad.log; echo "comparison passed release 1.1 against itself"; exit 1; fi
+	tail -1 $(ECO1_REPORTS)/eco1_extract_bad.log | cut -c1-120
+	@echo "comparison failed on release 1.1 against itself as it should"
+
+# The edit starts from release 1.1's routed database, before its final stage,
+# and leaves the detailed route to a later session.
+ECO1_ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
+  DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(ECO1_VARIANT) \
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' $(FLOW_ARGS)
+ECO1_GRT = 5_eco1_grt.odb
+
+.PHONY: eco1-global-route
+eco1-global-route: eco1-extract
+	@test -f $(BASE_RESULTS)/5_route.odb || { echo "no routed database of release 1.1"; exit 1; }
+	$(ECO1_ORFS) ECO1_INPUT=../base/5_route.odb ECO1_CHANGES=$(ECO1_CHANGES) ECO1_OUTPUT=$(ECO1_GRT) \
+	  RUN_LOG_NAME_STEM=5_eco1_grt run RUN_SCRIPT=$(ROOT)/flow/eco1.tcl
+
+# One corner a session, as in the timing ECO
+.PHONY: eco1-timing
+eco1-timing:
+	@test -f $(ECO1_RESULTS)/$(ECO1_GRT) || { echo "no $(ECO1_GRT): run make eco1-global-route"; exit 1; }
+	for corner in slow fast; do \
+	  $(ECO1_ORFS) CORNERS=$$corner ECO1_INPUT=$(ECO1_GRT) ECO1_NETS=$(ECO1_RESULTS)/$(basename $(ECO1_GRT))_nets.txt \
+	    ECO1_SPEF=$(BASE_RESULTS)/5_route.spef RUN_LOG_NAME_STEM=5_eco1_timing_$$corner \
+	    run RUN_SCRIPT=$(ROOT)/flow/eco1_timing.tcl || exit 1; \
+	done
+	cat $(ECO1_REPORTS)/5_eco1_timing_slow.rpt $(ECO1_REPORTS)/5_eco1_timing_fast.rpt
+
+# ------------------------------------------------------------------------------
 # Flow access
 # ------------------------------------------------------------------------------
 
