@@ -15,8 +15,8 @@ export DESIGN_NICKNAME  = ashcroft_mdu
 # ------------------------------------------------------------------------------
 
 # The sensor stub is left out because its Liberty view is the black box.
-# Release 1.2 (FLOW_VARIANT eco1) is synthesized from the patched copy of the
-# RTL that 'make eco1-sources' writes.
+# Release 1.2 (FLOW_VARIANT eco1) is synthesized from the patched copy of
+# the RTL that 'make eco1-sources' writes.
 ifeq ($(FLOW_VARIANT),eco1)
 RTL_FILES         ?= $(filter-out %/thermal_sensor.sv,$(sort $(wildcard $(REPO_DIR)/build/eco1/rtl/*.sv)))
 endif

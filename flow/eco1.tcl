@@ -162,7 +162,7 @@ foreach entry $cells {
   }
 }
 if {[llength $missing]} {
-  utl::error FLW 975 "release 1.1 pins of reused nets not in the database: [join $missing {, }]"
+  utl::error FLW 975 "release 1.1 pins of reused nets not in the database: [join [lsort -unique $missing] {, }]"
 }
 
 # New cones of the changed registers
@@ -183,14 +183,14 @@ foreach entry $d_inputs {
 # Scan enable and clock of the new flops
 # ------------------------------------------------------------------------------
 
-# The new flops join the clock leaf and the scan chain of the threshold
-# flop beside them. Its leaf drives the fewest flops of the aclk register
+# The new flops join the clock leaf, the scan enable net and the scan chain
+# of the threshold flop beside them. Its leaf drives the fewest flops of the aclk register
 # tree, and the leaf of u_registers.commit is left alone because the clk to
 # aclk hold into commit has the smallest margin in the design.
 set neighbour [$block findInst [db_name {u_registers.threshold[11]$_SDFFE_PP1P_}]]
 set leaf [[$neighbour findITerm CLK] getNet]
 set leaf_before [expr {[llength [$leaf getITerms]] - 1}]
-set scan_enable [[$block findBTerm scan_en] getNet]
+set scan_enable [[$neighbour findITerm SE] getNet]
 foreach flop $new_flops {
   [$flop findITerm CLK] connect $leaf
   [$flop findITerm SE] connect $scan_enable

@@ -445,6 +445,15 @@ not reach that stage or measure that figure.
      - 0 (global route)
      - -
      - -
+   * - ``eco1-netlist-edit``
+     - ECO 1 netlist edit on release 1.1's routed database, new cells
+       placed and routed globally, not detail-routed
+     - +7.7 (SS, release 1.1's SPEF with the touched nets estimated)
+     - 0
+     - -52.4 (FF, 1 endpoint), +8.7 (SS)
+     - 0 (incremental global route)
+     - -
+     - -
 
 Releases are listed by commit in ``releases.rst``.
 
