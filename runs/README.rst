@@ -217,6 +217,15 @@ not reach that stage or measure that figure.
      - -
      - -
      - -
+   * - ``eco1-function``
+     - ECO 1 bench, coverage and mutants on the patched sources: pass,
+       mutants 28 of 30 and 19 of 20, the new logic's mutant caught
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
    * - ``eco-vt-swap``
      - threshold-voltage swaps in the ECO: sign-off run on the routed
        database of ``cfb6fe8``, ECO sessions on that of release 1.0
