@@ -53,9 +53,14 @@ through ``rst_n``), and every check of release 1.1's behaviour passes: the
 reset value, the 1.1-style write, writes during a readout, disable and
 ``aresetn``.
 
-The draw of the mutants check is the same as on release 1.1, apart from
-the new logic. One mutant falls in it (``'result > clear_level'`` stuck at
-0, ``mdu_sensor_interface.sv`` line 274), and ``alert`` catches it.
+Against the draw of the closing run of release 1.1
+(``runs/signoff-clean-731be66``), 48 of the 50 mutants are the same, most
+at shifted line numbers in the two patched files. Two were drawn anew:
+``'result > clear_level'`` stuck at 0 (``mdu_sensor_interface.sv`` line
+274, in the new logic), which ``alert`` catches, and ``u_sequencer.start``
+stuck at 0 (``mdu_sequencer.sv`` line 185, control), which is caught too.
+They take the places of ``'result > threshold'`` inverted (control) and a
+bit of ``u_sad_array.lane[7].u_lane.quarter_q`` inverted.
 
 .. list-table::
    :header-rows: 1
