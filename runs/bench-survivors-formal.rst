@@ -11,10 +11,11 @@ Equivalence proofs of the surviving mutants
 The three mutants that survive ``runs/bench-survivors`` had been argued
 equivalent from the RTL only. Each now has a formal run of its own in
 ``formal/miter.py`` (``make formal``), and all three are proved equal to
-the RTL by k-induction. The weights reset mutant is proved a second time
-with ``scan_en`` free, so two of the three are proved with the clock
-gates' test enable free as well. The
-bench is unchanged, because no mutant turned out to be observable.
+the RTL by k-induction. The clock gate and weights reset mutants are each
+proved a second time with ``scan_en`` free, and the above-right proof never
+held it, so all three are proved with the clock gates' test enable free as
+well. The bench is unchanged, because no mutant turned out to be
+observable at the ports of the modules kept.
 
 Method
 ======
@@ -35,9 +36,10 @@ both copies, as in the netlist that the mutants check draws from.
 
 Both copies start from one arbitrary state, with the core reset asserted
 in the first cycle, since the design is used only after a reset. From then
-on every input is free, later resets included, except that two proofs hold
-``scan_en`` at 0. ``test_mode`` reaches only the cut reset synchronizers and
-sensor interface, so it never needs a value. The wrapper
+on every input is free, later resets included, except that two proofs
+(``sad_gate_open``, ``weights_active_reset``) hold ``scan_en`` at 0.
+``test_mode`` reaches only the cut reset synchronizers and sensor
+interface, so it never needs a value. The wrapper
 asserts in every cycle that every output and every register of the two
 copies are equal, apart from a listed set of registers. Each of these has
 an invariant instead, which says that it may differ only where nothing
@@ -80,6 +82,10 @@ Yosys 0.69, SBY 0.68 and Yices 2.7.0.
      - sequencer, SAD array and lanes, decision
      - 2
      - proved with ``scan_en`` at 0, 8 min
+   * - ``mdu_clock_gate.sv:13``, as above, ``scan_en`` free
+     - as above
+     - 2
+     - proved, 6.5 min
    * - ``mdu_sequencer.sv:511`` (control draw 97), ``weights_active`` reset
        to 1
      - sequencer, SAD array and lanes, decision, window loader, bank
@@ -109,11 +115,25 @@ registers are equal whenever a valid row or cost reads them: the copies
 while no row is past stage 3, each lane's pipeline ahead of its next live
 row (which begins a pass and clears the block sum at line 0), the tree and
 the cost stage whenever their valid bit is set. The mutant changes only
-which idle cycles load these registers, so only power shows it. With
-``scan_en`` at 1 (mode ``shift``) the mutant's gate follows its enable
-while the RTL's is held open, so the gated registers of the array differ in
-idle cycles. That case was not run, and whether it reaches an output is not
-known.
+which idle cycles load these registers, so only power shows it.
+
+With ``scan_en`` free (``sad_gate_open_scan``) the difference is reversed
+in every cycle with ``scan_en`` at 1. The RTL's gate is then open and the
+mutant's follows its enable (the core reset or a row in stages 3 to 13),
+while the other ten gates of the four modules are open in both designs.
+The RTL's copies and tree registers load in every such cycle and the
+mutant's only on the enable. Both designs still load them whenever a row is
+in stages 3 to 13, so they can differ only in the idle cycles that the
+invariants above already allow. The lanes have the same enable in both
+designs and take a differing copy only ahead of their next live row. The
+proof passes with the invariants and depth of the ``scan_en`` = 0 run, so
+every output of the sequencer, the SAD array and the decision is equal in
+every cycle, whatever the sequence of ``scan_en`` and ``test_mode``.
+
+The registers themselves do differ. A bounded run of the same model (SBY
+mode ``bmc``, depth 4), asserting only that the first broadcast copy is
+equal, failed at step 2, after an idle cycle with ``scan_en`` at 1. That
+run is not part of ``formal/miter.py``.
 
 Weights after reset. The mutant starts a weight sweep of up to 34 cycles at
 every reset. The window loader is kept, because its ``field_loaded`` needs
@@ -137,9 +157,9 @@ in both copies at once, so in those cycles the mutant's sweep no longer
 opens the sequencer's and the lanes' gates in one copy only. The sweep and
 its lambda writes still end before the loader can complete a field.
 
-This covers the RTL in shift mode, where ``scan_en`` only opens the gates.
-It does not cover a shift of the netlist, in which every scan register
-takes the data of its chain instead of its function. A shift leaves one
+Both ``scan_en`` free runs cover the RTL, where ``scan_en`` only opens
+the gates. They do not cover a shift of the netlist, in which every scan
+register takes the data of its chain instead of its function. A shift leaves one
 arbitrary state, and a reset after it gives the proof's own start, so the
 result applies again from that reset on. Capture cycles that follow a
 shift without a reset are not covered by either run.
@@ -159,6 +179,9 @@ it (``make formal-bad``):
      its own predecessor lies deeper than 4 cycles
    sad_gate_closed (ENA of the SAD array's gate stuck at 0): UNKNOWN
      induction step fails at the broadcast copy invariant
+   sad_gate_closed_scan (the same, with scan_en free): UNKNOWN
+     induction step fails at the broadcast copy invariant
+     (group_1 pixel_18), after 238 s
    weights_active_reset_unloaded (the mutant, with the window loader cut
    out, so that field_loaded is free): UNKNOWN
      induction step fails at read_row equal at the loader's inputs
@@ -196,13 +219,19 @@ survivors (16 of 16 bench runs, mutants check 913 s).
      - 0
    * - Survivors proved with ``scan_en`` free
      - 0 of 3
-     - 2 of 3 (above-right forwarding, weights after reset)
+     - 3 of 3
 
 Not checked
 ===========
 
-* The clock gate mutant with ``scan_en`` at 1 has no proof. Its gated
-  registers differ in idle cycles, and the bench's shift check catches it
-  (``runs/bench-gate-shift``).
+* The clock gate mutant is proved equal at the RTL ports only. In a
+  netlist with it, the SAD array's gate would pass the shift clock only
+  when its enable, taken from the shifting stage valid bits, happens to be
+  high, so the chains through the copies and the tree would not shift
+  reliably. That is a scan test fault and not a functional one (``scan_en``
+  is 0 in functional operation). It needs a shift of the netlist to show,
+  and no run here models one.
+* Capture cycles that follow a shift without a reset are not covered by
+  any run.
 * The proofs hold for ``LANES`` = 8 and the RTL only, not for the netlists
   and so not for a shift of the netlist's scan chains.
