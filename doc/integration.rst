@@ -46,8 +46,9 @@ The following items are open:
 * The ECO's route visits the whole die in every pass, so one repeater cost
   42 to 51 min and 31 GB.
 * Three mutants survive the sign-off check (28 of 30 caught, 19 of 20 in
-  control). All three are proved equal to the RTL by k-induction, two of
-  them with ``scan_en`` at 0 only, and the proofs are not part of CI.
+  control). All three are proved equal to the RTL at its ports by
+  k-induction with ``scan_en`` free (``runs/bench-survivors-formal``), and
+  the proofs are not part of CI.
 * The power and timing of the SRAMs and the sensor are estimates
   (section 11).
 
