@@ -24,7 +24,7 @@ only when the ECO 1 configuration ran ``design`` on the same bench. At the
 ports the mutant shows in no way that the bench could test: with
 ``scan_en`` at 0 it is proved equal, and with ``scan_en`` at 1 the gates
 only load registers in idle cycles. It stays a survivor of the mutants
-check (28 of 30), and its proof with ``scan_en`` free is taken up in
+check (28 of 30), and it is proved equal at the ports with ``scan_en`` free in
 ``runs/bench-survivors-formal``. The sections below record what the
 withdrawn check did and gave.
 
