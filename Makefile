@@ -321,8 +321,13 @@ view_libs = $(if $(filter typical,$(1)),$(call flow_value,TC_NLDM_LIB_FILES) $(c
   $(ROOT)/views/thermal_sensor_tt.lib,$(call flow_value,$(if $(filter slow,$(1)),SLOW,FAST)_LIB_FILES))
 view_env  = LIB_FILES="$$(cat $(VIEWS)/logs/$(1).libs)" SPEF=$(VIEWS)/ashcroft_mdu.spef
 
-.PHONY: views
+.PHONY: views views-write
 views: final
+	$(MAKE) --no-print-directory views-write
+
+# The views of whatever final database RESULTS holds, without its stages
+views-write:
+	@test -f $(RESULTS)/6_final.odb || { echo "no final database in $(RESULTS)"; exit 1; }
 	rm -rf $(VIEWS)
 	@mkdir -p $(VIEWS)/logs
 	$(foreach corner,$(VIEW_CORNERS),echo '$(call view_libs,$(corner))' > $(VIEWS)/logs/$(corner).kit_libs;)
@@ -382,23 +387,23 @@ views-headers:
 
 # Repeat of the views: each is written twice more from the same final
 # database, in folders of its own and in tool runs of its own, and every file
-# must equal the one in build/views.
+# must equal the one in VIEWS.
 VIEW_REPEATS := 1 2
 
 .PHONY: views-repeat
 views-repeat: final
 	@test -f $(VIEWS)/ashcroft_mdu.lef || { echo "no views in $(VIEWS)"; exit 1; }
-	rm -rf $(ROOT)/build/views_repeat
+	rm -rf $(VIEWS)_repeat
 	for run in $(VIEW_REPEATS); do \
-	  $(MAKE) --no-print-directory views VIEWS=$(ROOT)/build/views_repeat/$$run \
-	    > $(ROOT)/build/views_repeat_$$run.log 2>&1 & \
+	  $(MAKE) --no-print-directory views-write VIEWS=$(VIEWS)_repeat/$$run \
+	    > $(VIEWS)_repeat_$$run.log 2>&1 & \
 	done; \
 	failed=0; for run in $(VIEW_REPEATS); do wait -n || failed=1; done; \
-	[ $$failed -eq 0 ] || { tail -5 $(ROOT)/build/views_repeat_*.log; exit 1; }
-	mv $(ROOT)/build/views_repeat_*.log $(ROOT)/build/views_repeat/
+	[ $$failed -eq 0 ] || { tail -5 $(VIEWS)_repeat_*.log; exit 1; }
+	mv $(VIEWS)_repeat_*.log $(VIEWS)_repeat/
 	failed=0; for run in $(VIEW_REPEATS); do \
 	  for view in $$(cd $(VIEWS) && find . -maxdepth 1 -type f | sort); do \
-	    cmp -s $(VIEWS)/$$view $(ROOT)/build/views_repeat/$$run/$$view \
+	    cmp -s $(VIEWS)/$$view $(VIEWS)_repeat/$$run/$$view \
 	      || { echo "differs in repeat $$run: $$view"; failed=1; }; \
 	  done; \
 	  echo "repeat $$run: $$(cd $(VIEWS) && find . -maxdepth 1 -type f | wc -l) views compared"; \
