@@ -562,6 +562,75 @@ eco1-timing:
 	cat $(ECO1_REPORTS)/5_eco1_timing_slow.rpt $(ECO1_REPORTS)/5_eco1_timing_fast.rpt
 
 # ------------------------------------------------------------------------------
+# ECO route probe
+# ------------------------------------------------------------------------------
+
+# The fast ECO session's edit and the first passes of its route, in a work
+# folder of its own, with a marker report per pass. The inputs are copied
+# from ECO_PROBE_SOURCE and never written there. ECO_PROBE_ROUTE=0 stops
+# before the router, which otherwise needs about 31 GB.
+ECO_PROBE                ?= $(ROOT)/build/eco_probe
+ECO_PROBE_SOURCE         ?= $(RESULTS)
+ECO_PROBE_SOURCE_REPORTS ?= $(REPORTS)
+ECO_PROBE_SOURCE_LOGS    ?= $(LOGS)
+ECO_PROBE_ROUTE          ?= 1
+ECO_PROBE_END_ITER       ?= 3
+ECO_PROBE_THREADS        ?= $(NUM_CORES)
+ECO_PROBE_RESULTS         = $(ECO_PROBE)/results/asap7/ashcroft_mdu/base
+ECO_PROBE_REPORTS         = $(ECO_PROBE)/reports/asap7/ashcroft_mdu/base
+ECO_PROBE_LOGS            = $(ECO_PROBE)/logs/asap7/ashcroft_mdu/base
+ECO_PROBE_LISTS           = $(ECO_PROBE)/lists
+ECO_PROBE_INPUTS          = 5_1_grt.sdc 5_3_fillcell.odb 5_4_eco_slow.odb 5_4_eco_slow.spef \
+                            5_4_eco_slow_kept.txt 5_4_eco_slow_setup.txt
+ECO_PROBE_MARKERS         = python3 $(ROOT)/flow/eco_route_markers.py --lists $(ECO_PROBE_LISTS)
+
+# The edit must repeat the fast session's report line for line up to the
+# count of nets without wires, which ends the edit.
+edit_lines = sed '/^Signal nets without wires:/q' $(1)
+
+.PHONY: eco-route-probe
+eco-route-probe:
+	@case '$(abspath $(ECO_PROBE))/' in '$(abspath $(WORK_HOME))/'*|'$(abspath $(ROOT))/') \
+	  echo "ECO_PROBE must lie outside WORK_HOME"; exit 1;; esac
+	@case '$(abspath $(WORK_HOME))/' in '$(abspath $(ECO_PROBE))/'*) \
+	  echo "ECO_PROBE must not contain WORK_HOME"; exit 1;; esac
+	@case '$(abspath $(ECO_PROBE_SOURCE))/' in '$(abspath $(ECO_PROBE))/'*) \
+	  echo "ECO_PROBE_SOURCE must lie outside ECO_PROBE"; exit 1;; esac
+	rm -rf $(ECO_PROBE)
+	mkdir -p $(ECO_PROBE_RESULTS) $(ECO_PROBE_LISTS)
+	cp -p $(addprefix $(ECO_PROBE_SOURCE)/,$(ECO_PROBE_INPUTS)) $(ECO_PROBE_RESULTS)/
+	$(MAKE) -C $(FLOW_HOME) --no-print-directory DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=$(ECO_PROBE) \
+	  FLOW_VARIANT=base NUM_CORES=$(ECO_PROBE_THREADS) DONT_USE_CELLS='$(DONT_USE)' $(FLOW_ARGS) \
+	  CORNERS=fast ECO_ROUTE=0 ECO_INPUT=5_4_eco_slow.odb ECO_OUTPUT=5_5_probe_edit.odb \
+	  ECO_PROBE_DIR=$(ECO_PROBE_LISTS) ECO_PROBE_REFERENCE=5_3_fillcell.odb \
+	  ECO_PROBE_ROUTE=$(ECO_PROBE_ROUTE) ECO_PROBE_END_ITER=$(ECO_PROBE_END_ITER) \
+	  RUN_LOG_NAME_STEM=5_5_probe run RUN_SCRIPT=$(ROOT)/flow/eco_route_probe.tcl
+	diff <($(call edit_lines,$(ECO_PROBE_SOURCE_REPORTS)/5_5_eco_fast.rpt)) \
+	  <($(call edit_lines,$(ECO_PROBE_REPORTS)/5_5_probe.rpt)) > $(ECO_PROBE)/edit_diff.txt \
+	  || { head -20 $(ECO_PROBE)/edit_diff.txt; echo "the edit differs from the fast session's"; exit 1; }
+	status=0; $(ECO_PROBE_MARKERS) $(if $(filter 0,$(ECO_PROBE_ROUTE)),--lists-only,--log $(ECO_PROBE_LOGS)/5_5_probe.log \
+	  --reference-log $(ECO_PROBE_SOURCE_LOGS)/5_5_eco_fast.log $(ECO_PROBE_LISTS)/drc.rpt-*.rpt $(ECO_PROBE_LISTS)/drc.rpt) \
+	  --out $(ECO_PROBE)/summary.txt || status=$$?; \
+	cat $(ECO_PROBE)/summary.txt 2>/dev/null; exit $$status
+
+# The marker reading must stop on a line it does not know: a report of the
+# base route with one line garbled, read with the lists of a probe run.
+ECO_PROBE_SAMPLE ?= $(REPORTS)/5_route_drc.rpt-5.rpt
+
+.PHONY: eco-route-markers-bad
+eco-route-markers-bad:
+	@test -f $(ECO_PROBE_LISTS)/nets.txt || { echo "no probe lists in $(ECO_PROBE_LISTS)"; exit 1; }
+	@mkdir -p $(ECO_PROBE)/bad
+	$(ECO_PROBE_MARKERS) $(ECO_PROBE_SAMPLE) --out $(ECO_PROBE)/bad/sample_summary.txt
+	sed '3s/^\tbbox = (/\tbbox = [/' $(ECO_PROBE_SAMPLE) > $(ECO_PROBE)/bad/garbled.rpt
+	! cmp -s $(ECO_PROBE_SAMPLE) $(ECO_PROBE)/bad/garbled.rpt
+	if $(ECO_PROBE_MARKERS) $(ECO_PROBE)/bad/garbled.rpt --out $(ECO_PROBE)/bad/garbled_summary.txt \
+	  > $(ECO_PROBE)/bad/garbled.log 2>&1; then \
+	  cat $(ECO_PROBE)/bad/garbled.log; echo "marker reading passed a garbled line"; exit 1; fi
+	tail -1 $(ECO_PROBE)/bad/garbled.log
+	@echo "marker reading failed on the garbled line as it should"
+
+# ------------------------------------------------------------------------------
 # Flow access
 # ------------------------------------------------------------------------------
 

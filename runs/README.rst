@@ -464,6 +464,15 @@ not reach that stage or measure that figure.
      - 0 (incremental global route)
      - -
      - -
+   * - ``eco-route-probe``
+     - probe of the ECO route's first passes, edit repeated and listed on
+       release 1.1's build, route not yet run
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Releases are listed by commit in ``releases.rst``.
 
