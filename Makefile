@@ -532,29 +532,94 @@ eco1-extract-bad:
 	tail -1 $(ECO1_REPORTS)/eco1_extract_bad.log | cut -c1-120
 	@echo "comparison failed on release 1.1 against itself as it should"
 
-# The edit starts from release 1.1's routed database, before its final stage,
-# and leaves the detailed route to a later session.
+# The edit starts from release 1.1's routed database, before its final stage.
+# Hold is then repaired by delay buffers in two sessions: the slow one lists
+# the setup slack that the fast one may spend. The global route ends in
+# 5_eco1_grt.odb.
 ECO1_ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
   DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(ECO1_VARIANT) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' $(FLOW_ARGS)
-ECO1_GRT = 5_eco1_grt.odb
+ECO1_EDIT  = 5_eco1_edit.odb
+ECO1_GRT   = 5_eco1_grt.odb
+ECO1_ROUTE = 5_eco1_route.odb
+ECO1_HOLD  = $(ECO1_ORFS) ECO1_INPUT=$(ECO1_EDIT) ECO1_NETS=$(ECO1_RESULTS)/$(basename $(ECO1_EDIT))_nets.txt \
+  ECO1_SPEF=$(BASE_RESULTS)/5_route.spef run RUN_SCRIPT=$(ROOT)/flow/eco1_hold.tcl
 
 .PHONY: eco1-global-route
 eco1-global-route: eco1-extract
 	@test -f $(BASE_RESULTS)/5_route.odb || { echo "no routed database of release 1.1"; exit 1; }
-	$(ECO1_ORFS) ECO1_INPUT=../base/5_route.odb ECO1_CHANGES=$(ECO1_CHANGES) ECO1_OUTPUT=$(ECO1_GRT) \
-	  RUN_LOG_NAME_STEM=5_eco1_grt run RUN_SCRIPT=$(ROOT)/flow/eco1.tcl
+	$(ECO1_ORFS) ECO1_INPUT=../base/5_route.odb ECO1_CHANGES=$(ECO1_CHANGES) ECO1_OUTPUT=$(ECO1_EDIT) \
+	  RUN_LOG_NAME_STEM=5_eco1_edit run RUN_SCRIPT=$(ROOT)/flow/eco1.tcl
+	$(ECO1_HOLD) CORNERS=slow RUN_LOG_NAME_STEM=5_eco1_hold_slow
+	$(ECO1_HOLD) CORNERS=fast ECO1_OUTPUT=$(ECO1_GRT) RUN_LOG_NAME_STEM=5_eco1_hold_fast
 
-# One corner a session, as in the timing ECO
+# One corner a session, as in the timing ECO, with the flow's constraints
+# and each sign-off mode's. ECO1_TIMED=5_eco1_edit.odb times the edit
+# before the hold repair.
+ECO1_TIMED  ?= $(ECO1_GRT)
+ECO1_MODES  ?= flow func shift
+ECO1_TIMING  = $(ECO1_ORFS) ECO1_INPUT=$(ECO1_TIMED) ECO1_NETS=$(ECO1_RESULTS)/$(basename $(ECO1_TIMED))_nets.txt \
+  ECO1_SPEF=$(BASE_RESULTS)/5_route.spef run RUN_SCRIPT=$(ROOT)/flow/eco1_timing.tcl
+
 .PHONY: eco1-timing
 eco1-timing:
-	@test -f $(ECO1_RESULTS)/$(ECO1_GRT) || { echo "no $(ECO1_GRT): run make eco1-global-route"; exit 1; }
-	for corner in slow fast; do \
-	  $(ECO1_ORFS) CORNERS=$$corner ECO1_INPUT=$(ECO1_GRT) ECO1_NETS=$(ECO1_RESULTS)/$(basename $(ECO1_GRT))_nets.txt \
-	    ECO1_SPEF=$(BASE_RESULTS)/5_route.spef RUN_LOG_NAME_STEM=5_eco1_timing_$$corner \
-	    run RUN_SCRIPT=$(ROOT)/flow/eco1_timing.tcl || exit 1; \
+	@test -f $(ECO1_RESULTS)/$(ECO1_TIMED) || { echo "no $(ECO1_TIMED): run make eco1-global-route"; exit 1; }
+	for mode in $(ECO1_MODES); do \
+	  for corner in slow fast; do \
+	    $(ECO1_TIMING) CORNERS=$$corner ECO1_MODE=$$mode \
+	      RUN_LOG_NAME_STEM=$(basename $(ECO1_TIMED))_timing_$${mode}_$$corner || exit 1; \
+	  done; \
 	done
-	cat $(ECO1_REPORTS)/5_eco1_timing_slow.rpt $(ECO1_REPORTS)/5_eco1_timing_fast.rpt
+	cd $(ECO1_REPORTS) && cat $(foreach mode,$(ECO1_MODES),$(basename $(ECO1_TIMED))_timing_$(mode)_{slow,fast}.rpt)
+
+# Scan shift and four-state reset runs on the edited database, as on the
+# final one. The shift run takes each chain's length from the database, so
+# chain 14 must also trace to its 170 flops of release 1.1 and the 12
+# hysteresis flops. eco1-scan-length-bad gives that check a chain 14 one
+# flop short, which must fail.
+ECO1_CHECKS  = $(WORK_HOME)/checks/$(ECO1_VARIANT)
+ECO1_CHAIN14 = 182
+eco1_chain14 = length=$$((16\#$$(sed -n 15p $(1)))); test "$$length" = $(ECO1_CHAIN14) || \
+  { echo "chain 14 traces to $$length flops, not $(ECO1_CHAIN14)"; exit 1; }; \
+  echo "chain 14: $$length flops"
+
+.PHONY: eco1-scan-sim eco1-scan-length-bad eco1-xcheck
+eco1-scan-sim:
+	@test -f $(ECO1_RESULTS)/$(ECO1_GRT) || { echo "no $(ECO1_GRT): run make eco1-global-route"; exit 1; }
+	python3 $(ROOT)/tests/scan/run_scan_shift.py --jobs $(SCAN_JOBS) $(ECO1_RESULTS)/$(ECO1_GRT) $(ECO1_CHECKS)/scan
+	@$(call eco1_chain14,$(ECO1_CHECKS)/scan/lengths.hex)
+
+eco1-scan-length-bad:
+	@test -f $(ECO1_CHECKS)/scan/lengths.hex || { echo "no chain lengths: run make eco1-scan-sim"; exit 1; }
+	length=$$((16#$$(sed -n 15p $(ECO1_CHECKS)/scan/lengths.hex))); \
+	  sed "15s/.*/$$(printf %x $$((length - 1)))/" $(ECO1_CHECKS)/scan/lengths.hex > $(ECO1_CHECKS)/scan/lengths_short14.hex
+	if ( $(call eco1_chain14,$(ECO1_CHECKS)/scan/lengths_short14.hex) ); then \
+	  echo "chain 14 check passed a chain one flop short"; exit 1; fi
+	@echo "chain 14 check failed on a chain one flop short as it should"
+
+eco1-xcheck:
+	@test -f $(ECO1_RESULTS)/$(ECO1_GRT) || { echo "no $(ECO1_GRT): run make eco1-global-route"; exit 1; }
+	python3 $(ROOT)/tests/xcheck/run_reset_x.py $(ECO1_RESULTS)/$(ECO1_GRT) $(ECO1_CHECKS)/xcheck
+
+# Detailed route of the nets without wires, then fill, report and GDS as in
+# the final stage of the flow. The flow's final steps read 5_route.odb, so
+# the routed ECO is copied to that name. ECO1_ROUTE_DETAILED=0 runs the
+# session without the router and writes nothing. The router visits the
+# whole die in every pass, and the timing ECO's route of one repeater took
+# about 50 minutes and 31 GB.
+ECO1_ROUTE_DETAILED ?= 1
+
+.PHONY: eco1-route eco1-final
+eco1-route:
+	@test -f $(ECO1_RESULTS)/$(ECO1_GRT) || { echo "no $(ECO1_GRT): run make eco1-global-route"; exit 1; }
+	$(ECO1_ORFS) ECO1_INPUT=$(ECO1_GRT) ECO1_OUTPUT=$(if $(filter 1,$(ECO1_ROUTE_DETAILED)),$(ECO1_ROUTE)) \
+	  ECO_ROUTE=$(ECO1_ROUTE_DETAILED) RUN_LOG_NAME_STEM=5_eco1_route run RUN_SCRIPT=$(ROOT)/flow/eco1_route.tcl
+
+eco1-final:
+	@test -f $(ECO1_RESULTS)/$(ECO1_ROUTE) || { echo "no $(ECO1_ROUTE): run make eco1-route"; exit 1; }
+	cp $(ECO1_RESULTS)/$(ECO1_ROUTE) $(ECO1_RESULTS)/5_route.odb
+	cp $(ECO1_RESULTS)/$(basename $(ECO1_ROUTE)).sdc $(ECO1_RESULTS)/5_route.sdc
+	$(ECO1_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # ------------------------------------------------------------------------------
 # Flow access

@@ -325,7 +325,9 @@ section 1.
        picoseconds from paths with 2.6 to 3.9 ps of hold.
      - Whole-design timing after the edit at every corner; sign-off
        ``slack`` of the ECO build
-     - built, not run
+     - partly run: at global route after the hold repair, SS and FF give
+       release 1.1's whole-design slacks and +3.9 ps into commit
+       (``runs/eco1-netlist-edit``); TT and sign-off not run
    * - EC-5
      - The router reroutes kept nets after its first passes, so the ECO's
        route may move wires far from its own nets.

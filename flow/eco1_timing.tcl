@@ -4,7 +4,29 @@
 # ==============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(ECO1_INPUT) [file rootname $::env(ECO1_INPUT)].sdc
+
+# The flow's constraints time function and shift together. A sign-off mode
+# (ECO1_MODE func or shift) is read in their place, and only once the
+# parasitics are in, so the design is loaded with an empty constraints file.
+# Its port budgets take a reference register by clock arrival. Read at the
+# load and again after the parasitics, they gave -164.9 ps of hold from
+# scan_in[15] at SS in the functional mode, where sign-off reads +18.6 ps.
+set mode [expr {[info exists ::env(ECO1_MODE)] ? $::env(ECO1_MODE) : "flow"}]
+if {$mode eq "flow"} {
+  set eco1_sdc    $::env(FLOW_SDC_FILE)
+  set initial_sdc [file rootname $::env(ECO1_INPUT)].sdc
+} else {
+  set eco1_sdc [file join [file dirname $::env(FLOW_SDC_FILE)] ashcroft_mdu_$mode.sdc]
+  if {![file exists $eco1_sdc]} {
+    utl::error FLW 981 "no constraints of mode $mode"
+  }
+  set initial_sdc $::env(RUN_LOG_NAME_STEM)_empty.sdc
+  close [open $::env(RESULTS_DIR)/$initial_sdc w]
+}
+load_design $::env(ECO1_INPUT) $initial_sdc
+if {$mode ne "flow"} {
+  file delete $::env(RESULTS_DIR)/$initial_sdc
+}
 
 set corner [lindex $::env(CORNERS) 0]
 if {[llength $::env(CORNERS)] != 1} {
@@ -23,60 +45,8 @@ proc log_line {line} {
 # Parasitics
 # ------------------------------------------------------------------------------
 
-# Nets that the ECO left alone keep release 1.1's extracted parasitics, and
-# nets that it touched are estimated from their global routes. The SPEF is
-# read after the estimate, without the touched nets, so that it replaces the
-# estimate on every other net.
-# Names are compared without their escapes, which the SPEF and the database
-# place differently.
-set touched [dict create]
-set file [open $::env(ECO1_NETS)]
-foreach name [split [read $file] \n] {
-  if {$name ne ""} {
-    dict set touched [string map {\\ ""} $name] 1
-  }
-}
-close $file
-
-set spef_in  [open $::env(ECO1_SPEF)]
-set filtered $::env(RESULTS_DIR)/[file tail [file rootname $::env(ECO1_INPUT)]]_kept.spef
-set spef_out [open $filtered w]
-set names [dict create]
-set section ""
-set skip 0
-set skipped 0
-while {[gets $spef_in line] >= 0} {
-  if {[regexp {^\*(NAME_MAP|PORTS|D_NET)} $line -> section]} {
-    set skip 0
-  }
-  if {$section eq "NAME_MAP" && [regexp {^(\*[0-9]+)\s+(\S+)} $line -> key name]} {
-    dict set names $key [string map {\\ ""} $name]
-  } elseif {$section eq "D_NET" && [regexp {^\*D_NET\s+(\S+)} $line -> key]} {
-    set name [expr {[dict exists $names $key] ? [dict get $names $key] : [string map {\\ ""} $key]}]
-    set skip [dict exists $touched $name]
-    incr skipped $skip
-  }
-  if {!$skip} {
-    puts $spef_out $line
-  }
-}
-close $spef_in
-close $spef_out
-log_line "Touched nets left out of release 1.1's SPEF: $skipped of [dict size $touched]"
-
-# Coupling capacitance in the SPEF to a net that the ECO removed is dropped
-# with a warning each (STA-1650).
-suppress_message STA 1650
-estimate_parasitics -global_routing
-read_spef $filtered
-
-# The port budgets count from the register nearest the mean clock arrival,
-# so the constraints are read once the parasitics are in, and the SPEF once
-# more after them, as in the timing ECO.
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC_FILE)
-set_propagated_clock [all_clocks]
-read_spef $filtered
+source [file join [file dirname [file normalize [info script]]] eco1_parasitics.tcl]
+log_line "Constraints: $mode ([file tail $eco1_sdc])"
 
 # ------------------------------------------------------------------------------
 # Figures

@@ -448,10 +448,10 @@ not reach that stage or measure that figure.
      - -
    * - ``eco1-netlist-edit``
      - ECO 1 netlist edit on release 1.1's routed database, new cells
-       placed and routed globally, not detail-routed
+       placed, 11 hold buffers, routed globally, not detail-routed
      - +7.7 (SS, release 1.1's SPEF with the touched nets estimated)
      - 0
-     - -52.4 (FF, 1 endpoint), +8.7 (SS)
+     - +2.6 (FF) after the hold repair, -52.4 (FF, 1 endpoint) before it
      - 0 (incremental global route)
      - -
      - -

@@ -1,12 +1,12 @@
 ..
    ==========================================================================
    eco1-netlist-edit.rst
-   ECO 1 netlist edit on release 1.1, to global route
+   ECO 1 edit and hold repair on release 1.1
    ==========================================================================
 
-==================================================
-ECO 1 netlist edit on release 1.1, to global route
-==================================================
+==================================================================
+ECO 1 netlist edit and hold repair on release 1.1, to global route
+==================================================================
 
 Release 1.2 gives ``thermal_alert`` a clear level (``eco/eco1_rtl.patch``).
 The patch adds 12 hysteresis flops in ``u_registers`` (``SENSOR_THRESHOLD``
@@ -15,13 +15,16 @@ bits 27 to 16, on aclk), changes the next state of
 (``u_registers.read_data``). This run builds the first half of the ECO on
 release 1.1's routed database (``5_route.odb``, before the final stage): the
 new netlist, the change list, the edited database with its new cells
-placed, and an incremental global route. It stops before detailed routing.
+placed, a hold repair by delay buffers and an incremental global route. The
+edited database was run through the scan shift and reset benches. The
+detailed route and the final stage are written as targets and were not run.
 
 1. Steps
 ========
 
 The steps are Makefile targets in the order below. Each runs from the
-build of release 1.1, with ``NUM_CORES=3``.
+build of release 1.1, with ``NUM_CORES=3`` (``NUM_CORES=1`` for the timing
+sessions, which ran beside the benches).
 
 .. list-table::
    :header-rows: 1
@@ -39,15 +42,31 @@ build of release 1.1, with ``NUM_CORES=3``.
      - ``flow/eco1_extract.py``
      - must fail: release 1.1 against itself
    * - ``eco1-global-route``
-     - ``flow/eco1.tcl``
-     - ``5_eco1_grt.odb`` and its ``.sdc``, ``5_eco1_grt_nets.txt``
+     - ``flow/eco1.tcl``, then ``flow/eco1_hold.tcl`` at SS and at FF
+     - ``5_eco1_edit.odb`` (the edit), ``5_eco1_grt.odb`` (after the hold
+       repair), each with its ``.sdc`` and ``_nets.txt``
    * - ``eco1-timing``
      - ``flow/eco1_timing.tcl``
-     - one session a corner, slow then fast
+     - one session a corner and constraint set (``ECO1_MODES``, default
+       ``flow func shift``), on ``5_eco1_grt.odb`` unless ``ECO1_TIMED``
+       names another database
+   * - ``eco1-scan-sim``, ``eco1-scan-length-bad``
+     - ``tests/scan/run_scan_shift.py``
+     - shift through all 16 chains, chain 14 at 182 flops
+   * - ``eco1-xcheck``
+     - ``tests/xcheck/run_reset_x.py``
+     - four-state reset run
+   * - ``eco1-route``
+     - ``flow/eco1_route.tcl``
+     - ``5_eco1_route.odb`` (written, not run)
+   * - ``eco1-final``
+     - the flow's fill, report and GDS steps
+     - ``6_final.*`` of variant ``eco1`` (written, not run)
 
-Only ``eco1-synth`` is stamped. The other three run whenever they are
-called. Sampled every 5 s, the edit session and each timing session peaked
-at about 2.0 GB.
+Only ``eco1-synth`` is stamped. The others run whenever they are called.
+Sampled every 5 s, the edit session and each timing session peaked at
+about 2.0 GB. ``eco1-global-route`` took 5 min 47 s in all. It was run twice
+and gave the same reports, setup slack list and list of touched nets.
 
 2. Netlist comparison
 =====================
@@ -91,7 +110,8 @@ cones' cells that no kept register, output or macro input reads.
 3. Database edit
 ================
 
-Every existing cell is locked and the fillers are removed. The new cells
+The edit writes ``5_eco1_edit.odb``. Every existing cell is locked and the
+fillers are removed. The new cells
 are created under the names ``eco1_*``, and the new flops under their
 register names (``u_registers.hysteresis[N]$_SDFFE_PP0P_``). They are SDFHx1
 scan flops, as the synthesis scan map makes them, so their cones already
@@ -134,65 +154,286 @@ nets, the clock leaf ``clknet_3_1__leaf_aclk_regs`` and
 ``u_sensor_interface.u_sensor_clock_gate.enable``. With the 353 new nets,
 541 nets were routed globally with no overflow on any layer.
 
-4. Timing
-=========
+4. Timing method
+================
 
 Each corner is timed in a session of its own. Nets that the ECO left alone
-read release 1.1's extracted SPEF, and the 633 touched nets are estimated
-from their global routes. On the unedited ``5_route.odb`` the same script
-gave the figures of release 1.1's last ECO check exactly (SS setup
-+7.693 ps and hold +18.575 ps, FF setup +174.809 ps and hold +2.568 ps,
-commit hold at FF +3.934 ps), so the method adds nothing of its own there.
-The table gives the slacks in ps.
+read release 1.1's extracted SPEF, and the touched nets are estimated from
+their global routes. On the unedited ``5_route.odb`` the same script gave
+the figures of release 1.1's last ECO check exactly (SS setup +7.693 ps and
+hold +18.575 ps, FF setup +174.809 ps and hold +2.568 ps, commit hold at FF
++3.934 ps), so the method adds nothing of its own there.
+
+The script times the flow's constraints, which leave ``scan_en`` and
+``test_mode`` free, and with ``ECO1_MODE`` each sign-off mode's
+constraints in their place. A mode's constraints are read only after the
+parasitics, on a design loaded with an empty constraints file. Read at the
+load and again after the parasitics, as the flow's are, they gave hold of
+-164.9 ps at SS from ``scan_in[15]`` into
+``u_sensor_interface.result_sensor[10]`` in the functional mode, against
++18.6 ps at sign-off. Read once, they give sign-off's functional figures
+for release 1.1 at both corners.
+
+5. Hold repair
+==============
+
+The edit left one endpoint under the hold margin at FF, the D input of
+``u_sensor_interface.thermal_alert`` (clk), from ``u_registers.alert_on``
+and the threshold and hysteresis flops (aclk) through all three inputs of
+its new driver ``eco1_46175`` (AO21). The aclk to clk hold check carries
+18 ps of uncertainty, and on these paths aclk reaches the launch flop 93 ps
+before clk reaches the alert. Release 1.1's cone held them with 11 hold
+buffers, which were removed with it.
+
+``flow/eco1_hold.tcl`` repairs them with BUFx2_ASAP7_75t_R chains, the cell
+of release 1.1's hold buffers. The HB delay cells are among the flow's
+don't-use cells (``*xp*``). The slow session lists the SS setup slack of
+every load pin of the touched nets. The fast session takes each path under
+``ECO_HOLD_SLACK_MARGIN`` (2 ps) and walks back from its endpoint to the
+first load pin, on a touched or new net, whose SS slack pays for the chain
+and still leaves ``ECO_SETUP_SLACK_MARGIN`` (10 ps). A chain is sized at
+12 ps of hold and 30 ps of SS setup a buffer, against the kit's 12.8 ps at
+FF and 24.4 ps at SS at its lightest load. A chain lowers the setup bound of
+every pin downstream of it. The buffers are created at their load, all
+other cells are locked for ``detailed_placement``, the new nets are routed
+globally, and the parasitics are estimated again before the next round.
+Only new nets and nets of the edit's cone took buffers, so the SPEF of
+every other net still holds.
+
+The table lists the chains of each round. Slacks are at FF before the
+round, and the SS setup bound is what the script reckons the pin has left.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Path
+     - Slack (ps)
+     - Load pin
+     - Buffers
+     - SS setup bound (ps)
+   * - 1
+     - ``alert_on`` to ``thermal_alert``
+     - -52.355
+     - ``eco1_46175/B``
+     - 5 (``eco1_hold_1`` to ``_5``)
+     - 253.8
+   * - 1
+     - ``alert_on`` to ``thermal_alert``
+     - -39.675
+     - ``eco1_46175/A1``
+     - 4 (``eco1_hold_6`` to ``_9``)
+     - 34.8
+   * - 1
+     - ``threshold[0]`` to ``thermal_alert``
+     - -1.700
+     - ``eco1_46175/A2``
+     - 1 (``eco1_hold_10``)
+     - 82.7
+   * - 2
+     - ``threshold[0]`` to ``thermal_alert``
+     - -1.579
+     - ``eco1_46175/A2``
+     - 1 (``eco1_hold_11``)
+     - 52.7
+
+Round 2 found the paths through A2 still short. The search of round 1 had
+not listed every failing path (the edit's own timing shows -5.0 ps from
+``hysteresis[9]``, through A2), which is why the rounds repeat until none
+is left. The thermal_alert input's SS setup stays well above the bound
+(+42.5 ps timed, 34.8 ps reckoned).
+
+.. code-block:: text
+
+   Hold round 1, 10 buffers   fast  hold    -1.579 ps (1 failing)
+   Hold round 2, 1 buffers    fast  hold     2.568 ps (0 failing)
+   total displacement 13.8 u, max displacement 1.7 u   (round 1)
+   total displacement  1.8 u, max displacement 1.8 u   (round 2)
+   [INFO GRT-0009] rerouting 13 nets.   Total overflow 0
+   [INFO GRT-0009] rerouting 2 nets.    Total overflow 0
+   Signal nets without wires or guides: 0
+
+Legalization moved no buffer more than 1.8 um from its load, and the 11
+stand between 184.4 and 187.1 um in x and 10.5 and 13.2 um in y. The
+estimate warns
+``EST-0026 Missing route to pin eco_repeat_120808/A in net net13439``
+after each incremental route. The repeater is release 1.1's, its two nets
+are not among the touched nets, and the SPEF gives their parasitics.
+
+6. Timing after the repair
+==========================
+
+The first table gives the flow's constraints. The edit column is
+``5_eco1_edit.odb`` and the last is ``5_eco1_grt.odb``. Slacks are in ps.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - Release 1.1
-     - ECO 1 at global route
+     - Edit
+     - After the hold repair
    * - Setup, whole design (SS)
+     - +7.693
      - +7.693
      - +7.693
    * - Setup into the edited registers (SS)
      - +236.534
      - +112.723
+     - +42.506
    * - Setup from the new flops (SS)
      - -
      - +141.433
+     - +71.216
    * - Hold, whole design (SS)
      - +18.575
      - +8.693
+     - +18.575
+   * - Setup, whole design (FF)
+     - +174.809
+     - +174.809
+     - +174.809
    * - Hold, whole design (FF)
      - +2.568
      - -52.355 (1 endpoint)
+     - +2.568
+   * - Hold into the edited registers (FF)
+     - +5.827
+     - -52.355
+     - +3.210 (``thermal_alert``)
    * - Hold from the new flops (FF)
      - -
      - -5.002
+     - +16.418
    * - Hold into ``u_registers.commit`` (FF)
+     - +3.934
      - +3.934
      - +3.934
    * - Slew and load limits (SS, FF)
      - 0
      - 0
+     - 0
 
-The one hold miss is ``u_sensor_interface.thermal_alert`` at FF, from
-``u_registers.alert_on`` (aclk) and from the hysteresis flops. The new cone
-lacks the hold buffers that release 1.1's cone had, which were removed with
-it. The worst setup path of the whole design is unchanged.
+The worst setup path of the design is unchanged, and so is the clk to
+aclk hold into ``u_registers.commit``. With the chains, the SS setup into
+the edited registers fell from +112.7 to +42.5 ps, above the 10 ps margin.
 
-5. Not done
+The second table gives the sign-off modes, timed on the unedited database
+and after the repair in the same way, beside release 1.1's sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and check
+     - Release 1.1, sign-off
+     - Release 1.1, this script
+     - After the hold repair
+   * - func, setup (SS)
+     - +7.693
+     - +7.693
+     - +7.693
+   * - func, hold (SS)
+     - +18.575
+     - +18.575
+     - +18.575
+   * - func, setup (FF)
+     - +174.809
+     - +174.809
+     - +174.809
+   * - func, hold (FF)
+     - +2.568
+     - +2.568
+     - +2.568
+   * - shift, setup (SS)
+     - +252.384
+     - +252.384
+     - +250.643
+   * - shift, hold (SS)
+     - +18.575
+     - +24.479
+     - +24.479
+   * - shift, hold (FF)
+     - +2.568
+     - +3.934
+     - +3.210
+   * - shift, setup (FF)
+     - +529.053
+     - +529.053
+     - +528.202
+
+In the functional mode every figure equals release 1.1's, and no endpoint
+fails in either mode. The shift hold figures of this script differ from
+sign-off's for release 1.1 as well, so they are compared only with release
+1.1 in the same session. The difference was not traced. A likely cause is
+that ``test_mode`` holds the clock gates' SE at 1, through which the timer
+here passes no clock edge, so that the gated registers go untimed. The
+shift setup paths that lost 1.7 ps (SS) and 0.9 ps (FF) start at ``rst_n``
+and were not traced either.
+
+7. Scan and reset checks
+========================
+
+``tests/scan/run_scan_shift.py`` traces each chain's length from the
+database (``flow/scan_netlist.tcl``) and has no fixed table of lengths.
+The bench then needs each stream back exactly that many cycles later, so a
+chain that lost a flop in the database would still pass. The
+``eco1-scan-sim`` target therefore also requires chain 14 to trace to 182
+flops, and ``eco1-scan-length-bad`` shows that check failing on a chain 14
+one flop short. Both runs read ``5_eco1_grt.odb``.
+
+.. code-block:: text
+
+   chain 14: 182 flops, stream repeated 182 cycles later, not inverted
+   SCAN PASS
+   run with chain 3 one flop short: failed on chain 3 alone, as it should
+   chain 14: 182 flops
+   chain 14 traces to 181 flops, not 182
+   chain 14 check failed on a chain one flop short as it should
+   reset: XCHECK PASS: control outputs known from cycle 10 of the reset to cycle 600
+   noreset: ... XCHECK FAIL: control outputs unknown in 591 cycles from cycle 10
+   run without reset: failed, as it should
+
+Every other chain traced to release 1.1's length. Both benches are
+zero-delay runs of the netlist and do not check timing.
+
+8. Detailed route stage
+=======================
+
+``flow/eco1_route.tcl`` (target ``eco1-route``) loads ``5_eco1_grt.odb``,
+requires a global route on every net without wires, and routes those nets
+with the flow's router settings as the timing ECO does. Every net with
+wires keeps them and its guides. If the router stops on a pin it can no
+longer reach (DRT-1231), the nets of the pins that it names lose their
+wires and the route runs once more. Every net must then have wires, and
+fillers, ``global_connect`` and ``check_placement`` follow before
+``5_eco1_route.odb`` is written. ``eco1-final`` copies that database to
+``5_route.odb`` of variant ``eco1`` and runs the flow's fill, final report
+and GDS steps on it, the ones that the base variant's final stage runs.
+
+Neither was run with the router. ``make eco1-route ECO1_ROUTE_DETAILED=0``
+loaded the database and stopped before the route, writing nothing, and
+``make -n eco1-final`` printed its commands.
+
+.. code-block:: text
+
+   Signal nets without wires: 552, 0 of them without guides
+   Detailed route is off: nothing routed or written
+
+The 552 nets are the 541 of the edit and the 11 of the hold chains.
+
+9. Not done
 ===========
 
-* No hold repair, so thermal_alert misses hold at FF by 52.4 ps. The
-  flavor swaps of the timing ECO cannot give that much, so it needs delay
-  cells on that path.
 * No detailed route, filler placement, extraction or final stage (fill,
-  GDS), so there is no routed result to sign off and nothing here is judged
-  by signoff. The clock leaf that the new flops joined is timed on its
+  GDS), because the router's 31 GB did not fit beside a release run on the
+  same machine. There is therefore no routed result, and nothing here is
+  judged by signoff. Every slack above is at global route, with the touched nets
+  estimated, and the clock leaf that the new flops joined is timed on its
   global route.
+* No timing at TT.
+* The shift mode figures do not cover registers behind clock gates, and
+  their differences from sign-off were not traced.
 * No views, and no sign-off configuration for release 1.2. It needs the
   release 1.2 netlist as files.synth, a [frozen] entry with the new and
   removed cells under except, and the new flops on the clock tree.
-* The scan shift run was not repeated on the new chain length (182 flops on
-  chain 14), and the bench was not run on the edited netlist.
+* The bench was not run on the edited netlist.
