@@ -421,8 +421,37 @@ loaded the database and stopped before the route, writing nothing, and
 
 The 552 nets are the 541 of the edit and the 11 of the hold chains.
 
-9. Not done
-===========
+9. Logic checks on the edited database
+======================================
+
+The ECO configuration ran its logic and frozen checks on the repaired
+global-route database, from a checkout with the patched sources:
+
+.. code-block:: text
+
+   signoff run signoff/ashcroft_mdu_eco1.toml -D stage=5_eco1_grt
+     --only equiv,rtl,frozen,structure,crossings,gatesim -j 6
+   PASS  structure    7 of 7 items passed, 50 s
+   PASS  equiv        6 of 6 items passed, 108 s
+   PASS  crossings    8 of 8 items passed, 111 s
+   FAIL  frozen       4 of 6 items passed, 160 s
+     fail placement: 92 changes: _39082_ (removed), _39083_ (removed), ... and 87 more
+     fail listed: 2 frozen.except names that match no change: eco1_*, u_registers.hysteresis*
+   PASS  gatesim      24 of 24 items passed, 542 s
+   PASS  rtl          (6 of 26299 compare points rest on 20000 random cycles)
+
+So the edited netlist equals the synthesized netlist of release 1.2 and
+the patched RTL register by register, and the twelve bench runs, the
+``alert`` run among them, pass on it. ``frozen`` keeps ports, pins, pin
+order and outline. Its placement item counts only start cells that moved
+or went: the 92 removed cells, and no moved one. Added cells are not
+changes of the start, so the two except names match nothing. The except
+list must name the 92 removed cells instead, with their reason. The
+check's figures at this stage are 364 cells added, 92 removed, 0 resized,
+0 moved and 280 nets rerouted.
+
+10. Not done
+============
 
 * No detailed route, filler placement, extraction or final stage (fill,
   GDS), because the router's 31 GB did not fit beside a release run on the
@@ -433,7 +462,5 @@ The 552 nets are the 541 of the edit and the 11 of the hold chains.
 * No timing at TT.
 * The shift mode figures do not cover registers behind clock gates, and
   their differences from sign-off were not traced.
-* No views, and no sign-off configuration for release 1.2. It needs the
-  release 1.2 netlist as files.synth, a [frozen] entry with the new and
-  removed cells under except, and the new flops on the clock tree.
-* The bench was not run on the edited netlist.
+* No views. The sign-off configuration of release 1.2 still needs the
+  removed cells under its frozen except list.
