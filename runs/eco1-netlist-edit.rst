@@ -438,7 +438,8 @@ global-route database, from a checkout with the patched sources:
      fail placement: 92 changes: _39082_ (removed), _39083_ (removed), ... and 87 more
      fail listed: 2 frozen.except names that match no change: eco1_*, u_registers.hysteresis*
    PASS  gatesim      24 of 24 items passed, 542 s
-   PASS  rtl          (6 of 26299 compare points rest on 20000 random cycles)
+   PASS  rtl          7 of 7 items passed, 612 s
+     note: not a full proof: 6 of 26299 compare points rest on 20000 random cycles
 
 So the edited netlist equals the synthesized netlist of release 1.2 and
 the patched RTL register by register, and the twelve bench runs, the
