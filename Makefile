@@ -558,6 +558,29 @@ eco1-global-route: eco1-extract
 	$(ECO1_HOLD) CORNERS=slow RUN_LOG_NAME_STEM=5_eco1_hold_slow
 	$(ECO1_HOLD) CORNERS=fast ECO1_OUTPUT=$(ECO1_GRT) RUN_LOG_NAME_STEM=5_eco1_hold_fast
 
+# The frozen check's except list names the cells that the edit removed. The
+# committed copy is held by [[rebuilt]] in the ECO configuration.
+ECO1_CHECKS  = $(WORK_HOME)/checks/$(ECO1_VARIANT)
+ECO1_FROZEN  = $(ECO1_CHECKS)/ashcroft_mdu_eco1_frozen.toml
+
+.PHONY: eco1-frozen update-eco1-frozen eco1-frozen-bad
+eco1-frozen:
+	@test -f $(ECO1_RESULTS)/$(basename $(ECO1_EDIT))_removed.txt || { echo "no list of removed cells: run make eco1-global-route"; exit 1; }
+	@mkdir -p $(ECO1_CHECKS)
+	python3 $(ROOT)/flow/eco1_frozen.py $(ECO1_RESULTS)/$(basename $(ECO1_EDIT))_removed.txt \
+	  --start build/ashcroft_mdu/results/asap7/ashcroft_mdu/base/5_route.odb --out $(ECO1_FROZEN)
+
+update-eco1-frozen: eco1-frozen
+	cp $(ECO1_FROZEN) $(ROOT)/signoff/ashcroft_mdu_eco1_frozen.toml
+
+# The writer must stop on a list with a line it cannot read
+eco1-frozen-bad:
+	@mkdir -p $(ECO1_CHECKS)
+	printf '_39082_ NAND2xp33_ASAP7_75t_R\nhold15015\n' > $(ECO1_CHECKS)/removed_bad.txt
+	if python3 $(ROOT)/flow/eco1_frozen.py $(ECO1_CHECKS)/removed_bad.txt --start start.odb \
+	  --out $(ECO1_CHECKS)/frozen_bad.toml; then echo "writer took a line without a master"; exit 1; fi
+	@echo "writer stopped on the bad list as it should"
+
 # One corner a session, as in the timing ECO, with the flow's constraints
 # and each sign-off mode's. ECO1_TIMED=5_eco1_edit.odb times the edit
 # before the hold repair.

@@ -273,6 +273,13 @@ while {[llength $visit]} {
   lappend visit {*}$inputs
 }
 
+# Removed cells, for the frozen check's except list
+set file [open $::env(RESULTS_DIR)/[file rootname $::env(ECO1_OUTPUT)]_removed.txt w]
+foreach entry [lsort -index 0 $swept] {
+  puts $file [join $entry " "]
+}
+close $file
+
 set listed [dict create]
 foreach name $removals {
   dict set listed [db_name $name] 1
