@@ -4,7 +4,10 @@
 # ==============================================================================
 
 # The patched sources are in build/eco1 after 'make eco1-sources'.
-include  = ["signoff/ashcroft_mdu.limits.toml", "signoff/power_sources.toml"]
+# The frozen layout against release 1.1 is generated from the ECO's removed
+# cells ('make update-eco1-frozen').
+include  = ["signoff/ashcroft_mdu.limits.toml", "signoff/power_sources.toml",
+            "signoff/ashcroft_mdu_eco1_frozen.toml"]
 design   = "eco/design_eco1.json"
 patience = 4
 
@@ -24,19 +27,6 @@ stage = "6_final"
 synth = "build/ashcroft_mdu/results/asap7/ashcroft_mdu/eco1/1_2_yosys.v"
 odb   = "build/ashcroft_mdu/results/asap7/ashcroft_mdu/eco1/$stage.odb"
 gds   = "build/ashcroft_mdu/results/asap7/ashcroft_mdu/eco1/6_final.gds"
-
-# ------------------------------------------------------------------------------
-# Frozen layout
-# ------------------------------------------------------------------------------
-
-# Release 1.1's routed database, on which the ECO starts. Its new cells take
-# the eco1_ prefix and its new flops the names of the width register; the
-# cells it removes are the old cones of the changed registers.
-[frozen]
-start  = "build/ashcroft_mdu/results/asap7/ashcroft_mdu/base/5_route.odb"
-keep   = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["eco1_*", "u_registers.hysteresis*"]
-reason = "Cells that ECO 1 adds for the alert's clear level and the width register"
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -169,6 +159,34 @@ names  = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
 reason = "Responses are OKAY or SLVERR only, so the low response bit is always 0"
 
 # ------------------------------------------------------------------------------
+# Size of the ECO
+# ------------------------------------------------------------------------------
+
+# The edit adds 353 cells of the new cones and 11 hold buffers at global
+# route; the rest is room for hold repair after the detailed route
+[[goal]]
+figure = "cells_added"
+max    = 380
+
+# The old cones of the 13 changed registers, with their repair buffers
+[[goal]]
+figure = "cells_removed"
+max    = 92
+
+# No cell of release 1.1 is resized or moved
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+# Recorded until a measured ECO route sets its bound
+[[goal]]
+figure = "nets_rerouted"
+
+# ------------------------------------------------------------------------------
 # Generated files
 # ------------------------------------------------------------------------------
 
@@ -177,6 +195,10 @@ reason = "Responses are OKAY or SLVERR only, so the low response bit is always 0
 [[rebuilt]]
 committed = "signoff/power_sources.toml"
 built     = "build/ashcroft_mdu/checks/base/power_sources.toml"
+
+[[rebuilt]]
+committed = "signoff/ashcroft_mdu_eco1_frozen.toml"
+built     = "build/ashcroft_mdu/checks/eco1/ashcroft_mdu_eco1_frozen.toml"
 
 # Hand-off views of the ECO build, which chip integration takes from
 # release 1.2 on ('make eco1-views')
