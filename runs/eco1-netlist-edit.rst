@@ -446,10 +446,26 @@ the patched RTL register by register, and the twelve bench runs, the
 ``alert`` run among them, pass on it. ``frozen`` keeps ports, pins, pin
 order and outline. Its placement item counts only start cells that moved
 or went: the 92 removed cells, and no moved one. Added cells are not
-changes of the start, so the two except names match nothing. The except
-list must name the 92 removed cells instead, with their reason. The
-check's figures at this stage are 364 cells added, 92 removed, 0 resized,
-0 moved and 280 nets rerouted.
+changes of the start, so the two except names match nothing. The check's
+figures at this stage are 364 cells added, 92 removed, 0 resized, 0 moved
+and 280 nets rerouted.
+
+The edit now writes its removed cells (``5_eco1_edit_removed.txt``), and
+``make update-eco1-frozen`` (``flow/eco1_frozen.py``) writes the frozen
+table with them under except, in ``signoff/ashcroft_mdu_eco1_frozen.toml``,
+which the ECO configuration includes and holds by ``[[rebuilt]]``. The
+edit was run again for it, and with the table the check passes:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 118 s
+           note: placement: frozen.except allows 92 changes
+
+``make eco1-frozen-bad`` shows the writer stopping on a list with an
+unreadable line. The configuration's goals bound the cells added (380,
+the 364 of the edit and room for hold repair after the route), removed
+(92), resized (0) and moved (0); nets rerouted is recorded until a
+measured route sets its bound.
 
 10. Not done
 ============
