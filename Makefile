@@ -260,7 +260,9 @@ sensor-ir:
 	python3 $(ROOT)/flow/sensor_ir.py build/signoff/ashcroft_mdu/ir $(CHECKS)/sensor_ir.txt
 
 # Every check runs, whatever an earlier one gave; make fails if any failed.
-SIGNOFF_STEPS = signoff-run views-repeat targets scan-sim-final xcheck-final sensor-ir
+# Release 1.1 is signed off first, then ECO 1 is built on it and signed off
+# with its own configuration.
+SIGNOFF_STEPS = signoff-run views-repeat targets scan-sim-final xcheck-final sensor-ir eco1-signoff
 
 # The closing run of a change renews runs/signoff.csv with SIGNOFF_ARGS=--record.
 SIGNOFF_ARGS ?=
@@ -560,8 +562,7 @@ eco1-global-route: eco1-extract
 
 # The frozen check's except list names the cells that the edit removed. The
 # committed copy is held by [[rebuilt]] in the ECO configuration.
-ECO1_CHECKS  = $(WORK_HOME)/checks/$(ECO1_VARIANT)
-ECO1_FROZEN  = $(ECO1_CHECKS)/ashcroft_mdu_eco1_frozen.toml
+ECO1_FROZEN  = $(WORK_HOME)/checks/$(ECO1_VARIANT)/ashcroft_mdu_eco1_frozen.toml
 
 .PHONY: eco1-frozen update-eco1-frozen eco1-frozen-bad
 eco1-frozen:
@@ -648,6 +649,56 @@ eco1-final:
 	cp $(ECO1_RESULTS)/$(ECO1_ROUTE) $(ECO1_RESULTS)/5_route.odb
 	cp $(ECO1_RESULTS)/$(basename $(ECO1_ROUTE)).sdc $(ECO1_RESULTS)/5_route.sdc
 	$(ECO1_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+# ------------------------------------------------------------------------------
+# ECO 1 build and sign-off
+# ------------------------------------------------------------------------------
+
+# Release 1.2 from release 1.1's routed database: the edit with its hold
+# repair, the route, the final stage, the frozen list and the views, then the
+# ECO configuration's sign-off and the project's own checks on its final
+# database. Each step runs whatever an earlier one gave.
+ECO1_VIEWS    := $(ROOT)/build/views_eco1
+ECO1_SIGNOFF   = $(ROOT)/build/signoff/ashcroft_mdu_eco1
+ECO1_BUILD_STEPS   = eco1-global-route eco1-route eco1-final eco1-frozen eco1-views
+ECO1_SIGNOFF_STEPS = eco1-signoff-run eco1-targets eco1-scan-sim-final eco1-xcheck-final eco1-sensor-ir
+
+.PHONY: eco1-views eco1-signoff-run eco1-targets eco1-scan-sim-final eco1-xcheck-final eco1-sensor-ir eco1-signoff
+eco1-views:
+	$(MAKE) --no-print-directory views-write VARIANT=$(ECO1_VARIANT) VIEWS=$(ECO1_VIEWS)
+	$(MAKE) --no-print-directory -o final views-repeat VARIANT=$(ECO1_VARIANT) VIEWS=$(ECO1_VIEWS)
+
+eco1-signoff-run:
+	@mkdir -p $(ECO1_CHECKS)
+	signoff run signoff/ashcroft_mdu_eco1.toml $(SIGNOFF_ARGS) 2>&1 | tee $(ECO1_CHECKS)/signoff.log
+	tail -1 $(ECO1_CHECKS)/signoff.log | grep -q '^SIGNOFF PASS'
+
+eco1-targets:
+	$(ECO1_ORFS) run RUN_SCRIPT=$(ROOT)/flow/final_targets.tcl RUN_LOG_NAME_STEM=6_targets
+	CHECK_DB=$(ECO1_RESULTS)/6_final.odb $(CHECK)
+
+eco1-scan-sim-final:
+	python3 $(ROOT)/tests/scan/run_scan_shift.py $(ECO1_RESULTS)/6_final.odb $(ECO1_CHECKS)/scan-final
+	@$(call eco1_chain14,$(ECO1_CHECKS)/scan-final/lengths.hex)
+
+eco1-xcheck-final:
+	python3 $(ROOT)/tests/xcheck/run_reset_x.py $(ECO1_RESULTS)/6_final.odb $(ECO1_CHECKS)/xcheck-final
+
+eco1-sensor-ir:
+	python3 $(ROOT)/flow/sensor_ir.py $(ECO1_SIGNOFF)/ir $(ECO1_CHECKS)/sensor_ir.txt
+
+eco1-signoff:
+	@failed=""; \
+	for step in $(ECO1_BUILD_STEPS); do \
+	  [ -z "$$failed" ] || break; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -z "$$failed" ]; then for step in $(ECO1_SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; fi; \
+	echo "ECO 1 signoff verdict: $$(tail -1 $(ECO1_CHECKS)/signoff.log 2>/dev/null)"; \
+	if [ -n "$$failed" ]; then echo "ECO 1 failed:$$failed"; exit 1; fi; \
+	echo "every ECO 1 sign-off step passed"
 
 # ------------------------------------------------------------------------------
 # ECO route probe
