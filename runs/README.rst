@@ -208,6 +208,16 @@ not reach that stage or measure that figure.
      - 0 (global route)
      - 0 (router), 0 (sign-off drc)
      - 34,350 (cells and macros, no fill)
+   * - ``release-1.1``
+     - clean-checkout ``make signoff`` of ``6797dda`` and ``signoff run
+       --release``: SIGNOFF PASS in both, every project check passed, the
+       signed-off build bit for bit
+     - +7.7 (sign-off, SS)
+     - 0
+     - +2.6 (FF), +12.4 (TT), +18.6 (SS)
+     - 0 (global route)
+     - 0 (router), 0 (sign-off drc)
+     - 34,350 (cells and macros, no fill)
    * - ``views-order``
      - views of the signed-off build written three times, with the
        models' timing groups put in a fixed order: equal every time

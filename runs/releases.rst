@@ -30,7 +30,9 @@ The following table lists every release with its state and its run record.
        signed off: hold at FF, the port window, slew at SS and ``rebuilt``
        missed.
    * - 1.1
-     - see ``runs/release-1.1``
+     - ``6797dda``
      - ``runs/release-1.1``
-     - The signed-off flow of ``731be66`` with timing groups of the
-       Liberty models in a fixed order. Release run in progress.
+     - Signed off, for integration. The flow of ``731be66`` with the timing
+       groups of the Liberty models in a fixed order. A clean checkout
+       gave SIGNOFF PASS in ``make signoff`` (30 checks, ``lock`` and
+       ``record`` among them) and in ``signoff run --release``.
