@@ -24,9 +24,10 @@ and its views in ``views/`` (section 10). Its flow is that of ``731be66``,
 whose whole ``make signoff`` from a clean checkout
 (``runs/signoff-clean-731be66``) gave SIGNOFF PASS with every project
 check passed. Release 1.1 adds only a fixed order of the timing groups in
-the Liberty models, which changes no figure (``runs/views-order``). Its
-own clean-checkout run and release sign-off are recorded in
-``runs/release-1.1``. The build passes setup (+7.7 ps at SS), hold
+the Liberty models, which changes no figure (``runs/views-order``). A
+clean checkout of ``6797dda`` gave SIGNOFF PASS in ``make signoff`` and
+under ``signoff run --release``, passed every project check and rebuilt
+the signed-off build bit for bit (``runs/release-1.1``). The build passes setup (+7.7 ps at SS), hold
 (+2.6 ps at FF), the port window (44.3 ps at worst, at FF, against
 47.05 ps) and slew at every corner in both modes. Its ECO takes the clock
 leaf of the two last port registers outside the window to SLVT and puts
