@@ -313,7 +313,11 @@ section 1.
        which ``[frozen]`` placement counts as moved or removed.
      - The ``except`` list of the ECO 1 sign-off configuration; its
        ``frozen`` check
-     - built, not run: the ECO's netlist edit is not finished
+     - partly run: on the edited database at global route, ``frozen``
+       failed on the 92 removed cells with only the added cells listed,
+       and passes 6 of 6 with the removed cells under except, from the
+       generated ``signoff/ashcroft_mdu_eco1_frozen.toml``
+       (``runs/eco1-netlist-edit``); the routed build is not run
    * - EC-3
      - The base configuration's ``[[rebuilt]]`` would compare the views of
        release 1.2 with the build of release 1.1.
