@@ -154,10 +154,49 @@ the added marker's ECO net, swapped cell and rerouted nets. A log count
 changed by one made it fail, and so did setting the hand-made passes against
 the fast session's log.
 
-4. Not checked
+4. First pass of the route
+==========================
+
+The probe ran on a copy of the signed-off build's ECO inputs at 8 threads,
+alone on the machine apart from a CI run. Its first pass left 527
+markers, the count of the fast session, and wrote its marker report. The
+marker script, run on that report with the probe's lists, gives:
+
+.. code-block:: text
+
+   Pass 0: 527 markers (drc.rpt-0.rpt)
+                              M1    M2    M3    M4    M6    V3    V4    V5 total
+   Lef58CutSpacingTable        0     0     0     0     0     1     3     2     6
+   Lef58EolKeepOut             0     0     0     6     0     0     0     0     6
+   Lef58SpacingEndOfLine       0     0     0     1     0     0     0     0     1
+   Metal Spacing             152   347     0     1     0     0     0     0   500
+   Short                       0     0     1    10     3     0     0     0    14
+
+   Markers by the objects they name:  kept+special 429, kept+kept 46, eco+kept 24,
+                                      cell+kept 14, kept 10, eco 4
+   touching a removed filler's footprint        13
+   touching a changed cell's footprint           0
+   naming an ECO net                            28
+   naming a net whose wire the ECO removed       6
+   nets with most markers: VDD 227, VSS 202, eco_repeat_net_120806 22,
+     clknet_0_u_window_loader.gclk 13, clknet_0__24563_ 9, ...
+
+So the ECO's own two nets account for 28 markers. 429 of the 527 lie
+between wires that the ECO kept and the supply rails, as metal spacing on
+M1 and M2: wires that the full route left clean are flagged against VDD
+and VSS once the router takes them up as fixed geometry. Most of the
+kept-against-kept markers name clock root nets (``clknet_0_*``), which
+carry the tree's double-spacing rule. The swapped cells cause none, and
+the removed fillers touch 13. The later passes, which take up whole tiles,
+then reroute kept nets to clear these markers, which is why the route
+reaches far beyond the ECO's nets.
+
+5. Not checked
 ==============
 
-The route has not been run, so nothing about the 527 markers is known yet.
+Passes 1 and 2 and the count of rerouted nets are taken up in the
+probe's summary, which this record does not yet give. Why the router
+flags kept wires against the rails was not traced.
 The router's ``report`` debug group and ``-droute_end_iter 3`` (expected:
 passes 0 to 2) were read from the router's source and not seen to work in
 this build. The probe fails if any of the three pass reports is missing.
