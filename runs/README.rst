@@ -475,8 +475,10 @@ not reach that stage or measure that figure.
      - -
      - -
    * - ``eco-route-probe``
-     - probe of the ECO route's first passes, edit repeated and listed on
-       release 1.1's build, route not yet run
+     - probe of the ECO route's first four passes on release 1.1's build:
+       527, 499, 499, 2 markers as before; 429 of the first pass between
+       kept wires and the rails, 28 on the ECO's nets; 292 kept nets
+       rerouted
      - -
      - -
      - -

@@ -191,12 +191,35 @@ the removed fillers touch 13. The later passes, which take up whole tiles,
 then reroute kept nets to clear these markers, which is why the route
 reaches far beyond the ECO's nets.
 
+5. Later passes
+===============
+
+The whole probe took 40 min 40 s at a peak of 31.9 GB. It ran four passes
+(0 to 3; the summary's line "last pass 2" counts them from 1 short), and
+every pass gave the count of the fast session it repeats:
+
+.. code-block:: text
+
+   Markers per pass, probe against the route it repeats:
+              probe original
+   pass 0       527      527
+   pass 1       499      499
+   pass 2       499      499
+   pass 3         2        2
+   Nets rerouted beyond the ECO's own: 292
+
+Passes 1 and 2 leave the same 499 markers, all metal spacing on M1 (152)
+and M2 (347) between kept wires and the rails, or between kept clock root
+nets. The ECO's own nets are clean after pass 0. Pass 3 clears all but 2,
+again a kept clock root net against VDD, and in doing so the router
+reroutes 292 kept nets. So the cost and the reach of the ECO route come
+from kept wires that the router flags against the supply rails, not from
+the ECO's nets, the swapped cells or the removed fillers.
+
 5. Not checked
 ==============
 
-Passes 1 and 2 and the count of rerouted nets are taken up in the
-probe's summary, which this record does not yet give. Why the router
-flags kept wires against the rails was not traced.
+Why the router flags kept wires against the rails was not traced.
 The router's ``report`` debug group and ``-droute_end_iter 3`` (expected:
 passes 0 to 2) were read from the router's source and not seen to work in
 this build. The probe fails if any of the three pass reports is missing.
