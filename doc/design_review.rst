@@ -337,4 +337,7 @@ section 1.
        route may move wires far from its own nets.
      - The nets-rerouted goal, set from a measured route; the ECO route
        record
-     - open: the repeater ECO's first-pass violations are not located yet
+     - partly run: the probe of the repeater ECO's route repeats its
+       passes and finds 429 of the 527 first-pass markers between kept
+       wires and the supply rails and 292 kept nets rerouted
+       (``runs/eco-route-probe``); the goal waits for ECO 1's own route
