@@ -633,9 +633,11 @@ eco1-xcheck:
 # Detailed route of the nets without wires, then fill, report and GDS as in
 # the final stage of the flow. The flow's final steps read 5_route.odb, so
 # the routed ECO is copied to that name. ECO1_ROUTE_DETAILED=0 runs the
-# session without the router and writes nothing. The router visits the
-# whole die in every pass, and the timing ECO's route of one repeater took
-# about 50 minutes and 31 GB.
+# session without the router and writes nothing. The kept nets lose their
+# non-default rule for the route (flow/eco1_route.tcl says why), and the
+# session lists the kept nets whose wires the route changed. The router still
+# visits the whole die in its first pass: at 8 threads the route took 21 min
+# and 30 GB.
 ECO1_ROUTE_DETAILED ?= 1
 
 .PHONY: eco1-route eco1-final
@@ -644,10 +646,49 @@ eco1-route:
 	$(ECO1_ORFS) ECO1_INPUT=$(ECO1_GRT) ECO1_OUTPUT=$(if $(filter 1,$(ECO1_ROUTE_DETAILED)),$(ECO1_ROUTE)) \
 	  ECO_ROUTE=$(ECO1_ROUTE_DETAILED) RUN_LOG_NAME_STEM=5_eco1_route run RUN_SCRIPT=$(ROOT)/flow/eco1_route.tcl
 
-eco1-final:
+# Setup repair of the routed database by flavor swaps of the ECO's own
+# cells (flow/eco1_repair.tcl): the fast session lists the FF hold through
+# each new cell, the slow one swaps and writes 5_eco1_repair.odb, and the
+# result is timed in both modes at SS and FF, where a miss fails the target.
+ECO1_REPAIRED    = 5_eco1_repair.odb
+ECO1_SWAP_ROUNDS = 40
+ECO1_REPAIR_RUN  = $(ECO1_ORFS) ECO1_SWAP_ROUNDS=$(ECO1_SWAP_ROUNDS) run RUN_SCRIPT=$(ROOT)/flow/eco1_repair.tcl
+ECO1_HOLD_LIST   = $(ECO1_RESULTS)/$(basename $(ECO1_ROUTE))_hold_fast.txt
+
+.PHONY: eco1-repair
+eco1-repair:
 	@test -f $(ECO1_RESULTS)/$(ECO1_ROUTE) || { echo "no $(ECO1_ROUTE): run make eco1-route"; exit 1; }
-	cp $(ECO1_RESULTS)/$(ECO1_ROUTE) $(ECO1_RESULTS)/5_route.odb
-	cp $(ECO1_RESULTS)/$(basename $(ECO1_ROUTE)).sdc $(ECO1_RESULTS)/5_route.sdc
+	$(ECO1_ORFS) ECO_INPUT=$(ECO1_ROUTE) RUN_LOG_NAME_STEM=5_eco1_route_extract $(ECO_EXTRACT)
+	$(ECO1_REPAIR_RUN) ECO1_INPUT=$(ECO1_ROUTE) ECO1_MODE=func CORNERS=fast ECO1_REPAIR=0 ECO1_OUTPUT= \
+	  ECO1_HOLD_LIST=$(ECO1_HOLD_LIST) RUN_LOG_NAME_STEM=5_eco1_repair_hold_fast
+	$(ECO1_REPAIR_RUN) ECO1_INPUT=$(ECO1_ROUTE) ECO1_MODE=func CORNERS=slow ECO1_REPAIR=1 \
+	  ECO1_HOLD_INPUT=$(ECO1_HOLD_LIST) ECO1_OUTPUT=$(ECO1_REPAIRED) RUN_LOG_NAME_STEM=5_eco1_repair_slow
+	$(ECO1_ORFS) ECO_INPUT=$(ECO1_REPAIRED) RUN_LOG_NAME_STEM=5_eco1_repair_extract $(ECO_EXTRACT)
+	for mode in func shift; do for corner in slow fast; do \
+	  $(ECO1_REPAIR_RUN) ECO1_INPUT=$(ECO1_REPAIRED) ECO1_MODE=$$mode CORNERS=$$corner ECO1_REPAIR=0 ECO1_OUTPUT= \
+	    RUN_LOG_NAME_STEM=5_eco1_repair_timing_$${mode}_$$corner || exit 1; \
+	done; done
+	cd $(ECO1_REPORTS) && cat 5_eco1_repair_hold_fast.rpt 5_eco1_repair_slow.rpt \
+	  $(foreach mode,func shift,5_eco1_repair_timing_$(mode)_{slow,fast}.rpt)
+
+# The timing sessions must fail on the routed database before the repair,
+# and the repair session on a hold list with a line it cannot read
+.PHONY: eco1-repair-bad
+eco1-repair-bad:
+	@test -f $(ECO1_RESULTS)/$(basename $(ECO1_ROUTE)).spef || { echo "no SPEF of $(ECO1_ROUTE): run make eco1-repair"; exit 1; }
+	if $(ECO1_REPAIR_RUN) ECO1_INPUT=$(ECO1_ROUTE) ECO1_MODE=func CORNERS=slow ECO1_REPAIR=0 ECO1_OUTPUT= \
+	  RUN_LOG_NAME_STEM=5_eco1_repair_bad_timing; then echo "timing passed the routed database before the repair"; exit 1; fi
+	@mkdir -p $(ECO1_CHECKS)
+	printf 'eco1_46004 41.200\neco1_46012\n' > $(ECO1_CHECKS)/hold_bad.txt
+	if $(ECO1_REPAIR_RUN) ECO1_INPUT=$(ECO1_ROUTE) ECO1_MODE=func CORNERS=slow ECO1_REPAIR=1 ECO1_OUTPUT= \
+	  ECO1_HOLD_INPUT=$(ECO1_CHECKS)/hold_bad.txt RUN_LOG_NAME_STEM=5_eco1_repair_bad_list; then \
+	  echo "repair took a hold list with a line it cannot read"; exit 1; fi
+	@echo "timing failed before the repair and the repair stopped on the bad list, as they should"
+
+eco1-final:
+	@test -f $(ECO1_RESULTS)/$(ECO1_REPAIRED) || { echo "no $(ECO1_REPAIRED): run make eco1-repair"; exit 1; }
+	cp $(ECO1_RESULTS)/$(ECO1_REPAIRED) $(ECO1_RESULTS)/5_route.odb
+	cp $(ECO1_RESULTS)/$(basename $(ECO1_REPAIRED)).sdc $(ECO1_RESULTS)/5_route.sdc
 	$(ECO1_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # ------------------------------------------------------------------------------
@@ -660,7 +701,7 @@ eco1-final:
 # database. Each step runs whatever an earlier one gave.
 ECO1_VIEWS    := $(ROOT)/build/views_eco1
 ECO1_SIGNOFF   = $(ROOT)/build/signoff/ashcroft_mdu_eco1
-ECO1_BUILD_STEPS   = eco1-global-route eco1-route eco1-final eco1-frozen eco1-views
+ECO1_BUILD_STEPS   = eco1-global-route eco1-route eco1-repair eco1-final eco1-frozen eco1-views
 ECO1_SIGNOFF_STEPS = eco1-signoff-run eco1-targets eco1-scan-sim-final eco1-xcheck-final eco1-sensor-ir
 
 .PHONY: eco1-views eco1-signoff-run eco1-targets eco1-scan-sim-final eco1-xcheck-final eco1-sensor-ir eco1-signoff
