@@ -513,6 +513,7 @@ ECO1_VARIANT  := eco1
 ECO1_RESULTS   = $(WORK_HOME)/results/asap7/ashcroft_mdu/$(ECO1_VARIANT)
 ECO1_REPORTS   = $(WORK_HOME)/reports/asap7/ashcroft_mdu/$(ECO1_VARIANT)
 BASE_RESULTS   = $(WORK_HOME)/results/asap7/ashcroft_mdu/base
+BASE_REPORTS   = $(WORK_HOME)/reports/asap7/ashcroft_mdu/base
 
 .PHONY: eco1-synth
 eco1-synth: eco1-sources
@@ -714,7 +715,10 @@ eco1-signoff-run:
 	signoff run signoff/ashcroft_mdu_eco1.toml $(SIGNOFF_ARGS) 2>&1 | tee $(ECO1_CHECKS)/signoff.log
 	tail -1 $(ECO1_CHECKS)/signoff.log | grep -q '^SIGNOFF PASS'
 
+# The ECO keeps release 1.1's floorplan, whose size report the utilization
+# target reads
 eco1-targets:
+	cp $(BASE_REPORTS)/2_floorplan_size.txt $(ECO1_REPORTS)/2_floorplan_size.txt
 	$(ECO1_ORFS) run RUN_SCRIPT=$(ROOT)/flow/final_targets.tcl RUN_LOG_NAME_STEM=6_targets
 	CHECK_DB=$(ECO1_RESULTS)/6_final.odb $(CHECK)
 

@@ -257,9 +257,11 @@ if {$output ne ""} {
   if {!$repair} {
     utl::error FLW 1001 "only the repair session writes a database"
   }
+  # A swap changes no constraint, and this session holds one mode's, so the
+  # database keeps the flow's constraints that came with its input.
   set partial [file rootname $output]_partial
   write_db $partial.odb
-  write_sdc -no_timestamp $partial.sdc
+  file copy -force $::env(RESULTS_DIR)/[file rootname $::env(ECO1_INPUT)].sdc $partial.sdc
   set file [open $partial.txt w]
   puts $file "# instance old_master new_master"
   foreach swap $swaps {

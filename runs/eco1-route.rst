@@ -1,0 +1,226 @@
+..
+   ==========================================================================
+   eco1-route.rst
+   ECO 1 detailed route, setup repair, final stage and sign-off
+   ==========================================================================
+
+==========================================================
+ECO 1 detailed route, setup repair, final stage and views
+==========================================================
+
+This run takes ECO 1 from its global route (``runs/eco1-netlist-edit``) to
+a final database, GDS and views, on the build of release 1.1 in the
+working folder of the ECO (every stage of the base variant as in release
+1.1). All figures below are from that build, commit of the scripts as
+named in each section; the sign-off of the result is in section 6.
+
+1. Why the ECO route reached beyond its nets
+============================================
+
+The route probe of release 1.1's timing ECO (``runs/eco-route-probe``)
+found 429 of the first pass's 527 markers between wires that the ECO kept
+and the VDD and VSS rails, metal spacing on M1 and M2, and left their cause
+open. The cause was traced here by reading the probe's pass 0 report and
+looking up each named net in release 1.1's routed database:
+
+* All 190 kept nets named in those 429 markers carry a non-default rule of
+  the clock tree (``CTS_NDR_0`` to ``CTS_NDR_88``; 216 nets of the design
+  have one). The rule doubles the spacing: 36 nm on M1 to M3, where the
+  layer's own is 18 nm.
+* Every marker's gap lies between the two: 130 markers of 18 nm on M1 and
+  299 of 27 nm on M2. So each meets the layer rules and misses only the
+  tree's rule.
+* The full route had left these wires clean, and the layout deck passed
+  them at sign-off. Read back as fixed wires, they are judged by the rule.
+  Why the full route's own checks passed them was not traced inside the
+  router. The later passes then rip up whole tiles to clear them, and
+  reroute kept nets (292 in the probe).
+
+``flow/eco1_route.tcl`` therefore lifts the rule from every net that keeps
+its wires before the route and gives it back after: the router judges kept
+wires by the layer rules, and the ECO's own nets keep theirs (none of the
+552 has one). The weakness: a new wire beside a kept clock wire keeps the
+default spacing to it, not the rule's double spacing. How many do was not
+counted. Release 1.1's timing ECO (``flow/eco.tcl``) is left as it is, so
+that make still rebuilds release 1.1; it keeps its 45-minute route.
+
+The route session also writes a signature of every net's wire before and
+after (``flow/wire_signatures.tcl``, shared with the probe) and lists the
+kept nets whose wire shapes changed.
+
+2. Detailed route
+=================
+
+``make eco1-route NUM_CORES=8`` on ``5_eco1_grt.odb`` (commit f42e9c1 of
+the ECO's working branch, machine otherwise idle):
+
+.. code-block:: text
+
+   Signal nets without wires: 552, 0 of them without guides
+   Kept nets whose non-default rule is lifted for the route: 216
+   ECO nets that keep their non-default rule: 0
+   Non-default rules given back: 216
+   Signal nets without wires after the route: 0
+   ECO nets routed: 552 of 552
+   Kept nets rerouted: 43
+   Kept nets with only their wire encoding changed: 218
+   Violations left by the route: 0
+
+.. list-table:: Markers per pass, against the timing ECO's route of release 1.1
+   :header-rows: 1
+
+   * - Pass
+     - ECO 1
+     - Time
+     - Timing ECO of release 1.1
+   * - 0
+     - 702 (M2 short 117, M2 end-of-line keep-out 156, no M1 or M2 spacing to the rails)
+     - 8 min 30 s
+     - 527 (429 kept wire to rail)
+   * - 1
+     - 144
+     - 8 min 10 s
+     - 499
+   * - 2
+     - 115
+     - 19 s
+     - 499
+   * - 3
+     - 1
+     - 16 s
+     - 2
+   * - 4
+     - 0
+     - 3 s
+     - 2, then 0
+
+The router took 17 min 20 s after 2 min 57 s of pin access; the whole
+target 21 min 25 s wall at a peak of 30.0 GB resident (the router's own
+peak 29.3 GB), against 45 min at 31 GB for the timing ECO's one repeater.
+The first pass still visits the whole die.
+
+The markers of passes 1 and 2, read from the router's per-pass reports
+against the ECO's net list: after pass 1, 60 name only ECO nets, 55 an
+ECO net and a kept net, 24 only kept nets and 5 an ECO net and a rail;
+after pass 2, 31, 60, 24 and 0. So the later passes work around the ECO's
+own wires.
+
+Of the 43 kept nets rerouted, none carries a non-default rule; two are
+clock leaf nets (``clknet_3_5__leaf_aclk_regs``, ``clknet_leaf_33_clk_regs``).
+For each of the 43, the box of its pins meets the box of an ECO net's pins;
+the ECO's nets span x 172.0 to 205.5 um and y 0.3 to 95.0 um of the
+315.8 by 198.7 um die. The 218 nets with only their encoding changed keep
+every shape. The list is ``5_eco1_route_rerouted.txt`` in the ECO's
+reports.
+
+3. Timing after the route
+=========================
+
+A sign-off run of the timing group on the routed database, before any
+repair (``signoff run signoff/ashcroft_mdu_eco1.toml --only timing``):
+
+.. code-block:: text
+
+   FAIL  slack        41 of 42 items passed
+     fail setup/func/SS: -0.08394 ns (at least 0), u_registers.threshold[4]$_SDFFE_PP1P_/QN
+       to u_sensor_interface.thermal_alert$_SDFFE_PP0P_/D; 1 of 18269 endpoints miss
+   PASS  clocks, constrained, corners, electrical, exceptions, parasitics, sdc
+
+The same path had +42.5 ps at global route. Timed on the global route's
+estimate and on the extracted route, its arrival went from 1303.7 ps to
+1428.9 ps: the routed nets of the new cone load their drivers 30 to 70%
+more than the estimate did (``threshold[4]`` 4.9 to 6.7 fF, the
+seventeen-load NAND2 output 11.0 to 13.7 fF). Every other endpoint kept its
+release 1.1 slack: FF hold +2.585 ps, SS setup elsewhere +7.688 ps.
+
+4. Setup repair by flavor swaps
+===============================
+
+``make eco1-repair`` (``flow/eco1_repair.tcl``, commit b297daf) works on
+``5_eco1_route.odb``:
+
+1. extracts it to SPEF in a session of its own (``flow/eco_extract.tcl``,
+   as the timing ECO does);
+2. times it at FF in the functional mode and lists the hold slack through
+   each new cell's output;
+3. at SS in the functional mode, takes in each round the worst path under
+   the setup margin (10 ps) that runs through a new logic cell (``eco1_*``,
+   not the hold buffers), and swaps the cell with the longest delay on it
+   one flavor faster (R, L, SL), where at least 20 ps of FF hold runs
+   through it. Paths of release 1.1 alone are passed over. It stops when no
+   such path is left and fails if a path through new cells stays under the
+   margin. The database is written as ``5_eco1_repair.odb`` with the
+   input's constraints and the list of swaps;
+4. extracts the result and times it in both modes at SS and FF; a setup or
+   hold miss fails the target.
+
+A flavor keeps the cell's layout, so no wire changes. Only the ECO's own
+cells are swapped; no cell of release 1.1 is resized. 18 swaps on 14
+cells:
+
+.. code-block:: text
+
+   round  1:   -83.940 ps  eco1_46004 OA211x2_ASAP7_75t_R -> OA211x2_ASAP7_75t_L (72.8 ps)
+   round  2:   -77.974 ps  eco1_46012 OR5x1_ASAP7_75t_R -> OR5x1_ASAP7_75t_L (78.6 ps)
+   ...
+   round 18:     9.589 ps  eco1_38252 INVx1_ASAP7_75t_R -> INVx1_ASAP7_75t_L (52.0 ps)
+   Swaps: 18
+   Paths through new cells under 10 ps: 0
+
+.. list-table:: Whole design after the repair (sessions of ``eco1-repair``)
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup
+     - Hold
+   * - func
+     - SS
+     - +7.688 ps (release 1.1's path into an SRAM)
+     - +18.568 ps
+   * - func
+     - FF
+     - +174.814 ps
+     - +2.585 ps
+   * - shift
+     - SS
+     - +242.331 ps
+     - +23.934 ps
+   * - shift
+     - FF
+     - +525.510 ps
+     - +3.560 ps
+
+The FF session's figures before the repair equal the sign-off run's
+(+174.814 and +2.585 ps). ``make eco1-repair-bad`` shows the checks
+failing: the timing session on the unrepaired database stops with
+``FLW-1002 func at slow: setup -83.940 ps``, and the repair session stops
+on a hold list with a line that it cannot read (``FLW-0999``).
+
+The first repair session wrote the functional mode's constraints as the
+database's, which the final report then read; the final targets gave a
+``sensor_clk`` insertion of -inf. The session now copies its input's
+constraints. The database itself was the same either way.
+
+5. Final stage and views
+========================
+
+``make eco1-final`` copies ``5_eco1_repair.odb`` to the variant's
+``5_route.odb`` and runs the flow's fill, final report and GDS steps.
+``make eco1-frozen`` writes the frozen table, which equals the committed
+one. ``make eco1-views`` writes ``build/views_eco1`` and repeats it twice
+(``views-repeat``). Slacks of the views, read back with the netlist and
+SPEF in fresh sessions:
+
+.. code-block:: text
+
+   func   slow         7.688    18.568
+   func   typical    131.803    12.045
+   func   fast       174.814     2.585
+   shift  slow       242.331    18.568
+   shift  typical    433.081    12.045
+   shift  fast       525.510     2.585
+
+On the final database the scan shift run passes through all 16 chains
+with chain 14 at 182 flops, and the four-state reset run passes (its
+no-reset run fails, as it should).
