@@ -163,7 +163,8 @@ reason = "Responses are OKAY or SLVERR only, so the low response bit is always 0
 # ------------------------------------------------------------------------------
 
 # The edit adds 353 cells of the new cones and 11 hold buffers at global
-# route; the rest is room for hold repair after the detailed route
+# route; the setup repair after the route swaps flavors of new cells and
+# adds none (364 measured); the rest is room for hold repair
 [[goal]]
 figure = "cells_added"
 max    = 380
@@ -182,9 +183,15 @@ max    = 0
 figure = "cells_moved"
 max    = 0
 
-# Recorded until a measured ECO route sets its bound
+# The first ECO 1 route gave 903 nets whose routing differs from release
+# 1.1's routed database (runs/eco1-route). The route session counted the
+# ECO's 552 nets without wires, 43 kept nets beside them whose shapes the
+# router changed and 218 whose wire encoding alone changed. The bound
+# leaves about 5% above the measured count for a route that lands
+# differently.
 [[goal]]
 figure = "nets_rerouted"
+max    = 950
 
 # ------------------------------------------------------------------------------
 # Generated files
