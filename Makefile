@@ -672,6 +672,16 @@ eco1-repair:
 	cd $(ECO1_REPORTS) && cat 5_eco1_repair_hold_fast.rpt 5_eco1_repair_slow.rpt \
 	  $(foreach mode,func shift,5_eco1_repair_timing_$(mode)_{slow,fast}.rpt)
 
+# Picture of the ECO's cells and of the kept nets that its route changed,
+# around the new cones at the south edge, from the final database
+ECO1_PICTURE_AREA = 165 0 215 32
+.PHONY: eco1-picture
+eco1-picture:
+	QT_QPA_PLATFORM=offscreen ODB=$(ECO1_RESULTS)/6_final.odb \
+	  REROUTED=$(ECO1_REPORTS)/$(basename $(ECO1_ROUTE))_rerouted.txt AREA="$(ECO1_PICTURE_AREA)" \
+	  OUT=$(ECO1_REPORTS)/eco1_cells.png $(OPENROAD) -exit -no_init -no_splash $(ROOT)/flow/eco1_picture.tcl
+	@echo "pictures: $(ECO1_REPORTS)/eco1_cells.png $(ECO1_REPORTS)/final_routing.webp.png"
+
 # The timing sessions must fail on the routed database before the repair,
 # and the repair session on a hold list with a line it cannot read
 .PHONY: eco1-repair-bad

@@ -313,31 +313,43 @@ section 1.
        which ``[frozen]`` placement counts as moved or removed.
      - The ``except`` list of the ECO 1 sign-off configuration; its
        ``frozen`` check
-     - partly run: on the edited database at global route, ``frozen``
-       failed on the 92 removed cells with only the added cells listed,
-       and passes 6 of 6 with the removed cells under except, from the
-       generated ``signoff/ashcroft_mdu_eco1_frozen.toml``
-       (``runs/eco1-netlist-edit``); the routed build is not run
+     - passed on the ECO build: at global route ``frozen`` failed on the
+       92 removed cells with only the added cells listed
+       (``runs/eco1-netlist-edit``); on the final database of the ECO
+       build it passes 6 of 6 with the 92 removed cells under except, from
+       the generated ``signoff/ashcroft_mdu_eco1_frozen.toml``, with 364
+       cells added and none resized or moved (``runs/eco1-route``); not yet
+       run from a clean checkout
    * - EC-3
      - The base configuration's ``[[rebuilt]]`` would compare the views of
        release 1.2 with the build of release 1.1.
      - A view folder for each build; the clean-checkout ``make signoff``
        with both configurations
-     - built, not run
+     - partly run: ``views_eco1/`` holds the ECO build's views and the ECO
+       configuration's ``[[rebuilt]]`` passes 12 of 12 on the ECO build
+       (``runs/eco1-route``); the base configuration still holds ``views/``;
+       the clean-checkout ``make signoff`` with both configurations has
+       not run
    * - EC-4
      - New ``aclk`` sinks and new cells beside ``u_registers`` take
        picoseconds from paths with 2.6 to 3.9 ps of hold.
      - Whole-design timing after the edit at every corner; sign-off
        ``slack`` of the ECO build
-     - partly run: at global route after the hold repair, SS and FF give
-       release 1.1's whole-design slacks and +3.9 ps into commit
-       (``runs/eco1-netlist-edit``); TT and sign-off not run
+     - passed on the ECO build: after the detailed route sign-off found
+       -83.9 ps of setup at SS on the new alert path, which 18 flavor swaps
+       of the ECO's own cells repaired; the sign-off ``slack`` of the ECO
+       build then passes 42 of 42 with release 1.1's worst figures (setup
+       +7.688 ps SS, hold +2.585 ps FF and +12.045 ps TT) (``runs/eco1-route``);
+       not yet run from a clean checkout
    * - EC-5
      - The router reroutes kept nets after its first passes, so the ECO's
        route may move wires far from its own nets.
      - The nets-rerouted goal, set from a measured route; the ECO route
        record
-     - partly run: the probe of the repeater ECO's route repeats its
-       passes and finds 429 of the 527 first-pass markers between kept
-       wires and the supply rails and 292 kept nets rerouted
-       (``runs/eco-route-probe``); the goal waits for ECO 1's own route
+     - passed on the ECO build: the probe of the repeater ECO's route
+       found 429 of its 527 first-pass markers between kept clock wires
+       with the tree's non-default rule and the rails (``runs/eco-route-probe``);
+       ECO 1's route lifts the rule from kept nets for the route, reroutes
+       43 kept nets, all beside its own, in 21 min at 30 GB, and sets the
+       goal at 950 from the 903 nets that sign-off counts
+       (``runs/eco1-route``)

@@ -763,3 +763,56 @@ The timing figures are those of mode ``func``, and the port register
 window is given at SS, TT and FF. The power and the IR drop rest on the
 macro estimates of section 11. The power lies 3.7 mW above the
 specification's estimate, to which sign-off does not hold it.
+
+13 Release 1.2 (ECO 1), built and not yet released
+===================================================
+
+Release 1.2 gives ``thermal_alert`` a clear level below its set level.
+It is a functional ECO on the routed database of release 1.1. Its build
+passed sign-off in the ECO's working folder (``runs/eco1-route``). It has
+not yet been built from a clean checkout or released, so chip integration
+still takes release 1.1. The following changes from release 1.1 are those
+of that build.
+
+Registers
+   ``SENSOR_THRESHOLD``\\ [27:16] is a hysteresis width, reset to 0
+   (interface document, section 4.1). The alert is set when a readout
+   exceeds the set level, ``SENSOR_THRESHOLD``\\ [11:0], cleared when a
+   readout is at or below the clear level (the set level minus the width,
+   held at 0), and held otherwise. A width of 0, which both the reset and
+   a release 1.1 driver's write give, reproduces release 1.1. The register
+   still resets to 0xFFF (interface document, section 3.1), with the width
+   at 0.
+
+Scan chains
+   The twelve width flops are scan flops on ``aclk`` without a clock gate,
+   as the set level's are. They join chain 14 after
+   ``u_registers.threshold[11]`` and ahead of ``u_registers.threshold[10]``,
+   which makes chain 14 182 flops long instead of 170; the shift run
+   traced it at that length. Chain 14 still delivers ``scan_in[14]``
+   uninverted at ``scan_out[14]``. The other chains are unchanged. The
+   block has 7,841 scan flops.
+
+Clock
+   The new flops hang on the ``aclk`` leaf ``clkbuf_3_1__f_aclk_regs``,
+   which now drives 19 flops instead of 7, so ``aclk`` has 184 clock pins
+   instead of 172. Its insertion at SS is 502.5 to 509.8 ps, against 500.2
+   to 507.6 ps.
+
+Timing
+   Sign-off of the ECO build gave the figures of release 1.1: setup
+   +7.688 ps at SS, hold +2.585 ps at FF, the port register window at
+   44.3 ps of 47.05 ps at FF and slew at 314.5 ps of 320 ps. The new alert
+   path, from ``u_registers.threshold`` into
+   ``u_sensor_interface.thermal_alert``, has at least 10 ps of setup at SS
+   after 18 flavor swaps of the ECO's own cells. The hold into
+   ``u_registers.commit`` at FF is +3.6 ps, against +3.9 ps. The path from
+   ``thermal_alert`` to the port is unchanged.
+
+Views
+   The views of the ECO build are in ``views_eco1/``. Its LEF and macro
+   power file equal those of release 1.1. Its constraints take other
+   reference registers for the port budgets, and the values of its Liberty
+   models differ (the ``aclk`` pin's capacitance, for one, is 4.83 fF
+   against 4.60 fF). ``views/`` keeps release 1.1's views for its own
+   configuration.
