@@ -485,6 +485,17 @@ not reach that stage or measure that figure.
      - -
      - -
      - -
+   * - ``eco1-route``
+     - ECO 1 detail-routed in 21 min at 30 GB with the clock tree's rule
+       lifted from kept nets (43 kept nets rerouted), setup repaired by 18
+       flavor swaps of new cells, final stage, views; sign-off of the ECO
+       configuration SIGNOFF PASS in the ECO's working folder
+     - +7.688 (SS, sign-off); -83.9 before the swaps
+     - 0
+     - +2.585 (FF, sign-off)
+     - 0
+     - 0
+     - 8,161.9 um2 of cells
 
 Releases are listed by commit in ``releases.rst``.
 
