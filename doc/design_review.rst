@@ -318,8 +318,9 @@ section 1.
        (``runs/eco1-netlist-edit``); on the final database of the ECO
        build it passes 6 of 6 with the 92 removed cells under except, from
        the generated ``signoff/ashcroft_mdu_eco1_frozen.toml``, with 364
-       cells added and none resized or moved (``runs/eco1-route``); not yet
-       run from a clean checkout
+       cells added and none resized or moved, also from a fresh clone on a
+       copy of release 1.1's build (``runs/eco1-route``); the clean-checkout
+       ``make signoff`` has not run
    * - EC-3
      - The base configuration's ``[[rebuilt]]`` would compare the views of
        release 1.2 with the build of release 1.1.
@@ -339,8 +340,9 @@ section 1.
        -83.9 ps of setup at SS on the new alert path, which 18 flavor swaps
        of the ECO's own cells repaired; the sign-off ``slack`` of the ECO
        build then passes 42 of 42 with release 1.1's worst figures (setup
-       +7.688 ps SS, hold +2.585 ps FF and +12.045 ps TT) (``runs/eco1-route``);
-       not yet run from a clean checkout
+       +7.688 ps SS, hold +2.585 ps FF and +12.045 ps TT), also from a
+       fresh clone on a copy of release 1.1's build (``runs/eco1-route``);
+       the clean-checkout ``make signoff`` has not run
    * - EC-5
      - The router reroutes kept nets after its first passes, so the ECO's
        route may move wires far from its own nets.

@@ -45,8 +45,10 @@ counted. Release 1.1's timing ECO (``flow/eco.tcl``) is left as it is, so
 that make still rebuilds release 1.1; it keeps its 45-minute route.
 
 The route session also writes a signature of every net's wire before and
-after (``flow/wire_signatures.tcl``, shared with the probe) and lists the
-kept nets whose wire shapes changed.
+after (``flow/wire_signatures.tcl``, moved out of the probe's script) and
+lists the kept nets whose wire shapes changed. After the move, the probe
+was run again without the router (``ECO_PROBE_ROUTE=0``, 1 min 17 s); its
+``wires_before.txt`` equals the one of its routed run line for line.
 
 2. Detailed route
 =================
@@ -341,12 +343,36 @@ On the ECO build's final database and sign-off folder:
    eco1-sensor-ir        PASS sensor_ir_vdd 0.478%, PASS sensor_ir_vss 0.335%
    eco1-views            VIEWS REPEAT PASS (19 views, two repeats)
 
-9. Not done
-===========
+9. Repeat from a fresh clone
+============================
 
-* The whole ECO 1 build from a clean checkout, with both configurations in
-  one ``make signoff``, has not run. Every figure here comes from the ECO's
-  working folder, whose base variant is release 1.1's build.
+A fresh clone of ``58e0a78``, with the locked files beside it, was given a
+copy of release 1.1's clean-checkout build (``runs/release-1.1``; its base
+variant only) and ran ``make eco1-signoff NUM_CORES=8``, the ECO steps of
+``make signoff`` from the patched sources on, as one target:
+
+.. code-block:: text
+
+   make eco1-signoff rc 0 after 4059 s
+   SIGNOFF PASS ashcroft_mdu_eco1: 31 passed; not applicable: antenna, levels, faults
+   every ECO 1 sign-off step passed
+   git status at end: 0 changed
+
+It took 67 min 38 s at a peak of 29.9 GB, the router 17 min 47 s, beside a
+CI run. The synthesized netlist, change list, edited and global-route
+databases, the routed and repaired databases, the swap list, the list of
+rerouted nets and the final database are equal byte for byte to the
+working folder's, and every view in ``build/views_eco1`` equals the
+committed one in ``views_eco1/``. The ``record`` check compared the run
+with the configuration's row and passed. The project checks passed as in
+section 8.
+
+10. Not done
+============
+
+* The whole build from a clean checkout, release 1.1's stages and both
+  configurations in one ``make signoff``, has not run. The repeat of
+  section 9 started from a copy of release 1.1's build.
 * The non-default rule is lifted only for ECO 1's route; release 1.1's
   timing ECO keeps its route.
 * The ECO's new wires beside kept clock wires were not counted.
