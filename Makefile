@@ -682,6 +682,24 @@ eco1-picture:
 	  OUT=$(ECO1_REPORTS)/eco1_cells.png $(OPENROAD) -exit -no_init -no_splash $(ROOT)/flow/eco1_picture.tcl
 	@echo "pictures: $(ECO1_REPORTS)/eco1_cells.png $(ECO1_REPORTS)/final_routing.webp.png"
 
+# ECO wires that run closer to a kept clock wire than the clock tree's
+# non-default rule asks, which the route allows by lifting the rule from
+# kept nets; with ECO1_SPACING_WINDOW, all nets with a pin in the window,
+# on release 1.1's routed database as well, for reference
+ECO1_SPACING_WINDOW = 165 0 215 32
+ECO1_SPACING        = $(ECO1_CHECKS)/ndr_spacing
+.PHONY: eco1-ndr-spacing
+eco1-ndr-spacing:
+	@mkdir -p $(ECO1_SPACING)
+	ODB=$(ECO1_RESULTS)/6_final.odb ECO_NETS=$(ECO1_RESULTS)/$(basename $(ECO1_GRT))_nets.txt \
+	  OUT=$(ECO1_SPACING)/eco.txt $(OPENROAD) -exit -no_init -no_splash $(ROOT)/flow/eco1_ndr_spacing.tcl
+	python3 $(ROOT)/flow/eco1_ndr_spacing.py $(ECO1_SPACING)/eco.txt $(ECO1_SPACING)/eco.rpt
+	for db in base/5_route eco1/6_final; do name=$$(dirname $$db); \
+	  ODB=$(WORK_HOME)/results/asap7/ashcroft_mdu/$$db.odb ECO_NETS=window WINDOW="$(ECO1_SPACING_WINDOW)" \
+	    OUT=$(ECO1_SPACING)/window_$$name.txt $(OPENROAD) -exit -no_init -no_splash $(ROOT)/flow/eco1_ndr_spacing.tcl || exit 1; \
+	  python3 $(ROOT)/flow/eco1_ndr_spacing.py $(ECO1_SPACING)/window_$$name.txt $(ECO1_SPACING)/window_$$name.rpt || exit 1; \
+	done
+
 # The timing sessions must fail on the routed database before the repair,
 # and the repair session on a hold list with a line it cannot read
 .PHONY: eco1-repair-bad

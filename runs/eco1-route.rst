@@ -40,8 +40,8 @@ looking up each named net in release 1.1's routed database:
 its wires before the route and gives it back after: the router judges kept
 wires by the layer rules, and the ECO's own nets keep theirs (none of the
 552 has one). The weakness: a new wire beside a kept clock wire keeps the
-default spacing to it, not the rule's double spacing. How many do was not
-counted. Release 1.1's timing ECO (``flow/eco.tcl``) is left as it is, so
+default spacing to it, not the rule's double spacing (section 10 counts
+them). Release 1.1's timing ECO (``flow/eco.tcl``) is left as it is, so
 that make still rebuilds release 1.1; it keeps its 45-minute route.
 
 The route session also writes a signature of every net's wire before and
@@ -367,7 +367,37 @@ committed one in ``views_eco1/``. The ``record`` check compared the run
 with the configuration's row and passed. The project checks passed as in
 section 8.
 
-10. Not done
+10. ECO wires beside kept clock wires
+=====================================
+
+With the rule lifted, the router keeps only the layer's spacing between a
+new wire and a kept clock wire. ``make eco1-ndr-spacing`` counts the wire
+segments of the ECO's nets that run closer to a ruled net's segment than
+that net's rule asks (``flow/eco1_ndr_spacing.tcl`` writes the shapes,
+``flow/eco1_ndr_spacing.py`` compares them; vias are not counted). It also
+counts, as a reference, every net without a rule that has a pin in the
+window x 165 to 215 um, y 0 to 32 um, on release 1.1's routed database and
+on the ECO build:
+
+.. code-block:: text
+
+   ECO's nets, ECO build:            64 pairs, 49 ECO nets beside 11 ruled nets
+                                     (M2 8, M3 10, M4 41, M5 5; closest at the
+                                     layer spacing, 18 nm on M2 and M3, 24 nm on M4 and M5)
+   window, release 1.1 routed:       14 pairs, all on M2, 12 nets beside 8 ruled nets
+   window, ECO build:                76 pairs, 59 nets beside 15 ruled nets
+
+So the full route itself left 14 such pairs on M2 in the window, and the
+ECO adds about 62, most on M4. The ruled nets beside ECO wires are
+``aclk``, ``aclk_regs``, ``clknet_0_aclk``, ``clknet_0_aclk_regs``,
+``delaynet_0_aclk``, ``delaynet_1_aclk``, ``sensor_clk``,
+``delaynet_2_sensor_clk``, ``_24584_``, ``clknet_0__24584_`` and
+``clknet_0__24586_``. Sign-off times no crosstalk, so what these pairs do
+to the clocks' delay was not judged. The reader stops on a line that it
+does not understand; given a shape line with three of its four
+coordinates, it stopped with ``line not understood``.
+
+11. Not done
 ============
 
 * The whole build from a clean checkout, release 1.1's stages and both
@@ -375,5 +405,6 @@ section 8.
   section 9 started from a copy of release 1.1's build.
 * The non-default rule is lifted only for ECO 1's route; release 1.1's
   timing ECO keeps its route.
-* The ECO's new wires beside kept clock wires were not counted.
+* The ECO's new wires beside kept clock wires were counted (section 10)
+  but not repaired, and their coupling was not analysed.
 * The first pass of the route still visits the whole die.
