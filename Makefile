@@ -731,7 +731,7 @@ eco1-final:
 ECO1_VIEWS    := $(ROOT)/build/views_eco1
 ECO1_SIGNOFF   = $(ROOT)/build/signoff/ashcroft_mdu_eco1
 ECO1_BUILD_STEPS   = eco1-global-route eco1-route eco1-repair eco1-final eco1-frozen eco1-views
-ECO1_SIGNOFF_STEPS = eco1-signoff-run eco1-targets eco1-scan-sim-final eco1-xcheck-final eco1-sensor-ir
+ECO1_SIGNOFF_STEPS = eco1-signoff-run eco1-targets eco1-scan-sim-final eco1-xcheck-final eco1-sensor-ir eco1-ndr-spacing
 
 .PHONY: eco1-views eco1-signoff-run eco1-targets eco1-scan-sim-final eco1-xcheck-final eco1-sensor-ir eco1-signoff
 eco1-views:

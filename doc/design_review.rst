@@ -353,5 +353,6 @@ section 1.
        with the tree's non-default rule and the rails (``runs/eco-route-probe``);
        ECO 1's route lifts the rule from kept nets for the route, reroutes
        43 kept nets, all beside its own, in 21 min at 30 GB, and sets the
-       goal at 950 from the 903 nets that sign-off counts
-       (``runs/eco1-route``)
+       goal at 950 from the 903 nets that sign-off counts; the price, 64
+       new wire segments inside the clock tree's double spacing, is
+       counted and listed open (``runs/eco1-route``)
