@@ -47,11 +47,13 @@ def main(shapes_path, report_path):
 
     lines = ["ECO wire segments within a kept ruled net's spacing", ""]
     lines.append(f"{'layer':<6} {'ECO segments':>12} {'ruled segments':>14} {'pairs':>6} "
-                 f"{'ECO nets':>8} {'ruled nets':>10} {'closest':>9}")
+                 f"{'ECO nets':>8} {'ruled nets':>10} {'closest':>9} {'side by side':>13}")
     total_pairs = 0
+    total_run = 0
     near_eco, near_ruled = set(), set()
     for layer in sorted(set(eco) | set(ndr)):
         pairs = 0
+        run = 0
         eco_nets, ruled_nets = set(), set()
         closest = None
         # Ruled segments by bins of BIN dbu, so that each ECO segment meets
@@ -76,18 +78,25 @@ def main(shapes_path, report_path):
                 dy = max(0, by0 - ay1, ay0 - by1)
                 gap = math.hypot(dx, dy)
                 if gap < spacing:
+                    # Length over which the two run side by side
+                    if dy > 0 and dx == 0:
+                        run += min(ax1, bx1) - max(ax0, bx0)
+                    elif dx > 0 and dy == 0:
+                        run += min(ay1, by1) - max(ay0, by0)
                     pairs += 1
                     eco_nets.add(eco_net)
                     ruled_nets.add(ruled_net)
                     closest = gap if closest is None else min(closest, gap)
         total_pairs += pairs
+        total_run += run
         near_eco |= eco_nets
         near_ruled |= ruled_nets
         text = "-" if closest is None else f"{closest / dbu * 1000:.0f} nm"
         lines.append(f"{layer:<6} {len(eco.get(layer, [])):>12} {len(ndr.get(layer, [])):>14} {pairs:>6} "
-                     f"{len(eco_nets):>8} {len(ruled_nets):>10} {text:>9}")
+                     f"{len(eco_nets):>8} {len(ruled_nets):>10} {text:>9} {run / dbu:>10.2f} um")
     lines += ["", f"Pairs within the rule's spacing: {total_pairs}, "
-              f"{len(near_eco)} ECO nets beside {len(near_ruled)} ruled nets"]
+              f"{len(near_eco)} ECO nets beside {len(near_ruled)} ruled nets, "
+              f"{total_run / dbu:.2f} um side by side"]
     lines += [f"  ruled net: {name}" for name in sorted(near_ruled)]
     with open(report_path, "w") as handle:
         handle.write("\n".join(lines) + "\n")

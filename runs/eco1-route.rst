@@ -381,14 +381,20 @@ on the ECO build:
 
 .. code-block:: text
 
-   ECO's nets, ECO build:            64 pairs, 49 ECO nets beside 11 ruled nets
-                                     (M2 8, M3 10, M4 41, M5 5; closest at the
-                                     layer spacing, 18 nm on M2 and M3, 24 nm on M4 and M5)
-   window, release 1.1 routed:       14 pairs, all on M2, 12 nets beside 8 ruled nets
-   window, ECO build:                76 pairs, 59 nets beside 15 ruled nets
+   ECO's nets, ECO build:            64 pairs, 49 ECO nets beside 11 ruled nets,
+                                     40.31 um side by side (M2 8 pairs 1.33 um,
+                                     M3 10 pairs 2.15 um, M4 41 pairs 32.43 um,
+                                     M5 5 pairs 4.39 um); closest at the layer
+                                     spacing, 18 nm on M2 and M3, 24 nm on M4 and M5
+   window, release 1.1 routed:       14 pairs, all on M2, 12 nets beside 8 ruled
+                                     nets, 0.90 um side by side
+   window, ECO build:                76 pairs, 59 nets beside 15 ruled nets,
+                                     41.05 um side by side
 
-So the full route itself left 14 such pairs on M2 in the window, and the
-ECO adds about 62, most on M4. The ruled nets beside ECO wires are
+So the full route itself left 14 such pairs on M2 in the window, 0.9 um
+side by side, and the ECO adds about 62 pairs and 40 um, most on M4. The
+side-by-side length counts segments that face each other across a gap in
+one direction; pairs that meet only at a corner add none. The ruled nets beside ECO wires are
 ``aclk``, ``aclk_regs``, ``clknet_0_aclk``, ``clknet_0_aclk_regs``,
 ``delaynet_0_aclk``, ``delaynet_1_aclk``, ``sensor_clk``,
 ``delaynet_2_sensor_clk``, ``_24584_``, ``clknet_0__24584_`` and
