@@ -808,9 +808,10 @@ Timing
    after 18 flavor swaps of the ECO's own cells. The hold into
    ``u_registers.commit`` at FF is +3.6 ps, against +3.9 ps. The path from
    ``thermal_alert`` to the port is unchanged. The ECO's route keeps only
-   the layer spacing to kept clock wires: 64 segment pairs of 49 new nets
-   (40 um side by side) lie inside the clock tree's double spacing, beside the ``aclk`` and
-   ``sensor_clk`` roots among others (``runs/eco1-route``, section 10).
+   the layer spacing to kept clock wires: 64 segment pairs of 49 new nets,
+   40 um side by side, lie inside the clock tree's double spacing, beside
+   the ``aclk`` and ``sensor_clk`` roots among others (``runs/eco1-route``,
+   section 10).
    Sign-off times no crosstalk, so their effect on the clocks is not
    judged.
 
