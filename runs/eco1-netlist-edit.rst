@@ -481,3 +481,6 @@ measured route sets its bound.
   their differences from sign-off were not traced.
 * No views. The sign-off configuration of release 1.2 still needs the
   removed cells under its frozen except list.
+
+The detailed route, the final stage, the views and the sign-off of the
+ECO build ran later and are recorded in ``runs/eco1-route``.
