@@ -700,6 +700,23 @@ eco1-ndr-spacing:
 	  python3 $(ROOT)/flow/eco1_ndr_spacing.py $(ECO1_SPACING)/window_$$name.txt $(ECO1_SPACING)/window_$$name.rpt || exit 1; \
 	done
 
+# Study of the spacing that the ECO route gives up: the ECO nets that
+# eco1-ndr-spacing found beside kept clock wires take the clock tree's double
+# spacing, lose their wires and are routed again by flow/eco1_route.tcl,
+# from the repaired database, into 5_eco1_spacing.odb. Not a step of the ECO.
+.PHONY: eco1-spacing-probe
+eco1-spacing-probe:
+	@test -f $(ECO1_SPACING)/eco.rpt || { echo "no spacing report: run make eco1-ndr-spacing"; exit 1; }
+	sed -n 's/^  near net: //p' $(ECO1_SPACING)/eco.rpt > $(ECO1_SPACING)/near_nets.txt
+	$(ECO1_ORFS) ECO1_INPUT=$(ECO1_REPAIRED) ECO1_OUTPUT=5_eco1_spacing_input.odb \
+	  SPACING_NETS=$(ECO1_SPACING)/near_nets.txt RUN_LOG_NAME_STEM=5_eco1_spacing_input \
+	  run RUN_SCRIPT=$(ROOT)/flow/eco1_spacing_probe.tcl
+	$(ECO1_ORFS) ECO1_INPUT=5_eco1_spacing_input.odb ECO1_OUTPUT=5_eco1_spacing.odb ECO_ROUTE=1 \
+	  RUN_LOG_NAME_STEM=5_eco1_spacing run RUN_SCRIPT=$(ROOT)/flow/eco1_route.tcl
+	ODB=$(ECO1_RESULTS)/5_eco1_spacing.odb ECO_NETS=$(ECO1_RESULTS)/$(basename $(ECO1_GRT))_nets.txt \
+	  OUT=$(ECO1_SPACING)/probe.txt $(OPENROAD) -exit -no_init -no_splash $(ROOT)/flow/eco1_ndr_spacing.tcl
+	python3 $(ROOT)/flow/eco1_ndr_spacing.py $(ECO1_SPACING)/probe.txt $(ECO1_SPACING)/probe.rpt
+
 # The timing sessions must fail on the routed database before the repair,
 # and the repair session on a hold list with a line it cannot read
 .PHONY: eco1-repair-bad

@@ -98,9 +98,10 @@ def main(shapes_path, report_path):
               f"{len(near_eco)} ECO nets beside {len(near_ruled)} ruled nets, "
               f"{total_run / dbu:.2f} um side by side"]
     lines += [f"  ruled net: {name}" for name in sorted(near_ruled)]
+    lines += [f"  near net: {name}" for name in sorted(near_eco)]
     with open(report_path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    print("\n".join(lines[:len(lines) - len(near_ruled)]))
+    print("\n".join(lines[:len(lines) - len(near_ruled) - len(near_eco)]))
 
 
 if __name__ == "__main__":

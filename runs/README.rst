@@ -485,6 +485,16 @@ not reach that stage or measure that figure.
      - -
      - -
      - -
+   * - ``eco1-spacing-probe``
+     - study: the 49 ECO nets beside kept clock wires routed again with
+       the clock tree's double spacing; 22 pairs left, 451 other nets
+       rerouted, six clock roots among them; not taken
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
    * - ``eco1-route``
      - ECO 1 detail-routed in 21 min at 30 GB with the clock tree's rule
        lifted from kept nets (43 kept nets rerouted), setup repaired by 18

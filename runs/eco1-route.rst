@@ -412,5 +412,6 @@ coordinates, it stopped with ``line not understood``.
 * The non-default rule is lifted only for ECO 1's route; release 1.1's
   timing ECO keeps its route.
 * The ECO's new wires beside kept clock wires were counted (section 10)
-  but not repaired, and their coupling was not analysed.
+  but not repaired, and their coupling was not analysed. Routing them
+  again with the spacing rerouted clock roots (``runs/eco1-spacing-probe``).
 * The first pass of the route still visits the whole die.
