@@ -717,6 +717,43 @@ eco1-spacing-probe:
 	  OUT=$(ECO1_SPACING)/probe.txt $(OPENROAD) -exit -no_init -no_splash $(ROOT)/flow/eco1_ndr_spacing.tcl
 	python3 $(ROOT)/flow/eco1_ndr_spacing.py $(ECO1_SPACING)/probe.txt $(ECO1_SPACING)/probe.rpt
 
+# Study of the coupling that the ECO's wires add to the clock tree: the
+# coupling capacitors between a ruled net and an ECO net of the ECO build's
+# SPEF scaled by 0 or 2 on either side (an aggressor that switches with the
+# victim or against it), then timed in mode func at each corner. Sign-off
+# grounds them at 1. Not a step of the ECO.
+ECO1_COUPLING          = $(ECO1_CHECKS)/coupling
+ECO1_COUPLING_VARIANTS = base:1:1 slow:2:2 fast:0:0 clockslow:2:0 clockfast:0:2
+.PHONY: eco1-coupling-bound
+eco1-coupling-bound:
+	@test -f $(ECO1_VIEWS)/ashcroft_mdu.spef || { echo "no views of the ECO build: run make eco1-views"; exit 1; }
+	rm -rf $(ECO1_COUPLING)
+	@mkdir -p $(ECO1_COUPLING)
+	ODB=$(ECO1_RESULTS)/6_final.odb OUT=$(ECO1_COUPLING)/ruled.txt \
+	  $(OPENROAD) -exit -no_init -no_splash $(ROOT)/flow/eco1_coupling_nets.tcl
+	sed '0,/^[0-9]* \*[0-9]*:[0-9]* \*[0-9]*:[0-9]* /s//& 1.0 /' $(ECO1_VIEWS)/ashcroft_mdu.spef > $(ECO1_COUPLING)/bad.spef
+	if python3 $(ROOT)/flow/eco1_coupling.py $(ECO1_COUPLING)/bad.spef $(ECO1_COUPLING)/ruled.txt \
+	  $(ECO1_RESULTS)/$(basename $(ECO1_GRT))_nets.txt 1 1 $(ECO1_COUPLING)/bad_out.spef $(ECO1_COUPLING)/bad.txt; then \
+	  echo "the scaler took a capacitor line with five fields"; exit 1; fi
+	rm -f $(ECO1_COUPLING)/bad.spef $(ECO1_COUPLING)/bad_out.spef
+	for variant in $(ECO1_COUPLING_VARIANTS); do name=$${variant%%:*}; factors=$${variant#*:}; \
+	  python3 $(ROOT)/flow/eco1_coupling.py $(ECO1_VIEWS)/ashcroft_mdu.spef $(ECO1_COUPLING)/ruled.txt \
+	    $(ECO1_RESULTS)/$(basename $(ECO1_GRT))_nets.txt $${factors%:*} $${factors#*:} \
+	    $(ECO1_COUPLING)/$$name.spef $(ECO1_COUPLING)/$$name.txt || exit 1; \
+	done
+	for corner in $(VIEW_CORNERS); do for variant in $(ECO1_COUPLING_VARIANTS); do name=$${variant%%:*}; \
+	  LIB_FILES="$$(cat $(ECO1_VIEWS)/logs/$$corner.libs)" NETLIST=$(ECO1_VIEWS)/ashcroft_mdu.v \
+	    SDC=$(ECO1_VIEWS)/ashcroft_mdu_func_$$corner.sdc SPEF=$(ECO1_COUPLING)/$$name.spef VARIANT=$$name CORNER=$$corner \
+	    RESULT=$(ECO1_COUPLING)/slacks_$${name}_$$corner.txt \
+	    $(VIEW_STA) $(ROOT)/flow/eco1_coupling.tcl > $(ECO1_COUPLING)/sta_$${name}_$$corner.log 2>&1 & \
+	done; wait; done
+	for corner in $(VIEW_CORNERS); do for variant in $(ECO1_COUPLING_VARIANTS); do name=$${variant%%:*}; \
+	  test "$$(wc -l < $(ECO1_COUPLING)/slacks_$${name}_$$corner.txt)" = 7 || { tail -3 $(ECO1_COUPLING)/sta_$${name}_$$corner.log; exit 1; }; \
+	  cat $(ECO1_COUPLING)/slacks_$${name}_$$corner.txt; \
+	done; done > $(ECO1_COUPLING)/slacks.txt
+	rm -f $(ECO1_COUPLING)/*.spef
+	cat $(ECO1_COUPLING)/slow.txt $(ECO1_COUPLING)/slacks.txt
+
 # The timing sessions must fail on the routed database before the repair,
 # and the repair session on a hold list with a line it cannot read
 .PHONY: eco1-repair-bad

@@ -812,8 +812,11 @@ Timing
    40 um side by side, lie inside the clock tree's double spacing, beside
    the ``aclk`` and ``sensor_clk`` roots among others (``runs/eco1-route``,
    section 10).
-   Sign-off times no crosstalk, so their effect on the clocks is not
-   judged.
+   Sign-off times no crosstalk. With the coupling between clock nets and
+   the ECO's nets taken at twice its value, so that the ``aclk`` tree is
+   slowed, the hold into ``u_registers.commit`` at FF falls to +1.85 ps,
+   and no endpoint fails at any corner (``runs/eco1-coupling-bound``).
+   Noise on the clock nets was not analysed.
 
 Views
    The views of the ECO build are in ``views_eco1/``. Its LEF and macro

@@ -495,6 +495,16 @@ not reach that stage or measure that figure.
      - -
      - 0
      - -
+   * - ``eco1-coupling-bound``
+     - study: coupling between clock nets and ECO 1's nets scaled by 0 and
+       2 (static Miller bound) and timed at each corner; no endpoint
+       fails, hold into ``u_registers.commit`` falls to +1.846 at FF
+     - +7.688 (SS, unchanged by the bound)
+     - 0
+     - +1.846 (FF, clock side slowed); +2.585 with the sign-off extraction
+     - -
+     - -
+     - -
    * - ``eco1-route``
      - ECO 1 detail-routed in 21 min at 30 GB with the clock tree's rule
        lifted from kept nets (43 kept nets rerouted), setup repaired by 18
