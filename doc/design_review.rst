@@ -342,7 +342,10 @@ section 1.
        build then passes 42 of 42 with release 1.1's worst figures (setup
        +7.688 ps SS, hold +2.585 ps FF and +12.045 ps TT), also from a
        fresh clone on a copy of release 1.1's build (``runs/eco1-route``);
-       the clean-checkout ``make signoff`` has not run
+       with the coupling between clock nets and ECO nets at twice its
+       value, the hold into ``u_registers.commit`` at FF is +1.85 ps and no
+       endpoint fails (``runs/eco1-coupling-bound``); the clean-checkout
+       ``make signoff`` has not run
    * - EC-5
      - The router reroutes kept nets after its first passes, so the ECO's
        route may move wires far from its own nets.
