@@ -319,18 +319,20 @@ section 1.
        build it passes 6 of 6 with the 92 removed cells under except, from
        the generated ``signoff/ashcroft_mdu_eco1_frozen.toml``, with 364
        cells added and none resized or moved, also from a fresh clone on a
-       copy of release 1.1's build (``runs/eco1-route``); the clean-checkout
-       ``make signoff`` has not run
+       copy of release 1.1's build (``runs/eco1-route``) and in the
+       clean-checkout ``make signoff`` and ``--release`` run of release 1.2
+       (``runs/release-1.2``)
    * - EC-3
      - The base configuration's ``[[rebuilt]]`` would compare the views of
        release 1.2 with the build of release 1.1.
      - A view folder for each build; the clean-checkout ``make signoff``
        with both configurations
-     - partly run: ``views_eco1/`` holds the ECO build's views and the ECO
-       configuration's ``[[rebuilt]]`` passes 12 of 12 on the ECO build
-       (``runs/eco1-route``); the base configuration still holds ``views/``;
-       the clean-checkout ``make signoff`` with both configurations has
-       not run
+     - passed: the clean-checkout ``make signoff`` of release 1.2 gave
+       SIGNOFF PASS with both configurations, the base one's
+       ``[[rebuilt]]`` passing 11 of 11 on release 1.1's build with
+       ``views/`` and the ECO one's 12 of 12 on the ECO build with
+       ``views_eco1/``, and both passed again under ``--release``
+       (``runs/release-1.2``)
    * - EC-4
      - New ``aclk`` sinks and new cells beside ``u_registers`` take
        picoseconds from paths with 2.6 to 3.9 ps of hold.
@@ -345,7 +347,8 @@ section 1.
        with the coupling between clock nets and ECO nets at twice its
        value, the hold into ``u_registers.commit`` at FF is +1.85 ps and no
        endpoint fails (``runs/eco1-coupling-bound``); the clean-checkout
-       ``make signoff`` has not run
+       ``make signoff`` and ``--release`` run of release 1.2 gave the same
+       slacks (``runs/release-1.2``)
    * - EC-5
      - The router reroutes kept nets after its first passes, so the ECO's
        route may move wires far from its own nets.
@@ -358,4 +361,6 @@ section 1.
        43 kept nets, all beside its own, in 21 min at 30 GB, and sets the
        goal at 950 from the 903 nets that sign-off counts; the price, 64
        new wire segments inside the clock tree's double spacing, is
-       counted and listed open (``runs/eco1-route``)
+       counted and listed open (``runs/eco1-route``); the clean-checkout
+       run of release 1.2 rerouted the same 43 kept nets and passed the
+       goal with 903 (``runs/release-1.2``)

@@ -19,23 +19,25 @@ source, and the sensor on an asynchronous 20 ns ``sensor_clk``. Its signals
 are routed on M2 to M7, and its supply pins are VDD and VSS straps on M9,
 which the chip's bumps feed from above.
 
-Chip integration takes release 1.1, commit ``6797dda`` (``runs/releases``),
-and its views in ``views/`` (section 10). Its flow is that of ``731be66``,
-whose whole ``make signoff`` from a clean checkout
-(``runs/signoff-clean-731be66``) gave SIGNOFF PASS with every project
-check passed. Release 1.1 adds only a fixed order of the timing groups in
-the Liberty models, which changes no figure (``runs/views-order``). A
-clean checkout of ``6797dda`` gave SIGNOFF PASS in ``make signoff`` and
-under ``signoff run --release``, passed every project check and rebuilt
-the signed-off build bit for bit (``runs/release-1.1``). The build passes setup (+7.7 ps at SS), hold
-(+2.6 ps at FF), the port window (44.3 ps at worst, at FF, against
-47.05 ps) and slew at every corner in both modes. Its ECO takes the clock
-leaf of the two last port registers outside the window to SLVT and puts
-one repeater on a 178 um net.
+Chip integration takes release 1.2, commit ``fe21dd5`` (``runs/releases``),
+and its views in ``views_eco1/`` (sections 10 and 13). Release 1.2 is
+release 1.1 with ECO 1, which gives ``thermal_alert`` a clear level below
+its set level, applied to release 1.1's routed database. A clean checkout
+of ``fe21dd5`` built release 1.1's database and the ECO build, gave
+SIGNOFF PASS for each with its own configuration in ``make signoff`` and
+under ``signoff run --release``, passed every project check on both, and
+rebuilt both earlier builds bit for bit (``runs/release-1.2``). The ECO
+build passes setup (+7.7 ps at SS), hold (+2.6 ps at FF), the port window
+(44.3 ps at worst, at FF, against 47.05 ps) and slew at every corner in
+both modes, with the figures of release 1.1. Section 13 gives what ECO 1
+changed.
 
-Release 1.0 (commit ``109040a``, ``runs/release-1.0``) is superseded by
-release 1.1 and is not for integration. It missed hold at FF, the port
-window and the slew limit, and its views did not rebuild.
+Release 1.1 (commit ``6797dda``, ``runs/release-1.1``) is signed off and
+superseded by release 1.2. Its flow is that of ``731be66``, and its timing
+ECO takes the clock leaf of the two last port registers outside the window
+to SLVT and puts one repeater on a 178 um net. Release 1.0 (commit
+``109040a``, ``runs/release-1.0``) is not for integration. It missed hold
+at FF, the port window and the slew limit, and its views did not rebuild.
 
 The following items are open:
 
@@ -44,8 +46,13 @@ The following items are open:
   SS. Three trees without them each lost the port window, clock slew or
   the ``aclk`` match. The port window passes by the ECO's clock leaf step,
   with 2.7 ps to spare at FF.
-* The ECO's route visits the whole die in every pass, so one repeater cost
-  42 to 51 min and 31 GB.
+* Release 1.1's timing ECO route visits the whole die in every pass, so
+  one repeater cost 42 to 51 min and 31 GB. ECO 1's route stays beside its
+  own nets (21 min).
+* ECO 1's new wires keep only the layer spacing to kept clock wires, so 64
+  segment pairs lie inside the clock tree's double spacing (section 13).
+  Sign-off times no crosstalk, and noise on the clock nets was not
+  analysed.
 * Three mutants survive the sign-off check (28 of 30 caught, 19 of 20 in
   control). All three are proved equal to the RTL at its ports by
   k-induction with ``scan_en`` free (``runs/bench-survivors-formal``), and
@@ -53,9 +60,11 @@ The following items are open:
 * The power and timing of the SRAMs and the sensor are estimates
   (section 11).
 
-Every measured figure below is of ``runs/eco-window-repeater`` unless it
-names another run. The closing run built the same databases and views and
-gave the same sign-off figures. Studies that were run only on older
+Sections 2 to 12 describe release 1.1's build, which the ECO build keeps
+but for what section 13 lists. Every measured figure in them is of
+``runs/eco-window-repeater`` unless it names another run. The closing run
+of release 1.1 and both release runs built the same databases and gave
+the same sign-off figures. Studies that were run only on older
 databases keep their own figures and runs. The ports, streams and
 registers are given in the interface document, and the function,
 floorplan and timing in the specification.
@@ -655,10 +664,14 @@ six constraint files, the macro power table and the sensor's views) are
 those of release 1.1. They equal, file for file, those that ``make views``
 built from the final database of ``runs/eco-window-repeater``, with the
 timing groups of the two models put in a fixed order by
-``flow/lib_order.py`` (``runs/views-order``). ``make views`` on a checkout builds the views
-from that checkout's own final database, and sign-off compares them with
-the committed copies. The timing models and constraints must come from the
-same build as the GDS and netlists they are used with.
+``flow/lib_order.py`` (``runs/views-order``). The views of release 1.2,
+which chip integration takes, are the same files in ``views_eco1/``, built
+by ``make eco1-views`` from the ECO build's final database (section 13),
+without the sensor's views, which stay in ``views/`` unchanged. ``make views`` on a
+checkout builds the views from that checkout's own final database, and
+sign-off compares them with the committed copies. The timing models and
+constraints must come from the same build as the GDS and netlists they
+are used with.
 
 In ``runs/eco-window-repeater`` the GDS is the final stage's, whose DRC and
 LVS the sign-off run passed. The abstract has the outline of section 2, the
@@ -764,15 +777,14 @@ window is given at SS, TT and FF. The power and the IR drop rest on the
 macro estimates of section 11. The power lies 3.7 mW above the
 specification's estimate, to which sign-off does not hold it.
 
-13 Release 1.2 (ECO 1), built and not yet released
-===================================================
+13 Release 1.2 (ECO 1)
+======================
 
 Release 1.2 gives ``thermal_alert`` a clear level below its set level.
-It is a functional ECO on the routed database of release 1.1. Its build
-passed sign-off in the ECO's working folder (``runs/eco1-route``). It has
-not yet been built from a clean checkout or released, so chip integration
-still takes release 1.1. The following changes from release 1.1 are those
-of that build.
+It is a functional ECO on the routed database of release 1.1, built and
+signed off from a clean checkout (``runs/release-1.2``), whose ECO build
+equals that of ``runs/eco1-route`` bit for bit. The following list gives
+what changed from release 1.1.
 
 Registers
    ``SENSOR_THRESHOLD``\\ [27:16] is a hysteresis width, reset to 0
@@ -819,9 +831,10 @@ Timing
    Noise on the clock nets was not analysed.
 
 Views
-   The views of the ECO build are in ``views_eco1/``. Its LEF and macro
-   power file equal those of release 1.1. Its constraints take other
-   reference registers for the port budgets, and the values of its Liberty
-   models differ (the ``aclk`` pin's capacitance, for one, is 4.83 fF
-   against 4.60 fF). ``views/`` keeps release 1.1's views for its own
-   configuration.
+   The views of the ECO build are in ``views_eco1/``, and chip integration
+   takes them from release 1.2 on. Its LEF and macro power file equal
+   those of release 1.1. Its constraints take other reference registers
+   for the port budgets, and the values of its Liberty models differ (the
+   ``aclk`` pin's capacitance, for one, is 4.83 fF against 4.60 fF).
+   ``views/`` keeps release 1.1's views for the base configuration, whose
+   sign-off compares them with release 1.1's build.

@@ -127,4 +127,5 @@ and its coupling together leave about half of it in the worst case.
   is not, since that build was signed off with it grounded.
 * Noise (a glitch on a clock net while it is held) was not analysed.
 * The study ran on the working build of ``runs/eco1-route``, not on the
-  release build.
+  release build, which equals it in every database and, but for the date
+  line, in its SPEF (``runs/release-1.2``).

@@ -32,7 +32,16 @@ The following table lists every release with its state and its run record.
    * - 1.1
      - ``6797dda``
      - ``runs/release-1.1``
-     - Signed off, for integration. The flow of ``731be66`` with the timing
-       groups of the Liberty models in a fixed order. A clean checkout
-       gave SIGNOFF PASS in ``make signoff`` (30 checks, ``lock`` and
-       ``record`` among them) and in ``signoff run --release``.
+     - Signed off, superseded by 1.2. The flow of ``731be66`` with the
+       timing groups of the Liberty models in a fixed order. A clean
+       checkout gave SIGNOFF PASS in ``make signoff`` (30 checks, ``lock``
+       and ``record`` among them) and in ``signoff run --release``.
+   * - 1.2
+     - ``fe21dd5``
+     - ``runs/release-1.2``
+     - Signed off, for integration, with the views in ``views_eco1/``.
+       ECO 1 (the alert's clear level) on release 1.1's routed database.
+       A clean checkout gave SIGNOFF PASS in ``make signoff`` for release
+       1.1's build with the base configuration (30 checks) and for the ECO
+       build with ``signoff/ashcroft_mdu_eco1.toml`` (31 checks), and in
+       ``signoff run --release`` for both.
