@@ -47,7 +47,7 @@ The following items are open:
   the ``aclk`` match. The port window passes by the ECO's clock leaf step,
   with 2.7 ps to spare at FF.
 * Release 1.1's timing ECO route visits the whole die in every pass, so
-  one repeater cost 42 to 51 min and 31 GB. ECO 1's route stays beside its
+  the route of one repeater took 38 to 51 min at 31 GB. ECO 1's route stays beside its
   own nets (21 min).
 * ECO 1's new wires keep only the layer spacing to kept clock wires, so 64
   segment pairs lie inside the clock tree's double spacing (section 13).
