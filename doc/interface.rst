@@ -383,6 +383,16 @@ sensor's conversion time plus at most four ``sensor_clk`` periods and four
 ``clk`` cycles for the crossings. In test mode the sensor's clock is
 stopped and its ``start`` input is low.
 
+The sensor has no reset and may still be converting for a readout that
+started before ``rst_n``. At the first ``sensor_clk`` edge after its reset,
+the sensor interface therefore raises ``start``, which an idle sensor takes
+and a converting one ignores, and it drops the ``done`` that follows. A
+readout that starts before that ``done`` waits for it, so the first readout
+after ``rst_n``, on request or by the interval, takes up to one more
+conversion time, at most twice the conversion time plus four ``sensor_clk``
+periods and four ``clk`` cycles. Each ``rst_n`` thus costs one conversion
+that no readout counts, and the readout then converts in its own mode.
+
 4.1 Alert levels
 ----------------
 
@@ -488,8 +498,11 @@ pulse. While either domain is in reset, the ``clk`` copy follows the toggle
 and no pulse is made. A write accepted before a reset takes effect, and no
 write is accepted during one.
 
-6 Changes from release 1.1
-==========================
+6 Changes from earlier releases
+===============================
+
+6.1 Release 1.2
+---------------
 
 Release 1.2 adds the alert's hysteresis width in ``SENSOR_THRESHOLD``\
 [27:16] (sections 3.2 and 4.1). In release 1.1 ``thermal_alert`` followed
@@ -498,3 +511,15 @@ could set and clear it on alternate readouts. Release 1.2 behaves as
 release 1.1 while the width is 0, which is its reset value. No other
 register, port or timing changes, and ``ID`` is unchanged. Software that
 needs the width can find it by writing a width and reading it back.
+
+6.2 Release 1.3
+---------------
+
+Release 1.3 changes two behaviours of release 1.2. After ``rst_n`` the
+sensor interface awaits one conversion before it serves a readout (section
+4), where release 1.2 could complete the first readout after a short
+``rst_n`` with a conversion that had started before the reset, in the mode
+set then. ``MERGE_LOOP_MAX`` holds the loop into every CTU but the first of
+a picture (specification, section 3.7), where release 1.2 counted only the
+loops into a CTU with a left neighbour and read 0 after a picture one CTU
+wide. No register, port or port timing changes, and ``ID`` is unchanged.

@@ -173,10 +173,14 @@ of a split 32x32 block.
 The left candidate of a CTU is its left neighbour's decision, so the merge
 list cannot be built ahead. The above-row entries and the scaled collocated
 vector are fetched and prepared during the previous CTU's search, and only
-the left candidate, pruning and the zero fill remain. The merge loop counts
-the cycles from the edge at which a CTU's split decision is registered to
-the edge at which the next CTU's merge list is complete, and must be at most
-6. ``MERGE_LOOP_MAX`` holds the longest loop seen.
+the left candidate, pruning and the zero fill remain. At a row start of a
+picture one or two CTUs wide, B1 or B0 is the decision of the CTU before
+(section 3.2). Every CTU but the first of a picture waits for that decision
+before its list is built. The merge loop counts the cycles from the edge at
+which a CTU's split decision is registered to the edge at which the next
+CTU's merge list is complete, and must be at most 6. ``MERGE_LOOP_MAX``
+holds the longest loop between two CTUs of one picture, which is every loop
+into a CTU other than the first of a picture.
 
 3.8 CTU schedule
 ----------------
@@ -328,6 +332,19 @@ from the core rails). They read the sheet as follows.
 * Power: the views carry no power; the sensor's 1.05 mW (1.5 mA at
   0.7 V) is stated to sign-off separately.
 
+The sheet does not describe the readout protocol. The sensor interface
+relies on the behaviour below, which the project's sensor model has, and
+which chip integration must confirm for the sensor.
+
+* A ``start`` sampled high at a rising ``clk`` edge while the sensor is
+  idle begins a conversion in the ``mode`` sampled with it.
+* A ``start`` during a conversion, including at the edge that ends it, is
+  ignored, and the conversion goes on.
+* ``done`` is high for the one ``clk`` period after the edge that ends a
+  conversion, and ``result`` is valid while it is high.
+* The sensor has no reset. A conversion under way when ``rst_n`` is
+  asserted runs to its end and raises ``done``.
+
 ``tests/views/check_sensor_views.py`` holds the views to these readings
 and runs in CI, together with a copy carrying a wrong setup value, which it
 must reject.
@@ -380,7 +397,9 @@ synchronizers are bypassed from the reset ports.
 synchronizer. The whole ``clk`` domain stays in reset until the sensor
 side's release has been synchronized back, so no stale toggle is seen after
 a short reset. ``sensor_clk`` must therefore run while ``rst_n`` is
-released. While a domain is in reset its ports accept nothing. What each
+released. The sensor itself has no reset, so the sensor side leaves its
+reset by awaiting one conversion, whose result it drops, before it serves a
+readout (interface document, section 4). While a domain is in reset its ports accept nothing. What each
 reset does alone is given in the interface document, section 5.3.
 
 6.3 Test

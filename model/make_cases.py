@@ -85,6 +85,10 @@ PICTURES = [
     Picture("lam_max", 2, 64, 0x81, 255, 2, 1,
             background=(-3, 2),
             objects=[("rect", 30, 30, 70, 20, (2, -1))]),
+    Picture("narrow", 1, 128, 0xA1, 8, 1, 1,
+            background=(2, -1),
+            objects=[("ellipse", 28, 36, 14, 50, (-3, 2)),
+                     ("rect", 20, 20, 40, 96, (1, 3))]),
 ]
 
 
