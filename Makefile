@@ -259,10 +259,12 @@ xcheck-final: final
 sensor-ir:
 	python3 $(ROOT)/flow/sensor_ir.py build/signoff/ashcroft_mdu/ir $(CHECKS)/sensor_ir.txt
 
-# Every check runs, whatever an earlier one gave; make fails if any failed.
-# Release 1.1 is signed off first, then ECO 1 is built on it and signed off
-# with its own configuration.
-SIGNOFF_STEPS = signoff-run views-repeat targets scan-sim-final xcheck-final sensor-ir eco1-signoff
+# Release 1.3 is built from release 1.1's routed database through ECO 1's
+# route and repair and ECO 2 (eco2-signoff), and signed off with ECO 2's
+# configuration. The sign-off runs of releases 1.1 and 1.2 are kept as
+# signoff-1.1 and signoff-1.2, outside make signoff.
+SIGNOFF_BUILD_STEPS = eco1-global-route eco1-route eco1-repair
+SIGNOFF_1_1_STEPS   = signoff-run views-repeat targets scan-sim-final xcheck-final sensor-ir
 
 # The closing run of a change renews runs/signoff.csv with SIGNOFF_ARGS=--record.
 SIGNOFF_ARGS ?=
@@ -273,15 +275,28 @@ signoff-run: final power-sources views
 	signoff run signoff/ashcroft_mdu.toml $(SIGNOFF_ARGS) 2>&1 | tee $(CHECKS)/signoff.log
 	tail -1 $(CHECKS)/signoff.log | grep -q '^SIGNOFF PASS'
 
-.PHONY: signoff
-signoff: final power-sources
+.PHONY: signoff signoff-1.1 signoff-1.2
+signoff: eco power-sources
 	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
+	for step in $(SIGNOFF_BUILD_STEPS) eco2-signoff; do \
+	  $(MAKE) --no-print-directory $$step || { failed="$$failed $$step"; break; }; \
+	done; \
+	echo "signoff verdict: $$(tail -1 $(ECO2_CHECKS)/signoff.log 2>/dev/null)"; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
+	echo "every sign-off step passed"
+
+# Every check runs, whatever an earlier one gave; make fails if any failed.
+signoff-1.1: final power-sources
+	@failed=""; \
+	for step in $(SIGNOFF_1_1_STEPS); do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	echo "signoff verdict: $$(tail -1 $(CHECKS)/signoff.log 2>/dev/null)"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
 	echo "every sign-off step passed"
+
+signoff-1.2: eco power-sources
+	$(MAKE) --no-print-directory eco1-signoff
 
 # ------------------------------------------------------------------------------
 # Mutant proofs
@@ -500,6 +515,27 @@ eco1-sources:
 	    -d $(ECO1) -i $$file || { rm -rf $(ECO1); echo "$${file#$(ROOT)/} does not apply"; exit 1; }; \
 	done
 	@echo "ECO 1 sources: $(ECO1)"
+
+# ------------------------------------------------------------------------------
+# ECO 2 sources
+# ------------------------------------------------------------------------------
+
+# Release 1.3 is built from a copy in build/eco2 with every ECO 1 patch and
+# then every ECO 2 patch of eco/ applied, in the same way.
+ECO2         := $(ROOT)/build/eco2
+ECO2_PATCHES  = $(ECO1_PATCHES) $(sort $(wildcard $(ROOT)/eco/eco2_*.patch))
+
+.PHONY: eco2-sources
+eco2-sources:
+	rm -rf $(ECO2)
+	@test -n '$(filter %eco2_rtl.patch,$(ECO2_PATCHES))' || { echo "no ECO 2 RTL patch in eco/"; exit 1; }
+	@mkdir -p $(ECO2)
+	cp -r $(ROOT)/rtl $(ROOT)/tb $(ECO2)/
+	for file in $(ECO2_PATCHES); do \
+	  patch -p1 --fuzz=0 --forward --batch --no-backup-if-mismatch --reject-file=- \
+	    -d $(ECO2) -i $$file || { rm -rf $(ECO2); echo "$${file#$(ROOT)/} does not apply"; exit 1; }; \
+	done
+	@echo "ECO 2 sources: $(ECO2)"
 
 # ------------------------------------------------------------------------------
 # ECO 1 netlist edit
@@ -826,6 +862,233 @@ eco1-signoff:
 	echo "ECO 1 signoff verdict: $$(tail -1 $(ECO1_CHECKS)/signoff.log 2>/dev/null)"; \
 	if [ -n "$$failed" ]; then echo "ECO 1 failed:$$failed"; exit 1; fi; \
 	echo "every ECO 1 sign-off step passed"
+
+# ------------------------------------------------------------------------------
+# ECO 2 netlist edit
+# ------------------------------------------------------------------------------
+
+# Release 1.3 is synthesized as its own variant and compared, register by
+# register, with release 1.1's netlist, whose cell names release 1.2's
+# routed database still carries outside ECO 1's cones. The cones of the
+# registers and sensor input in eco/eco2_registers.txt are copied into
+# release 1.2's routed database with the same scripts as in ECO 1. The new
+# flop joins the sensor_clk leaf and chain 15 beside the conversion flop.
+ECO2_VARIANT   := eco2
+ECO2_RESULTS    = $(WORK_HOME)/results/asap7/ashcroft_mdu/$(ECO2_VARIANT)
+ECO2_REPORTS    = $(WORK_HOME)/reports/asap7/ashcroft_mdu/$(ECO2_VARIANT)
+ECO2_CHECKS     = $(WORK_HOME)/checks/$(ECO2_VARIANT)
+ECO2_CHANGES    = $(ECO2_RESULTS)/eco2_changes.txt
+ECO2_REGISTERS  = $(ROOT)/eco/eco2_registers.txt
+ECO2_EXTRACT    = python3 $(ROOT)/flow/eco1_extract.py --base $(BASE_RESULTS)/1_2_yosys.v \
+  --registers $(ECO2_REGISTERS) --base-name "release 1.1"
+
+.PHONY: eco2-synth eco2-extract eco2-extract-bad
+eco2-synth: eco2-sources
+	$(MAKE) --no-print-directory synth VARIANT=$(ECO2_VARIANT)
+
+eco2-extract: eco2-synth
+	@mkdir -p $(ECO2_REPORTS)
+	$(ECO2_EXTRACT) --eco $(ECO2_RESULTS)/1_2_yosys.v --eco-name "release 1.3" \
+	  --out $(ECO2_CHANGES) --report $(ECO2_REPORTS)/eco2_compare.txt $(call flow_value,SLOW_LIB_FILES) \
+	  | tee $(ECO2_REPORTS)/eco2_extract.log
+
+# The comparison must fail on release 1.2's netlist, where no register of
+# the ECO 2 change differs from release 1.1.
+eco2-extract-bad:
+	@test -f $(ECO1_RESULTS)/1_2_yosys.v || { echo "no netlist of release 1.2: run make eco1-synth"; exit 1; }
+	@mkdir -p $(ECO2_REPORTS)
+	if $(ECO2_EXTRACT) --eco $(ECO1_RESULTS)/1_2_yosys.v --eco-name "release 1.2" \
+	  --out $(ECO2_REPORTS)/eco2_bad_changes.txt --report $(ECO2_REPORTS)/eco2_bad_compare.txt \
+	  $(call flow_value,SLOW_LIB_FILES) > $(ECO2_REPORTS)/eco2_extract_bad.log 2>&1; then \
+	  cat $(ECO2_REPORTS)/eco2_extract_bad.log; echo "comparison passed release 1.2 for ECO 2"; exit 1; fi
+	tail -1 $(ECO2_REPORTS)/eco2_extract_bad.log | cut -c1-120
+	@echo "comparison failed on release 1.2 as it should"
+
+# The edit starts from release 1.2's routed and repaired database, before
+# its final stage, with the SPEF of that database for the kept nets.
+ECO2_ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
+  DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(ECO2_VARIANT) \
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' $(FLOW_ARGS) ECO_PREFIX=eco2 \
+  ECO_NEW_FLOPS='u_sensor_interface.flushing*' \
+  ECO_EDITED='u_sensor_interface.converting*/D u_sensor_interface.request_seen*/D u_merge_builder.merge_loop_*/D u_thermal_sensor/start'
+ECO2_START = $(ECO1_RESULTS)/$(ECO1_REPAIRED)
+ECO2_SPEF  = $(ECO1_RESULTS)/$(basename $(ECO1_REPAIRED)).spef
+ECO2_EDIT  = 5_eco2_edit.odb
+ECO2_GRT   = 5_eco2_grt.odb
+ECO2_ROUTE = 5_eco2_route.odb
+ECO2_HOLD  = $(ECO2_ORFS) ECO1_INPUT=$(ECO2_EDIT) ECO1_NETS=$(ECO2_RESULTS)/$(basename $(ECO2_EDIT))_nets.txt \
+  ECO1_SPEF=$(ECO2_SPEF) run RUN_SCRIPT=$(ROOT)/flow/eco1_hold.tcl
+
+.PHONY: eco2-global-route
+eco2-global-route: eco2-extract
+	@test -f $(ECO2_START) || { echo "no routed database of release 1.2: run make eco1-repair"; exit 1; }
+	@test -f $(ECO2_SPEF) || { echo "no SPEF of release 1.2's routed database: run make eco1-repair"; exit 1; }
+	$(ECO2_ORFS) ECO1_INPUT=../eco1/$(ECO1_REPAIRED) ECO1_CHANGES=$(ECO2_CHANGES) ECO1_OUTPUT=$(ECO2_EDIT) \
+	  ECO_NEIGHBOUR=u_sensor_interface.converting ECO_CHAIN=15 \
+	  RUN_LOG_NAME_STEM=5_eco2_edit run RUN_SCRIPT=$(ROOT)/flow/eco1.tcl
+	$(ECO2_HOLD) CORNERS=slow RUN_LOG_NAME_STEM=5_eco2_hold_slow
+	$(ECO2_HOLD) CORNERS=fast ECO1_OUTPUT=$(ECO2_GRT) RUN_LOG_NAME_STEM=5_eco2_hold_fast
+
+# The frozen check's except list names the cells that the edit removed,
+# against release 1.2's routed database. It does not count fillers: ECO 1's
+# route placed all of them anew and passed with only logic cells listed.
+ECO2_FROZEN = $(ECO2_CHECKS)/ashcroft_mdu_eco2_frozen.toml
+ECO2_FROZEN_REASON = Old cones of the sensor start, the conversion and request flops and the merge loop registers that ECO 2 changes, removed with them
+
+.PHONY: eco2-frozen update-eco2-frozen
+eco2-frozen:
+	@test -f $(ECO2_RESULTS)/$(basename $(ECO2_EDIT))_removed.txt || { echo "no list of removed cells: run make eco2-global-route"; exit 1; }
+	@mkdir -p $(ECO2_CHECKS)
+	python3 $(ROOT)/flow/eco1_frozen.py $(ECO2_RESULTS)/$(basename $(ECO2_EDIT))_removed.txt \
+	  --start build/ashcroft_mdu/results/asap7/ashcroft_mdu/eco1/$(ECO1_REPAIRED) --out $(ECO2_FROZEN) \
+	  --eco 2 --against "release 1.2" --reason "$(ECO2_FROZEN_REASON)"
+
+update-eco2-frozen: eco2-frozen
+	cp $(ECO2_FROZEN) $(ROOT)/signoff/ashcroft_mdu_eco2_frozen.toml
+
+# Timing of the edit at each corner and mode, as for ECO 1
+ECO2_TIMED  ?= $(ECO2_GRT)
+ECO2_TIMING  = $(ECO2_ORFS) ECO1_INPUT=$(ECO2_TIMED) ECO1_NETS=$(ECO2_RESULTS)/$(basename $(ECO2_TIMED))_nets.txt \
+  ECO1_SPEF=$(ECO2_SPEF) run RUN_SCRIPT=$(ROOT)/flow/eco1_timing.tcl
+
+.PHONY: eco2-timing
+eco2-timing:
+	@test -f $(ECO2_RESULTS)/$(ECO2_TIMED) || { echo "no $(ECO2_TIMED): run make eco2-global-route"; exit 1; }
+	for mode in $(ECO1_MODES); do \
+	  for corner in slow fast; do \
+	    $(ECO2_TIMING) CORNERS=$$corner ECO1_MODE=$$mode \
+	      RUN_LOG_NAME_STEM=$(basename $(ECO2_TIMED))_timing_$${mode}_$$corner || exit 1; \
+	  done; \
+	done
+	cd $(ECO2_REPORTS) && cat $(foreach mode,$(ECO1_MODES),$(basename $(ECO2_TIMED))_timing_$(mode)_{slow,fast}.rpt)
+
+# Scan shift and four-state reset runs on the edited database. Chain 15
+# must trace to its 24 flops of release 1.2 and the flush flop, and
+# eco2-scan-length-bad gives that check a chain one flop short.
+ECO2_CHAIN15 = 25
+eco2_chain15 = length=$$((16\#$$(sed -n 16p $(1)))); test "$$length" = $(ECO2_CHAIN15) || \
+  { echo "chain 15 traces to $$length flops, not $(ECO2_CHAIN15)"; exit 1; }; \
+  echo "chain 15: $$length flops"
+
+.PHONY: eco2-scan-sim eco2-scan-length-bad eco2-xcheck
+eco2-scan-sim:
+	@test -f $(ECO2_RESULTS)/$(ECO2_GRT) || { echo "no $(ECO2_GRT): run make eco2-global-route"; exit 1; }
+	python3 $(ROOT)/tests/scan/run_scan_shift.py --jobs $(SCAN_JOBS) $(ECO2_RESULTS)/$(ECO2_GRT) $(ECO2_CHECKS)/scan
+	@$(call eco2_chain15,$(ECO2_CHECKS)/scan/lengths.hex)
+
+eco2-scan-length-bad:
+	@test -f $(ECO2_CHECKS)/scan/lengths.hex || { echo "no chain lengths: run make eco2-scan-sim"; exit 1; }
+	length=$$((16#$$(sed -n 16p $(ECO2_CHECKS)/scan/lengths.hex))); \
+	  sed "16s/.*/$$(printf %x $$((length - 1)))/" $(ECO2_CHECKS)/scan/lengths.hex > $(ECO2_CHECKS)/scan/lengths_short15.hex
+	if ( $(call eco2_chain15,$(ECO2_CHECKS)/scan/lengths_short15.hex) ); then \
+	  echo "chain 15 check passed a chain one flop short"; exit 1; fi
+	@echo "chain 15 check failed on a chain one flop short as it should"
+
+eco2-xcheck:
+	@test -f $(ECO2_RESULTS)/$(ECO2_GRT) || { echo "no $(ECO2_GRT): run make eco2-global-route"; exit 1; }
+	python3 $(ROOT)/tests/xcheck/run_reset_x.py $(ECO2_RESULTS)/$(ECO2_GRT) $(ECO2_CHECKS)/xcheck
+
+# Detailed route, setup repair by flavor swaps of the ECO's own cells, and
+# the final stage, as for ECO 1
+ECO2_ROUTE_DETAILED ?= 1
+ECO2_REPAIRED        = 5_eco2_repair.odb
+ECO2_REPAIR_RUN      = $(ECO2_ORFS) ECO1_SWAP_ROUNDS=$(ECO1_SWAP_ROUNDS) run RUN_SCRIPT=$(ROOT)/flow/eco1_repair.tcl
+ECO2_HOLD_LIST       = $(ECO2_RESULTS)/$(basename $(ECO2_ROUTE))_hold_fast.txt
+
+.PHONY: eco2-route eco2-repair eco2-final
+eco2-route:
+	@test -f $(ECO2_RESULTS)/$(ECO2_GRT) || { echo "no $(ECO2_GRT): run make eco2-global-route"; exit 1; }
+	$(ECO2_ORFS) ECO1_INPUT=$(ECO2_GRT) ECO1_OUTPUT=$(if $(filter 1,$(ECO2_ROUTE_DETAILED)),$(ECO2_ROUTE)) \
+	  ECO_ROUTE=$(ECO2_ROUTE_DETAILED) RUN_LOG_NAME_STEM=5_eco2_route run RUN_SCRIPT=$(ROOT)/flow/eco1_route.tcl
+
+eco2-repair:
+	@test -f $(ECO2_RESULTS)/$(ECO2_ROUTE) || { echo "no $(ECO2_ROUTE): run make eco2-route"; exit 1; }
+	$(ECO2_ORFS) ECO_INPUT=$(ECO2_ROUTE) RUN_LOG_NAME_STEM=5_eco2_route_extract $(ECO_EXTRACT)
+	$(ECO2_REPAIR_RUN) ECO1_INPUT=$(ECO2_ROUTE) ECO1_MODE=func CORNERS=fast ECO1_REPAIR=0 ECO1_OUTPUT= \
+	  ECO1_HOLD_LIST=$(ECO2_HOLD_LIST) RUN_LOG_NAME_STEM=5_eco2_repair_hold_fast
+	$(ECO2_REPAIR_RUN) ECO1_INPUT=$(ECO2_ROUTE) ECO1_MODE=func CORNERS=slow ECO1_REPAIR=1 \
+	  ECO1_HOLD_INPUT=$(ECO2_HOLD_LIST) ECO1_OUTPUT=$(ECO2_REPAIRED) RUN_LOG_NAME_STEM=5_eco2_repair_slow
+	$(ECO2_ORFS) ECO_INPUT=$(ECO2_REPAIRED) RUN_LOG_NAME_STEM=5_eco2_repair_extract $(ECO_EXTRACT)
+	for mode in func shift; do for corner in slow fast; do \
+	  $(ECO2_REPAIR_RUN) ECO1_INPUT=$(ECO2_REPAIRED) ECO1_MODE=$$mode CORNERS=$$corner ECO1_REPAIR=0 ECO1_OUTPUT= \
+	    RUN_LOG_NAME_STEM=5_eco2_repair_timing_$${mode}_$$corner || exit 1; \
+	done; done
+	cd $(ECO2_REPORTS) && cat 5_eco2_repair_hold_fast.rpt 5_eco2_repair_slow.rpt \
+	  $(foreach mode,func shift,5_eco2_repair_timing_$(mode)_{slow,fast}.rpt)
+
+eco2-final:
+	@test -f $(ECO2_RESULTS)/$(ECO2_REPAIRED) || { echo "no $(ECO2_REPAIRED): run make eco2-repair"; exit 1; }
+	cp $(ECO2_RESULTS)/$(ECO2_REPAIRED) $(ECO2_RESULTS)/5_route.odb
+	cp $(ECO2_RESULTS)/$(basename $(ECO2_REPAIRED)).sdc $(ECO2_RESULTS)/5_route.sdc
+	$(ECO2_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+# Picture of the ECO's cells and of the kept nets that its route changed
+ECO2_PICTURE_AREA ?= 100 85 215 125
+.PHONY: eco2-picture
+eco2-picture:
+	QT_QPA_PLATFORM=offscreen ODB=$(ECO2_RESULTS)/6_final.odb ECO_PREFIX=eco2 ECO_NEW_FLOPS='u_sensor_interface.flushing*' \
+	  ECO_FLOP_COUNT=1 REROUTED=$(ECO2_REPORTS)/$(basename $(ECO2_ROUTE))_rerouted.txt AREA="$(ECO2_PICTURE_AREA)" \
+	  OUT=$(ECO2_REPORTS)/eco2_cells.png $(OPENROAD) -exit -no_init -no_splash $(ROOT)/flow/eco1_picture.tcl
+	@echo "pictures: $(ECO2_REPORTS)/eco2_cells.png $(ECO2_REPORTS)/final_routing.webp.png"
+
+# ECO wires closer to a kept clock wire than the clock tree's rule asks
+ECO2_SPACING = $(ECO2_CHECKS)/ndr_spacing
+.PHONY: eco2-ndr-spacing
+eco2-ndr-spacing:
+	@mkdir -p $(ECO2_SPACING)
+	ODB=$(ECO2_RESULTS)/6_final.odb ECO_NETS=$(ECO2_RESULTS)/$(basename $(ECO2_GRT))_nets.txt \
+	  OUT=$(ECO2_SPACING)/eco.txt $(OPENROAD) -exit -no_init -no_splash $(ROOT)/flow/eco1_ndr_spacing.tcl
+	python3 $(ROOT)/flow/eco1_ndr_spacing.py $(ECO2_SPACING)/eco.txt $(ECO2_SPACING)/eco.rpt
+
+# ------------------------------------------------------------------------------
+# ECO 2 build and sign-off
+# ------------------------------------------------------------------------------
+
+# Release 1.3 from release 1.2's routed database, which the ECO 1 build
+# steps make, then the ECO 2 configuration's sign-off and the project's own
+# checks on its final database
+ECO2_VIEWS    := $(ROOT)/build/views_eco2
+ECO2_SIGNOFF   = $(ROOT)/build/signoff/ashcroft_mdu_eco2
+ECO2_BUILD_STEPS   = eco2-global-route eco2-route eco2-repair eco2-final eco2-frozen eco2-views
+ECO2_SIGNOFF_STEPS = eco2-signoff-run eco2-targets eco2-scan-sim-final eco2-xcheck-final eco2-sensor-ir eco2-ndr-spacing
+
+.PHONY: eco2-views eco2-signoff-run eco2-targets eco2-scan-sim-final eco2-xcheck-final eco2-sensor-ir eco2-signoff
+eco2-views:
+	$(MAKE) --no-print-directory views-write VARIANT=$(ECO2_VARIANT) VIEWS=$(ECO2_VIEWS)
+	$(MAKE) --no-print-directory -o final views-repeat VARIANT=$(ECO2_VARIANT) VIEWS=$(ECO2_VIEWS)
+
+eco2-signoff-run:
+	@mkdir -p $(ECO2_CHECKS)
+	signoff run signoff/ashcroft_mdu_eco2.toml $(SIGNOFF_ARGS) 2>&1 | tee $(ECO2_CHECKS)/signoff.log
+	tail -1 $(ECO2_CHECKS)/signoff.log | grep -q '^SIGNOFF PASS'
+
+eco2-targets:
+	cp $(BASE_REPORTS)/2_floorplan_size.txt $(ECO2_REPORTS)/2_floorplan_size.txt
+	$(ECO2_ORFS) run RUN_SCRIPT=$(ROOT)/flow/final_targets.tcl RUN_LOG_NAME_STEM=6_targets
+	CHECK_DB=$(ECO2_RESULTS)/6_final.odb $(CHECK)
+
+eco2-scan-sim-final:
+	python3 $(ROOT)/tests/scan/run_scan_shift.py $(ECO2_RESULTS)/6_final.odb $(ECO2_CHECKS)/scan-final
+	@$(call eco2_chain15,$(ECO2_CHECKS)/scan-final/lengths.hex)
+
+eco2-xcheck-final:
+	python3 $(ROOT)/tests/xcheck/run_reset_x.py $(ECO2_RESULTS)/6_final.odb $(ECO2_CHECKS)/xcheck-final
+
+eco2-sensor-ir:
+	python3 $(ROOT)/flow/sensor_ir.py $(ECO2_SIGNOFF)/ir $(ECO2_CHECKS)/sensor_ir.txt
+
+eco2-signoff:
+	@failed=""; \
+	for step in $(ECO2_BUILD_STEPS); do \
+	  [ -z "$$failed" ] || break; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -z "$$failed" ]; then for step in $(ECO2_SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; fi; \
+	echo "ECO 2 signoff verdict: $$(tail -1 $(ECO2_CHECKS)/signoff.log 2>/dev/null)"; \
+	if [ -n "$$failed" ]; then echo "ECO 2 failed:$$failed"; exit 1; fi; \
+	echo "every ECO 2 sign-off step passed"
 
 # ------------------------------------------------------------------------------
 # ECO route probe

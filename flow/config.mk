@@ -15,10 +15,11 @@ export DESIGN_NICKNAME  = ashcroft_mdu
 # ------------------------------------------------------------------------------
 
 # The sensor stub is left out because its Liberty view is the black box.
-# Release 1.2 (FLOW_VARIANT eco1) is synthesized from the patched copy of
-# the RTL that 'make eco1-sources' writes.
-ifeq ($(FLOW_VARIANT),eco1)
-RTL_FILES         ?= $(filter-out %/thermal_sensor.sv,$(sort $(wildcard $(REPO_DIR)/build/eco1/rtl/*.sv)))
+# Releases 1.2 and 1.3 (FLOW_VARIANT eco1 and eco2) are synthesized from
+# the patched copies of the RTL that 'make eco1-sources' and 'make
+# eco2-sources' write.
+ifneq ($(filter eco1 eco2,$(FLOW_VARIANT)),)
+RTL_FILES         ?= $(filter-out %/thermal_sensor.sv,$(sort $(wildcard $(REPO_DIR)/build/$(FLOW_VARIANT)/rtl/*.sv)))
 endif
 RTL_FILES         ?= $(filter-out %/thermal_sensor.sv,$(sort $(wildcard $(REPO_DIR)/rtl/*.sv)))
 FLOW_SDC          ?= $(REPO_DIR)/constraints/ashcroft_mdu_flow.sdc

@@ -1,6 +1,6 @@
 # ==============================================================================
 # eco1.tcl
-# ECO 1 netlist edit and incremental global route
+# Functional ECO netlist edit and incremental global route
 # ==============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -36,6 +36,7 @@ set registers_changed {}
 set removals          {}
 set cells             {}
 set d_inputs          {}
+set pin_inputs        {}
 set net_sources       [dict create]
 set file [open $::env(ECO1_CHANGES)]
 while {[gets $file line] >= 0} {
@@ -49,6 +50,7 @@ while {[gets $file line] >= 0} {
     remove  { lappend removals [lindex $line 1] }
     cell    { lappend cells [lrange $line 1 end] }
     d_input { lappend d_inputs [lrange $line 1 end] }
+    input   { lappend pin_inputs [lrange $line 1 end] }
     net     { dict set net_sources [lindex $line 1] [lrange $line 2 end] }
     default { utl::error FLW 970 "unknown line in the change list: $line" }
   }
@@ -100,8 +102,11 @@ proc port_logic_net {name} {
   return $net
 }
 
+# New logic cells and nets take the ECO's prefix (ECO_PREFIX, eco1 unless
+# given), since another synthesis run reuses the same internal names.
+set prefix [expr {[info exists ::env(ECO_PREFIX)] ? $::env(ECO_PREFIX) : "eco1"}]
 proc new_name {name} {
-  return "eco1_[string trim [regsub -all {[^A-Za-z0-9]+} $name _] _]"
+  return "${::prefix}_[string trim [regsub -all {[^A-Za-z0-9]+} $name _] _]"
 }
 
 set new_nets [dict create]
@@ -162,7 +167,7 @@ foreach entry $cells {
   }
 }
 if {[llength $missing]} {
-  utl::error FLW 975 "release 1.1 pins of reused nets not in the database: [join [lsort -unique $missing] {, }]"
+  utl::error FLW 975 "pins of reused nets not in the database: [join [lsort -unique $missing] {, }]"
 }
 
 # New cones of the changed registers
@@ -179,15 +184,38 @@ foreach entry $d_inputs {
   $d_pin connect [resolve_net $net_name]
 }
 
+# New cones of changed macro inputs
+foreach entry $pin_inputs {
+  lassign $entry cell pin net_name
+  set inst [$block findInst [db_name $cell]]
+  if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL"} {
+    utl::error FLW 1008 "no input $cell/$pin in the database"
+  }
+  set input_pin [$inst findITerm $pin]
+  lappend old_d_nets [$input_pin getNet]
+  $input_pin disconnect
+  $input_pin connect [resolve_net $net_name]
+}
+
 # ------------------------------------------------------------------------------
 # Scan enable and clock of the new flops
 # ------------------------------------------------------------------------------
 
 # The new flops join the clock leaf, the scan enable net and the scan chain
-# of the threshold flop beside them. Its leaf drives the fewest flops of the aclk register
-# tree, and the leaf of u_registers.commit is left alone because the clk to
-# aclk hold into commit has the smallest margin in the design.
-set neighbour [$block findInst [db_name {u_registers.threshold[11]$_SDFFE_PP1P_}]]
+# of a neighbour flop (ECO_NEIGHBOUR). ECO 1's neighbour is the threshold
+# flop: its leaf drives the fewest flops of the aclk register tree, and the
+# leaf of u_registers.commit is left alone because the clk to aclk hold into
+# commit has the smallest margin in the design.
+set neighbour_name [expr {[info exists ::env(ECO_NEIGHBOUR)] ? $::env(ECO_NEIGHBOUR) :
+                          {u_registers.threshold[11]$_SDFFE_PP1P_}}]
+set neighbour [$block findInst [db_name $neighbour_name]]
+if {$neighbour eq "NULL"} {
+  set matches [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] "${neighbour_name}\$_*"]
+  if {[llength $matches] != 1} {
+    utl::error FLW 1009 "no single neighbour flop $neighbour_name"
+  }
+  set neighbour [$block findInst [lindex $matches 0]]
+}
 set leaf [[$neighbour findITerm CLK] getNet]
 set leaf_before [expr {[llength [$leaf getITerms]] - 1}]
 set scan_enable [[$neighbour findITerm SE] getNet]
@@ -457,12 +485,13 @@ proc chain_length {chain} {
   return $length
 }
 
-# The aclk chain is chain 14, after the 14 clk chains.
-set chain 14
+# The aclk chain is chain 14, after the 14 clk chains, and the sensor_clk
+# chain is chain 15.
+set chain [expr {[info exists ::env(ECO_CHAIN)] ? $::env(ECO_CHAIN) : 14}]
 set length_before [chain_length $chain]
 
-# The new flops go in after the threshold flop, nearest first. Each flop
-# inverts, and an even count of them leaves the chain's polarity as it was.
+# The new flops go in after the neighbour, nearest first. Each flop inverts,
+# so an odd count of them turns the chain's polarity over.
 set next_si [scan_loads [[$neighbour findITerm QN] getNet]]
 if {[llength $next_si] != 1} {
   utl::error FLW 979 "[$neighbour getName] does not feed exactly one scan input"
@@ -494,7 +523,7 @@ foreach flop $order {
 }
 $next_si connect $previous
 set length_after [chain_length $chain]
-log_line "Scan chain $chain (aclk): $length_before flops before, $length_after after,\
+log_line "Scan chain $chain: $length_before flops before, $length_after after,\
   new flops after [$neighbour getName] and ahead of [[$next_si getInst] getName]"
 
 # ------------------------------------------------------------------------------

@@ -15,14 +15,16 @@ import sys
 from collections import defaultdict
 
 # Registers of the RTL change
-# The ECO edits exactly these. The comparison must find each of them new or
-# changed; any other difference it finds is listed and left to the sign-off
+# The ECO edits exactly these, and the macro inputs that a later ECO lists
+# with --registers. The comparison must find each of them new or changed;
+# any other difference it finds is listed and left to the sign-off
 # equivalence check.
 THRESHOLD_BITS = range(12)
 READ_BITS = range(16, 28)
 NEW_REGISTERS = [f"u_registers.hysteresis[{bit}]" for bit in THRESHOLD_BITS]
 CHANGED_REGISTERS = ["u_sensor_interface.thermal_alert"] + [
     f"u_registers.read_data[{bit}]" for bit in READ_BITS]
+CHANGED_MACRO_INPUTS = []
 
 FLOP = re.compile(r"^(SDFH|DFFH|DFFL|DHL|DLL|ASYNC_DFF|SDFL)")
 TIE = re.compile(r"^TIE(HI|LO)")
@@ -286,14 +288,37 @@ def brace(text):
     return "{" + text + "}"
 
 
+def read_registers(path):
+    """'new NAME', 'changed NAME' and 'macro CELL/PIN' lines; '#' starts a comment."""
+    lists = {"new": [], "changed": [], "macro": []}
+    with open(path) as file:
+        for number, line in enumerate(file, 1):
+            fields = line.split("#")[0].split()
+            if not fields:
+                continue
+            if len(fields) != 2 or fields[0] not in lists:
+                sys.exit(f"{path}:{number}: line not understood: {line.rstrip()}")
+            lists[fields[0]].append(fields[1])
+    if not lists["new"] and not lists["changed"] and not lists["macro"]:
+        sys.exit(f"{path}: no register or macro input listed")
+    return lists["new"], lists["changed"], lists["macro"]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--base", required=True)
     parser.add_argument("--eco", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--registers", help="registers and macro inputs of the RTL change")
+    parser.add_argument("--base-name", default="release 1.1")
+    parser.add_argument("--eco-name", default="release 1.2")
     parser.add_argument("liberty", nargs="+")
     args = parser.parse_args()
+
+    global NEW_REGISTERS, CHANGED_REGISTERS, CHANGED_MACRO_INPUTS
+    if args.registers:
+        NEW_REGISTERS, CHANGED_REGISTERS, CHANGED_MACRO_INPUTS = read_registers(args.registers)
 
     directions = read_directions(args.liberty)
     base = Netlist(args.base, directions)
@@ -319,7 +344,10 @@ def main():
                   if base_points[("register", name)][0] == eco_points[("register", name)][0]]
     unexpected = sorted((set(new) - set(NEW_REGISTERS)) | (set(changed) - set(CHANGED_REGISTERS))
                         | set(removed))
-    missing = sorted((set(NEW_REGISTERS) - set(new)) | (set(CHANGED_REGISTERS) - set(changed)))
+    changed_macros = {name for (kind, name) in base_points.keys() & eco_points.keys()
+                      if kind == "macro" and base_points[(kind, name)] != eco_points[(kind, name)]}
+    missing = sorted((set(NEW_REGISTERS) - set(new)) | (set(CHANGED_REGISTERS) - set(changed))
+                     | (set(CHANGED_MACRO_INPUTS) - changed_macros))
 
     with open(args.report, "w") as report:
         report.write("# Written by flow/eco1_extract.py: registers, outputs and macro inputs whose cones differ\n")
@@ -332,16 +360,18 @@ def main():
             edited = "edited" if name in CHANGED_REGISTERS else "not edited"
             report.write(f"changed   {name} ({what}, {edited})\n")
         for entry in other:
-            report.write(f"changed   {entry} (not edited)\n")
+            edited = "edited" if entry.split(" ", 1)[1] in CHANGED_MACRO_INPUTS else "not edited"
+            report.write(f"changed   {entry} ({edited})\n")
 
-    print(f"registers:                {len(base_registers)} in release 1.1, {len(eco_registers)} in release 1.2")
+    print(f"registers:                {len(base_registers)} in {args.base_name}, {len(eco_registers)} in {args.eco_name}")
     print(f"new registers:            {len(new)}")
     print(f"removed registers:        {len(removed)}")
     print(f"changed next-state cones: {len(changed) - len(clock_only)}")
     print(f"changed clock gate cones: {len(clock_only)} (next state equal)")
     print(f"changed outputs, macro inputs: {len(other)}")
     print(f"registers of the RTL change: {len(NEW_REGISTERS)} new, {len(CHANGED_REGISTERS)} changed, "
-          f"{len(missing)} not found changed")
+          f"{len(missing)} not found changed" + (f"; macro inputs: {len(CHANGED_MACRO_INPUTS)}"
+                                                   if CHANGED_MACRO_INPUTS else ""))
     groups = defaultdict(int)
     for name in unexpected:
         groups[re.sub(r"\[\d+\]", "[*]", name)] += 1
@@ -353,6 +383,7 @@ def main():
     if missing:
         sys.exit("registers of the RTL change that the comparison does not find changed: "
                  + ", ".join(missing))
+    macro_pins = [tuple(name.rsplit("/", 1)) for name in CHANGED_MACRO_INPUTS]
 
     # Cells to add
     # The new and changed cones are copied from release 1.2 up to the first
@@ -376,6 +407,7 @@ def main():
     edited = [eco_registers[name] for name in NEW_REGISTERS + CHANGED_REGISTERS]
     stack = [eco.cells[cell][1]["D"] for cell in edited]
     stack += [eco.cells[eco_registers[name]][1]["QN"] for name in NEW_REGISTERS]
+    stack += [eco.cells[cell][1][pin] for cell, pin in macro_pins]
     while stack:
         net = unbuffered(eco, stack.pop())
         if net in reused or net in new_nets:
@@ -389,7 +421,7 @@ def main():
             reused[net] = base_by_number[value]
             continue
         if driver is None or eco.kind(driver[0]) != "logic":
-            sys.exit(f"net {net} of a new cone has no counterpart in release 1.1")
+            sys.exit(f"net {net} of a new cone has no counterpart in {args.base_name}")
         new_nets.add(net)
         add.add(driver[0])
         for pin, input_net in eco.cells[driver[0]][1].items():
@@ -402,12 +434,15 @@ def main():
     old_cones = set()
     for name in CHANGED_REGISTERS:
         old_cones |= cone(base, base.cells[base_registers[name]][1]["D"])
+    for cell, pin in macro_pins:
+        old_cones |= cone(base, base.cells[cell][1][pin])
     live = set()
     roots = list(reused.values())
     edited_base = {base_registers[name] for name in CHANGED_REGISTERS}
     for net, loads in base.loads.items():
         for cell, pin in loads:
-            if base.kind(cell) != "logic" and not (cell in edited_base and pin == "D"):
+            if base.kind(cell) != "logic" and not (cell in edited_base and pin == "D") \
+                    and (cell, pin) not in macro_pins:
                 roots.append(net)
                 break
     roots += [port for port in base.outputs]
@@ -438,7 +473,7 @@ def main():
         return ["port", base_net]
 
     with open(args.out, "w") as out:
-        out.write("# Written by flow/eco1_extract.py from the synthesized netlists of releases 1.1 and 1.2\n")
+        out.write(f"# Written by flow/eco1_extract.py from the synthesized netlists of {args.base_name} and {args.eco_name}\n")
         for name in NEW_REGISTERS:
             out.write(f"register new {brace(name)} {brace(eco_registers[name])}\n")
         for name in CHANGED_REGISTERS:
@@ -461,6 +496,10 @@ def main():
             net = unbuffered(eco, eco.cells[eco_registers[name]][1]["D"])
             nets.add(net)
             out.write(f"d_input {brace(base_registers[name])} {brace(net)}\n")
+        for cell, pin in macro_pins:
+            net = unbuffered(eco, eco.cells[cell][1][pin])
+            nets.add(net)
+            out.write(f"input {brace(cell)} {brace(pin)} {brace(net)}\n")
         for net in sorted(nets):
             out.write(f"net {brace(net)} {' '.join(brace(x) for x in net_entry(net))}\n")
 

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ==============================================================================
 # eco1_frozen.py
-# Frozen-layout table of the ECO 1 sign-off
+# Frozen-layout table of a functional ECO's sign-off
 # ==============================================================================
 
 import argparse
@@ -10,17 +10,20 @@ import sys
 
 HEADER = """\
 # ==============================================================================
-# ashcroft_mdu_eco1_frozen.toml
-# Frozen layout of ECO 1 against release 1.1
+# ashcroft_mdu_eco{eco}_frozen.toml
+# Frozen layout of ECO {eco} against {against}
 # ==============================================================================
 
-# Written by make update-eco1-frozen from the cells that the ECO removes;
+# Written by make update-eco{eco}-frozen from the cells that the ECO removes;
 # do not edit.
 #
 # Added cells and new clock sinks are no change of the kept items, and an
 # except name that matches no change fails the check, so only the removed
-# cells are listed. The ECO resizes and moves no cell of release 1.1.
+# cells are listed. The ECO resizes and moves no cell of {against}.
 """
+
+REASON = ("Old cones of the alert and read data registers that ECO 1 changes, "
+          "and their hold buffers, removed with them")
 
 NAME = re.compile(r"^[A-Za-z_][A-Za-z0-9_.$\[\]\\]*$")
 
@@ -28,8 +31,11 @@ NAME = re.compile(r"^[A-Za-z_][A-Za-z0-9_.$\[\]\\]*$")
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("removed", help="cells removed by the ECO, one 'name master' a line")
-    parser.add_argument("--start", required=True, help="release 1.1's routed database")
+    parser.add_argument("--start", required=True, help="the routed database that the ECO edits")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--eco", default="1")
+    parser.add_argument("--against", default="release 1.1")
+    parser.add_argument("--reason", default=REASON)
     args = parser.parse_args()
 
     cells = []
@@ -46,12 +52,12 @@ def main():
 
     names = ",\n".join('  "' + name.replace("\\", "\\\\") + '"' for name in sorted(cells))
     with open(args.out, "w") as handle:
-        handle.write(HEADER)
+        handle.write(HEADER.format(eco=args.eco, against=args.against))
         handle.write(f"""
 [frozen]
 start  = "{args.start}"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "Old cones of the alert and read data registers that ECO 1 changes, and their hold buffers, removed with them"
+reason = "{args.reason}"
 except = [
 {names},
 ]

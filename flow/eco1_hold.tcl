@@ -1,6 +1,6 @@
 # ==============================================================================
 # eco1_hold.tcl
-# Hold repair of the ECO 1 edit by delay buffers
+# Hold repair of a functional ECO edit by delay buffers
 # ==============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -16,6 +16,7 @@ set hold_margin  $::env(ECO_HOLD_SLACK_MARGIN)
 set setup_margin $::env(ECO_SETUP_SLACK_MARGIN)
 set hold_rounds  $::env(ECO_HOLD_ROUNDS)
 set setup_list   $::env(RESULTS_DIR)/[file rootname $::env(ECO1_INPUT)]_setup.txt
+set prefix       [expr {[info exists ::env(ECO_PREFIX)] ? $::env(ECO_PREFIX) : "eco1"}]
 
 proc log_line {line} {
   puts $line
@@ -232,10 +233,10 @@ for {set round 1} {$round <= $hold_rounds} {incr round} {
     dict set changed [[$load_pin getNet] getName] 1
     for {set index 0} {$index < $cells} {incr index} {
       incr count
-      set buffer [odb::dbInst_create $block $buffer_master eco1_hold_$count]
-      set net [odb::dbNet_create $block eco1_hold_net_$count]
+      set buffer [odb::dbInst_create $block $buffer_master ${prefix}_hold_$count]
+      set net [odb::dbNet_create $block ${prefix}_hold_net_$count]
       if {$buffer eq "NULL" || $net eq "NULL"} {
-        utl::error FLW 984 "eco1_hold_$count exists already"
+        utl::error FLW 984 "${prefix}_hold_$count exists already"
       }
       set driven [$load_pin getNet]
       $load_pin disconnect

@@ -1,12 +1,12 @@
 # ==============================================================================
 # eco1_parasitics.tcl
-# Parasitics and constraints of an ECO 1 database
+# Parasitics and constraints of a functional ECO's database
 # ==============================================================================
 
-# Nets that the ECO left alone keep release 1.1's extracted parasitics, and
-# nets that it touched are estimated from their global routes. The SPEF is
-# read after the estimate, without the touched nets, so that it replaces the
-# estimate on every other net.
+# Nets that the ECO left alone keep the start database's extracted
+# parasitics (ECO1_SPEF), and nets that it touched are estimated from their
+# global routes. The SPEF is read after the estimate, without the touched
+# nets, so that it replaces the estimate on every other net.
 # Names are compared without their escapes, which the SPEF and the database
 # place differently.
 set touched_names {}
@@ -45,7 +45,7 @@ while {[gets $spef_in line] >= 0} {
 close $spef_in
 close $spef_out
 unset names
-log_line "Touched nets left out of release 1.1's SPEF: $skipped of [dict size $touched]"
+log_line "Touched nets left out of the start database's SPEF: $skipped of [dict size $touched]"
 
 # Coupling capacitance in the SPEF to a net that the ECO removed is dropped
 # with a warning each (STA-1650).

@@ -1,25 +1,28 @@
 # ==============================================================================
 # eco1_picture.tcl
-# Picture of the ECO 1 cells in the final database
+# Picture of a functional ECO's cells in the final database
 # ==============================================================================
 
 # Run as: openroad -exit -no_init -no_splash eco1_picture.tcl, with ODB,
 # REROUTED (the route session's list of kept nets it rerouted), AREA (x0 y0
 # x1 y1 in um) and OUT (a .png). Placement view without fill: the ECO's new
-# logic cells in group 0, its hold buffers in group 1, the new hysteresis
-# flops in group 2, and the kept nets that the route changed in group 3.
+# logic cells in group 0, its hold buffers in group 1, its new flops in
+# group 2, and the kept nets that the route changed in group 3. ECO_PREFIX
+# and ECO_NEW_FLOPS name the cells of an ECO other than ECO 1.
 read_db $::env(ODB)
+set prefix    [expr {[info exists ::env(ECO_PREFIX)] ? $::env(ECO_PREFIX) : "eco1"}]
+set new_flops [expr {[info exists ::env(ECO_NEW_FLOPS)] ? $::env(ECO_NEW_FLOPS) : "u_registers.hysteresis*"}]
 set block [ord::get_db_block]
 set ::eco1_new {}
 set ::eco1_hold {}
 set ::eco1_flops {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[string match eco1_hold_* $name]} {
+  if {[string match ${prefix}_hold_* $name]} {
     lappend ::eco1_hold $name
-  } elseif {[string match eco1_* $name]} {
+  } elseif {[string match ${prefix}_* $name]} {
     lappend ::eco1_new $name
-  } elseif {[string match u_registers.hysteresis* $name]} {
+  } elseif {[string match $new_flops $name]} {
     lappend ::eco1_flops $name
   }
 }
@@ -33,8 +36,9 @@ foreach line [split [read $file] \n] {
 close $file
 puts "Picture: [llength $::eco1_new] new cells, [llength $::eco1_hold] hold buffers,\
   [llength $::eco1_flops] new flops, [llength $::eco1_rerouted] rerouted kept nets"
-if {[llength $::eco1_new] == 0 || [llength $::eco1_flops] != 12} {
-  utl::error FLW 1003 "the database holds no ECO 1 cells"
+set flop_count [expr {[info exists ::env(ECO_FLOP_COUNT)] ? $::env(ECO_FLOP_COUNT) : 12}]
+if {[llength $::eco1_new] == 0 || [llength $::eco1_flops] != $flop_count} {
+  utl::error FLW 1003 "the database holds no cells of the ECO ($prefix)"
 }
 
 proc eco1_draw {} {

@@ -1,6 +1,6 @@
 # ==============================================================================
 # eco1_repair.tcl
-# Timing of the routed ECO 1 database at one corner in one mode, and setup
+# Timing of a routed functional ECO at one corner in one mode, and setup
 # repair by flavor swaps of the ECO's own cells
 # ==============================================================================
 
@@ -10,7 +10,8 @@
 # carrying 30 to 70% more load once routed. A cell and its other flavors
 # share one layout, so a swap keeps every wire, and the routed database
 # needs no new route. Only the ECO's new logic cells are swapped (names
-# eco1_*, not the hold buffers eco1_hold_*); no cell of release 1.1 changes.
+# with the ECO's prefix, eco1_* or eco2_*, not its hold buffers); no cell of
+# the start database changes.
 #
 # Sessions, each of one corner and one mode (ECO1_MODE func or shift):
 #   ECO1_REPAIR=0   time only; with ECO1_HOLD_LIST, also list the FF hold
@@ -95,9 +96,10 @@ proc log_worst {title delay} {
 }
 
 # New logic cells of the ECO, which may take another flavor
+set prefix [expr {[info exists ::env(ECO_PREFIX)] ? $::env(ECO_PREFIX) : "eco1"}]
 proc new_logic_cell {inst} {
   set name [get_full_name $inst]
-  if {![string match eco1_* $name] || [string match eco1_hold_* $name]} {
+  if {![string match ${::prefix}_* $name] || [string match ${::prefix}_hold_* $name]} {
     return 0
   }
   set master [get_property $inst ref_name]

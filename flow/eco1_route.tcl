@@ -1,6 +1,6 @@
 # ==============================================================================
 # eco1_route.tcl
-# Detailed route and fill of the ECO 1 database
+# Detailed route and fill of a functional ECO's database
 # ==============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -79,9 +79,10 @@ if {[llength $pending] == 0} {
 # passes.
 remove_fillers
 set stem $::env(REPORTS_DIR)/$::env(RUN_LOG_NAME_STEM)
+# Keyed as the signature lists read back, without the escapes of bus bits
 set eco_nets [dict create]
 foreach net $pending {
-  dict set eco_nets [$net getName] 1
+  dict set eco_nets [string map {\\ ""} [$net getName]] 1
 }
 write_wire_signatures ${stem}_wires_before.txt
 

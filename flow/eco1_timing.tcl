@@ -75,11 +75,16 @@ proc log_worst {title delay args} {
   log_line [format "%-34s %-5s %-5s %9.3f ps  %s -> %s" $title $::corner $delay $slack $from $to]
 }
 
-# Pins of the new cells and of the registers with a new cone
-set new_cells [get_cells -quiet [list eco1_* u_registers.hysteresis*]]
-set edited [get_pins -quiet [list u_registers.read_data*/D u_sensor_interface.thermal_alert*/D \
-  u_registers.hysteresis*/D u_registers.hysteresis*/SI]]
-set new_starts [get_pins -quiet u_registers.hysteresis*/CLK]
+# Pins of the new cells and of the registers with a new cone. ECO_NEW_FLOPS
+# and ECO_EDITED name them for an ECO other than ECO 1.
+set prefix    [expr {[info exists ::env(ECO_PREFIX)] ? $::env(ECO_PREFIX) : "eco1"}]
+set new_flops [expr {[info exists ::env(ECO_NEW_FLOPS)] ? $::env(ECO_NEW_FLOPS) : "u_registers.hysteresis*"}]
+set edited_pins [expr {[info exists ::env(ECO_EDITED)] ? $::env(ECO_EDITED) :
+                       "u_registers.read_data*/D u_sensor_interface.thermal_alert*/D"}]
+set new_cells [get_cells -quiet [list ${prefix}_* {*}$new_flops]]
+set edited [get_pins -quiet [concat $edited_pins [lmap flop $new_flops {string cat $flop /D}] \
+  [lmap flop $new_flops {string cat $flop /SI}]]]
+set new_starts [get_pins -quiet [lmap flop $new_flops {string cat $flop /CLK}]]
 log_line "New cells timed: [llength $new_cells]"
 
 foreach delay {max min} {
