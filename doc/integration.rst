@@ -377,15 +377,13 @@ bound with a slack of 1,056.7 ps at SS, 1,242.9 ps at TT and 1,346.2 ps at
 FF, read from its views with ``make views-interfaces``. The sign-off run's
 endpoint list gives the same three figures.
 
-The alert changes only at the end of a readout. A readout starts on a
-write to ``SENSOR_REQUEST`` or when the sampling interval of
-``SENSOR_CONTROL``\ [31:16] expires, in units of 256 ``clk`` cycles, and
-it takes the sensor's conversion time plus at most four ``sensor_clk``
-periods and four ``clk`` cycles. With the alert enabled, ``thermal_alert``
-becomes 1 when the result exceeds ``SENSOR_THRESHOLD`` and 0 otherwise.
-It is 0 with the alert disabled, and during and after ``rst_n`` until the
-first readout that completes with the alert enabled. ``STATUS``\ [16]
-holds a copy of it.
+A sensor readout starts on a write to ``SENSOR_REQUEST`` or when the
+sampling interval of ``SENSOR_CONTROL``\ [31:16] expires, in units of 256
+``clk`` cycles, and it takes the sensor's conversion time plus at most four
+``sensor_clk`` periods and four ``clk`` cycles. How readouts, the alert
+enable and ``rst_n`` set and clear ``thermal_alert`` is given in the
+interface document, section 4, and the set and clear levels in section
+4.1. ``STATUS``\ [16] holds a copy of the alert.
 
 8 Power
 =======

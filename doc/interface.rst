@@ -141,10 +141,11 @@ tag of the set taken, the header and every beat up to the next header are
 accepted and discarded. A data beat offered while the stream waits for a
 header is accepted and discarded.
 
-After ``rst_n`` every stream waits for a header, so a source that was not
-reset cannot leave the unit misaligned. Pictures whose headers were accepted
-before the reset are lost, and the unit goes on with the picture that
-software commits next.
+After ``rst_n`` every stream waits for a header. Every picture that started
+before the reset is lost, whether or not its headers were accepted, and the
+unit goes on with the picture that software commits next. Its tag must
+differ from those of the lost pictures, so that a source that was not reset
+cannot leave the unit misaligned.
 
 2.2 Reference stream
 --------------------
@@ -291,7 +292,8 @@ Offset  Name                     Access Reset         Domain
 
 ``LL`` in ``ID`` is ``LANES`` in hexadecimal (0x10 at 16 lanes). Any other
 offset answers SLVERR and reads 0. A write to a read-only register is
-ignored and answered OKAY. ``s_axi_wstrb`` is ignored, so every write is of
+ignored and answered OKAY. A read of a write-only register returns 0 and is
+answered OKAY. ``s_axi_wstrb`` is ignored, so every write is of
 the whole register.
 
 3.2 Fields
@@ -313,9 +315,11 @@ Register              Bits      Field
 ``SEARCH_ROWS``       [4:0]     Vertical offsets per field, 1 to 24
 ``TEMPORAL_DIST``     [7:0]     Signed POC distance from the current field to
                                 reference field slot 0
-``STATUS``            [0]       Busy: a picture is being loaded or searched
+``STATUS``            [0]       Busy: from a picture start until the
+                                picture's last result beat has been accepted
 ``STATUS``            [1]       Waiting: a source offers a header beat that
-                                is held for lack of a committed set
+                                is held because no set has been taken for its
+                                stream's next picture
 ``STATUS``            [8]       Sensor request refused (sticky, W1C)
 ``STATUS``            [16]      Copy of ``thermal_alert``
 ``PICTURES``          [31:0]    Pictures started since ``rst_n``
@@ -323,7 +327,7 @@ Register              Bits      Field
                                 ``rst_n``
 ``RESULT_STALLS``     [31:0]    Cycles with ``res_valid`` high and
                                 ``res_ready`` low
-``MERGE_LOOP_MAX``    [7:0]     Longest merge loop in cycles (section 3.5 of
+``MERGE_LOOP_MAX``    [7:0]     Longest merge loop in cycles (section 3.7 of
                                 the specification)
 ``COUNTER_CLEAR``     [0]       Writing 1 clears ``RESULT_STALLS`` and
                                 ``MERGE_LOOP_MAX``
@@ -343,7 +347,9 @@ Register              Bits      Field
 
 A write to ``PIC_SIZE``, ``PIC_TAG``, ``LAMBDA``, ``SEARCH_ROWS`` or
 ``TEMPORAL_DIST`` while ``COMMIT`` is 1 is refused with SLVERR and changes
-nothing. So is a write of a value out of its stated range. Writing 1 to
+nothing. So is a write of a value out of its stated range. Only the fields
+are checked, and the other bits of the word are ignored (0x25 written to
+``SEARCH_ROWS`` is taken as 5). Writing 1 to
 ``COMMIT`` while it is already 1 is answered OKAY and changes nothing.
 
 3.3 Access rules
@@ -356,18 +362,28 @@ for one cycle. ``s_axi_arready`` rises in the cycle after ``s_axi_arvalid``
 with no read data pending, for one cycle. A response follows in the next
 cycle and is held until taken.
 
-While ``aresetn`` or ``rst_n`` is asserted, and until both synchronized
-releases have been seen, every ``s_axi_*ready`` output is low and no
-response is offered. A transfer accepted by neither side before the reset is
-never answered.
+Every ``s_axi_*ready`` output is low and no response is offered from the
+second ``aclk`` edge after ``aresetn`` falls, or from the first ``aclk`` edge
+after the second ``clk`` edge after ``rst_n`` falls, until both synchronized
+releases have been seen. The delay is that of the two plain flops through
+which a reset's assertion reaches the logic (specification, section 6.2).
+
+After ``aresetn``, which also resets the master, no transfer begun before
+the reset is answered. After ``rst_n`` alone the master keeps its valid, and
+after the release the slave answers every transfer still offered and every
+accepted transfer whose response was not taken. An accepted write takes
+effect (section 5.3).
 
 4 Thermal sensor readout
 ========================
 
 A readout starts on a write of 1 to ``SENSOR_REQUEST`` or when the sampling
-interval expires. The interval counter restarts at each readout start. A
+interval expires. The interval counter restarts at each readout start and
+is held at 0 while the interval is 0. A
 request while a readout is in flight is refused, sets ``STATUS``\ [8], and
-does not disturb the readout. Each completed readout updates
+does not disturb the readout. An interval that expires while a readout is
+in flight starts the next readout when that one completes, and does not set
+``STATUS``\ [8]. Each completed readout updates
 ``SENSOR_RESULT``, adds one to ``SENSOR_READOUTS`` and updates
 ``thermal_alert``:
 
@@ -378,7 +394,10 @@ does not disturb the readout. Each completed readout updates
 * It is 0 during and after ``rst_n`` until the first readout that completes
   with the alert enabled.
 
-Between readouts ``thermal_alert`` keeps its value. A readout takes the
+Between readouts ``thermal_alert`` keeps its value while the alert stays
+enabled. Clearing ``SENSOR_CONTROL``\ [4] makes it 0 at the next ``clk``
+edge, and after the alert is enabled again a readout sets it only when the
+result exceeds the set level. A readout takes the
 sensor's conversion time plus at most four ``sensor_clk`` periods and four
 ``clk`` cycles for the crossings. In test mode the sensor's clock is
 stopped and its ``start`` input is low.
@@ -405,8 +424,9 @@ A width of 0 gives the single level of release 1.1, so the reset value
 exactly as in release 1.1. Release 1.1 reads bits [27:16] as 0 and ignores
 them on a write.
 
-A readout decides the alert with the levels that ``SENSOR_THRESHOLD`` holds
-in the ``clk`` cycle in which it completes. A write whose response has been
+A readout decides the alert with the levels that ``SENSOR_THRESHOLD`` and
+the enable that ``SENSOR_CONTROL``\ [4] hold in the ``clk`` cycle in which
+it completes. A write whose response has been
 given before then applies to that readout. Both levels come from one write,
 so a readout never sees the set level of one write with the width of
 another.
@@ -472,10 +492,15 @@ Reset        Effect
 ============ ==================================================================
 ``rst_n``    Clears the ``clk`` domain and the sensor interface: streams wait
              for headers, windows and buffers are invalid, the result FIFO is
-             emptied, status and counters are 0, ``thermal_alert`` is 0. The
-             configuration registers and ``COMMIT`` keep their values. Every
-             ``*_ready``, ``res_valid`` and ``s_axi_*ready`` is low until the
-             release has reached both halves of the sensor interface
+             emptied, status and counters are 0. The
+             configuration registers and ``COMMIT`` keep their values. The
+             stream ``*_ready`` outputs, ``res_valid`` and ``thermal_alert``
+             are low from the third ``clk`` edge after ``rst_n`` falls, and
+             the ``s_axi_*`` readies and responses from the edge that section
+             3.3 gives.
+             Every ``*_ready``, ``res_valid`` and ``s_axi_*ready`` stays low
+             until the release has reached both halves of the sensor
+             interface
 ``aresetn``  Clears the configuration registers and ``COMMIT`` to their reset
              values and ends any AXI4-Lite transfer. A picture in flight
              finishes with its shadow sets. No event is created or lost in

@@ -190,11 +190,11 @@ Phase                                           Cycles
 =============================================== ==============================
 Merge loop                                      at most 6
 Score up to five candidates, 256 cycles each    at most 1,280
-Search: 4 fields x 24 passes x 256 cycles       24,576
+Search: 4 fields x ``N`` passes x 256 cycles    24,576 at ``N`` = 24
 Pipeline drain and decision                     at most 64
 Stall while the last field's window is refilled at most 512 (1,024 at a row
                                                 start)
-Total                                           at most 26,950
+Total                                           at most 26,950 at ``N`` = 24
 =============================================== ==============================
 
 A pass reads the current CTU in 16x16-block Z order, one 16-pixel row a
