@@ -283,7 +283,7 @@ interface document or the specification and covered as shown.
      - passed: ``axi_reset``, and the sign-off crossings check on the
        final netlist (``runs/signoff-first-pass``)
 
-2 ECO 1 review cases
+3 ECO 1 review cases
 ====================
 
 The plan of ECO 1 (the alert's clear level, interface document section
@@ -364,3 +364,62 @@ section 1.
        counted and listed open (``runs/eco1-route``); the clean-checkout
        run of release 1.2 rerouted the same 43 kept nets and passed the
        goal with 903 (``runs/release-1.2``)
+
+4 ECO 2 cases
+=============
+
+ECO 2 repairs two faults of release 1.2 (interface document, sections 4
+and 6.2, and specification, section 3.7). The faults and the hazards of
+their repair are listed below with the test or run that covers each and
+its status, in the terms of section 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 30 28
+
+   * - Id
+     - Case
+     - Covered by
+     - Status
+   * - E2-1
+     - A readout accepted just after a short ``rst_n`` completes with the
+       conversion that the sensor went on with from before the reset.
+     - ``sensor`` run: readout across a 40 ps ``rst_n`` pulse, at least
+       one conversion long, with a start of its own in its own mode
+     - passed on release 1.3, and failed on release 1.2 (123 cycles, no
+       start of its own) (``runs/eco2-function``)
+   * - E2-2
+     - ``MERGE_LOOP_MAX`` never takes the loop into a row start, so a
+       picture one CTU wide reads 0.
+     - ``pan`` run: picture ``narrow``, ``MERGE_LOOP_MAX`` of 1 to 6
+     - passed on release 1.3 (3), and failed on release 1.2 (0)
+       (``runs/eco2-function``)
+   * - E2-3
+     - The flush relies on the sensor ignoring a start while it converts
+       and ending every conversion with one ``done``, which its sheet does
+       not state.
+     - Specification, section 5.1, which states the behaviour; the
+       project's sensor model
+     - open: only the model has been run; chip integration must confirm
+       the behaviour for the sensor
+   * - E2-4
+     - The first readout after ``rst_n`` waits for the flush and takes up
+       to one more conversion time.
+     - Interface document, section 4; the ``sensor`` and ``alert`` runs,
+       which allow the first readout after each ``rst_n`` one more
+       conversion time and hold every other readout to the old bound
+     - passed (``runs/eco2-function``)
+   * - E2-5
+     - Each ``rst_n`` makes one conversion that no readout counts, and a
+       request during the flush must neither start the sensor nor be lost.
+     - ``sensor`` run: exactly one sensor start after a short ``rst_n``
+       with the sensor idle; the second request of E2-1 taken during the
+       flush
+     - passed (``runs/eco2-function``)
+   * - E2-6
+     - The flush flop joins scan chain 15 and turns its polarity over.
+     - Scan shift runs on the edited and final databases, with chain 15
+       held at 25 flops, and a length check that must fail one flop short
+     - passed on both databases, chain 15 traced at 25 flops and inverted,
+       and the length check failed one flop short; the integration notes
+       give the new polarity (``runs/eco2-route``)

@@ -19,17 +19,22 @@ source, and the sensor on an asynchronous 20 ns ``sensor_clk``. Its signals
 are routed on M2 to M7, and its supply pins are VDD and VSS straps on M9,
 which the chip's bumps feed from above.
 
-Chip integration takes release 1.2, commit ``fe21dd5`` (``runs/releases``),
-and its views in ``views_eco1/`` (sections 10 and 13). Release 1.2 is
-release 1.1 with ECO 1, which gives ``thermal_alert`` a clear level below
-its set level, applied to release 1.1's routed database. A clean checkout
-of ``fe21dd5`` built release 1.1's database and the ECO build, gave
-SIGNOFF PASS for each with its own configuration in ``make signoff`` and
-under ``signoff run --release``, passed every project check on both, and
-rebuilt both earlier builds bit for bit (``runs/release-1.2``). The ECO
-build passes setup (+7.7 ps at SS), hold (+2.6 ps at FF), the port window
-(44.3 ps at worst, at FF, against 47.05 ps) and slew at every corner in
-both modes, with the figures of release 1.1. Section 13 gives what ECO 1
+Chip integration takes release 1.3, commit ``1c8582c``
+(``runs/releases``), and its views in ``views_eco2/`` (sections 10, 13
+and 14). Release 1.3 is release 1.1 with ECO 1, which gives
+``thermal_alert`` a clear level below its set level, and ECO 2, which makes
+the sensor interface await one conversion after ``rst_n`` and
+``MERGE_LOOP_MAX`` count the loop into every CTU but the first of a
+picture, each applied to the routed database before it. Its build gave
+SIGNOFF PASS with ``signoff/ashcroft_mdu_eco2.toml`` and passed every
+project check (``runs/eco2-route``). It passes setup (+7.7 ps at SS), hold
+(+2.6 ps at FF), the port window (44.3 ps at worst, at FF, against
+47.05 ps) and slew at every corner in both modes. A clean-checkout run of
+``make signoff`` for release 1.3 has not been made. Section 14 gives what
+ECO 2 changed.
+
+Release 1.2 (commit ``fe21dd5``, ``runs/release-1.2``) is signed off from a
+clean checkout and superseded by release 1.3. Section 13 gives what ECO 1
 changed.
 
 Release 1.1 (commit ``6797dda``, ``runs/release-1.1``) is signed off and
@@ -47,12 +52,16 @@ The following items are open:
   the ``aclk`` match. The port window passes by the ECO's clock leaf step,
   with 2.7 ps to spare at FF.
 * Release 1.1's timing ECO route visits the whole die in every pass, so
-  the route of one repeater took 38 to 51 min at 31 GB. ECO 1's route stays beside its
-  own nets (21 min).
-* ECO 1's new wires keep only the layer spacing to kept clock wires, so 64
-  segment pairs lie inside the clock tree's double spacing (section 13).
-  Sign-off times no crosstalk, and noise on the clock nets was not
-  analysed.
+  the route of one repeater took 38 to 51 min at 31 GB. The routes of
+  ECO 1 (21 min) and ECO 2 (17 min) stay beside their own nets.
+* The ECOs' new wires keep only the layer spacing to kept clock wires, so
+  64 segment pairs of ECO 1 and 13 of ECO 2 lie inside the clock tree's
+  double spacing (sections 13 and 14). Sign-off times no crosstalk, and
+  noise on the clock nets was not analysed.
+* The flush after ``rst_n`` relies on the sensor ignoring a start while it
+  converts and ending every conversion with one ``done`` (specification,
+  section 5.1). Only the project's sensor model has been run against it,
+  so chip integration must confirm it for the sensor.
 * Three mutants survive the sign-off check (28 of 30 caught, 19 of 20 in
   control). All three are proved equal to the RTL at its ports by
   k-induction with ``scan_en`` free (``runs/bench-survivors-formal``), and
@@ -60,8 +69,8 @@ The following items are open:
 * The power and timing of the SRAMs and the sensor are estimates
   (section 11).
 
-Sections 2 to 12 describe release 1.1's build, which the ECO build keeps
-but for what section 13 lists. Every measured figure in them is of
+Sections 2 to 12 describe release 1.1's build, which the ECO builds keep
+but for what sections 13 and 14 list. Every measured figure in them is of
 ``runs/eco-window-repeater`` unless it names another run. The closing run
 of release 1.1 and both release runs built the same databases and gave
 the same sign-off figures. Studies that were run only on older
@@ -662,8 +671,10 @@ six constraint files, the macro power table and the sensor's views) are
 those of release 1.1. They equal, file for file, those that ``make views``
 built from the final database of ``runs/eco-window-repeater``, with the
 timing groups of the two models put in a fixed order by
-``flow/lib_order.py`` (``runs/views-order``). The views of release 1.2,
-which chip integration takes, are the same files in ``views_eco1/``, built
+``flow/lib_order.py`` (``runs/views-order``). The views of release 1.3,
+which chip integration takes, are the same files in ``views_eco2/``, built
+by ``make eco2-views`` from the ECO 2 build's final database (section 14),
+and those of release 1.2 are in ``views_eco1/``, built
 by ``make eco1-views`` from the ECO build's final database (section 13),
 without the sensor's views, which stay in ``views/`` unchanged. ``make views`` on a
 checkout builds the views from that checkout's own final database, and
@@ -829,10 +840,65 @@ Timing
    Noise on the clock nets was not analysed.
 
 Views
-   The views of the ECO build are in ``views_eco1/``, and chip integration
-   takes them from release 1.2 on. Its LEF and macro power file equal
+   The views of the ECO 1 build are in ``views_eco1/``, which chip
+   integration took for release 1.2. Its LEF and macro power file equal
    those of release 1.1. Its constraints take other reference registers
    for the port budgets, and the values of its Liberty models differ (the
    ``aclk`` pin's capacitance, for one, is 4.83 fF against 4.60 fF).
    ``views/`` keeps release 1.1's views for the base configuration, whose
    sign-off compares them with release 1.1's build.
+
+14 Release 1.3 (ECO 2)
+======================
+
+Release 1.3 is a functional ECO on the routed database of release 1.2,
+built and signed off in one working checkout from an empty build folder
+(``runs/eco2-route``). The following list gives what changed from release
+1.2.
+
+Behaviour
+   After ``rst_n`` the sensor interface raises the sensor's ``start`` at
+   the first ``sensor_clk`` edge after its own reset and drops the
+   ``done`` that follows, so the first readout after ``rst_n`` takes up to
+   one more conversion time (interface document, section 4). The sensor
+   thus converts once after every ``rst_n`` (specification, section 5.1).
+   ``MERGE_LOOP_MAX`` takes the loop into every CTU but the first of a
+   picture (specification, section 3.7). No register, port or port budget
+   changes.
+
+Scan chains
+   The flush flop ``u_sensor_interface.flushing`` is a scan flop on
+   ``sensor_clk`` without a clock gate. It joins chain 15 after
+   ``u_sensor_interface.converting`` and ahead of
+   ``u_sensor_interface.request_seen``, which makes chain 15 25 flops long
+   instead of 24, so ``scan_out[15]`` now delivers ``scan_in[15]``
+   inverted. The shift run traced it at that length. The other chains are
+   unchanged, and the block has 7,842 scan flops.
+
+Clock
+   The new flop hangs on the ``sensor_clk`` leaf net
+   ``clknet_1_1__leaf_sensor_clk_regs``, driven by
+   ``clkbuf_1_1__f_sensor_clk_regs``, which now drives 9 flops instead of
+   8. The leaf net was routed again with the ECO's nets.
+
+Timing
+   Sign-off gave setup +7.669 ps at SS (release 1.2: +7.688 ps), hold +2.584
+   ps at FF (+2.585 ps), the port register window at 44.3 ps of 47.05 ps at
+   FF and slew at 314.5 ps of 320 ps. The worst path into the edited
+   registers had +484.6 ps of setup at SS at global route, and after the
+   route no path under 10 ps ran through a new cell. Five hold buffers
+   repair the sensor's ``start`` pin, whose 100 ps hold from ``sensor_up``
+   had -46.1 ps at FF after the edit, and one a kept register beside the new
+   merge loop cones. The shift mode's setup at SS, on the 941 ps bound of
+   ``rst_n`` into ``u_sensor_interface.interval_due``, is +227.2 ps against
+   +242.3 ps. The path was not traced further. The ECO's route left 13
+   segment pairs of 10 new nets, 2.0 um side by side, inside the clock
+   tree's double spacing, beside the ``sensor_clk`` and ``aclk`` roots among
+   others. They were not bounded as ECO 1's were.
+
+Views
+   The views of release 1.3 are in ``views_eco2/``. Its LEF and macro
+   power file equal those of release 1.2. Its constraints take other
+   reference registers for the port budgets, and the values of its
+   Liberty models differ slightly (the cell area, for one, is 33,851.0 um2
+   against 33,849.3 um2 in the slow model).

@@ -378,13 +378,12 @@ effect (section 5.3).
 ========================
 
 A readout starts on a write of 1 to ``SENSOR_REQUEST`` or when the sampling
-interval expires. The interval counter restarts at each readout start and
-is held at 0 while the interval is 0. A
-request while a readout is in flight is refused, sets ``STATUS``\ [8], and
-does not disturb the readout. An interval that expires while a readout is
-in flight starts the next readout when that one completes, and does not set
-``STATUS``\ [8]. Each completed readout updates
-``SENSOR_RESULT``, adds one to ``SENSOR_READOUTS`` and updates
+interval expires. The interval counter restarts at each readout start and is
+held at 0 while the interval is 0. A request while a readout is in flight is
+refused, sets ``STATUS``\ [8], and does not disturb the readout. An interval
+that expires while a readout is in flight starts the next readout when that
+one completes, and does not set ``STATUS``\ [8]. Each completed readout
+updates ``SENSOR_RESULT``, adds one to ``SENSOR_READOUTS`` and updates
 ``thermal_alert``:
 
 * With the alert enabled, ``thermal_alert`` becomes 1 when the result
@@ -397,10 +396,11 @@ in flight starts the next readout when that one completes, and does not set
 Between readouts ``thermal_alert`` keeps its value while the alert stays
 enabled. Clearing ``SENSOR_CONTROL``\ [4] makes it 0 at the next ``clk``
 edge, and after the alert is enabled again a readout sets it only when the
-result exceeds the set level. A readout takes the
-sensor's conversion time plus at most four ``sensor_clk`` periods and four
-``clk`` cycles for the crossings. In test mode the sensor's clock is
-stopped and its ``start`` input is low.
+result exceeds the set level.
+
+A readout takes the sensor's conversion time plus at most four
+``sensor_clk`` periods and four ``clk`` cycles for the crossings. In test
+mode the sensor's clock is stopped and its ``start`` input is low.
 
 The sensor has no reset and may still be converting for a readout that
 started before ``rst_n``. At the first ``sensor_clk`` edge after its reset,

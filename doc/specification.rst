@@ -639,3 +639,16 @@ related clock that changes only on a write.
 The RTL of release 1.1 stays locked. The ECO's RTL and testbench changes
 are patches in ``eco/`` that the build applies to a copy of the tree. The
 reference model covers the result beats only, so it has no change.
+
+11 Release 1.3
+==============
+
+Release 1.3 is a functional ECO on the database of release 1.2. The sensor
+side of ``u_sensor_interface`` gets one flop on ``sensor_clk``, set by its
+reset, which raises the sensor's ``start`` at the first edge after the
+reset, holds any readout request pending, and is cleared by the next
+``done``, whose result is dropped (section 6.2 and interface document,
+section 4). The strobe of the merge loop in ``u_merge_builder`` fires for
+every list with a left or an above neighbour (section 3.7). The changes are
+patches in ``eco/`` applied after those of release 1.2, and the reference
+model has no change.

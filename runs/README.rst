@@ -516,6 +516,26 @@ not reach that stage or measure that figure.
      - 0
      - 0
      - 8,161.9 um2 of cells
+   * - ``eco2-function``
+     - ECO 2's patched sources: bench, coverage and mutants; the two new
+       checks fail on release 1.2's RTL and pass on release 1.3's
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``eco2-route``
+     - ECO 2 on release 1.2's routed database, rebuilt from an empty build
+       folder: edit (48 added, 30 removed), detailed route in 17 min at
+       28.8 GB (4 kept nets rerouted), no swaps, final stage, views;
+       SIGNOFF PASS of the ECO 2 configuration
+     - +7.669 (SS, sign-off)
+     - 0
+     - +2.584 (FF, sign-off)
+     - 0
+     - 0
+     - 8,163.6 um2 of cells
 
 Releases are listed by commit in ``releases.rst``.
 

@@ -39,9 +39,20 @@ The following table lists every release with its state and its run record.
    * - 1.2
      - ``fe21dd5``
      - ``runs/release-1.2``
-     - Signed off, for integration, with the views in ``views_eco1/``.
+     - Signed off, superseded by 1.3, with the views in ``views_eco1/``.
        ECO 1 (the alert's clear level) on release 1.1's routed database.
        A clean checkout gave SIGNOFF PASS in ``make signoff`` for release
        1.1's build with the base configuration (30 checks) and for the ECO
        build with ``signoff/ashcroft_mdu_eco1.toml`` (31 checks), and in
        ``signoff run --release`` for both.
+   * - 1.3
+     - ``1c8582c``
+     - ``runs/eco2-route``
+     - Signed off on the build of ``runs/eco2-route``, for integration,
+       with the views in ``views_eco2/``. ECO 2 (the sensor interface's
+       flush after ``rst_n`` and the merge loops into row starts) on
+       release 1.2's routed database. SIGNOFF PASS with
+       ``signoff/ashcroft_mdu_eco2.toml`` (31 checks) and every project
+       check passed, on a build made from an empty build folder in the
+       working checkout. A clean-checkout ``make signoff`` has not been
+       run.
