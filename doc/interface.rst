@@ -293,8 +293,8 @@ Offset  Name                     Access Reset         Domain
 ``LL`` in ``ID`` is ``LANES`` in hexadecimal (0x10 at 16 lanes). Any other
 offset answers SLVERR and reads 0. A write to a read-only register is
 ignored and answered OKAY. A read of a write-only register returns 0 and is
-answered OKAY. ``s_axi_wstrb`` is ignored, so every write is of
-the whole register.
+answered OKAY. ``s_axi_wstrb`` is ignored, so every write is of the whole
+register.
 
 3.2 Fields
 ----------
@@ -349,8 +349,8 @@ A write to ``PIC_SIZE``, ``PIC_TAG``, ``LAMBDA``, ``SEARCH_ROWS`` or
 ``TEMPORAL_DIST`` while ``COMMIT`` is 1 is refused with SLVERR and changes
 nothing. So is a write of a value out of its stated range. Only the fields
 are checked, and the other bits of the word are ignored (0x25 written to
-``SEARCH_ROWS`` is taken as 5). Writing 1 to
-``COMMIT`` while it is already 1 is answered OKAY and changes nothing.
+``SEARCH_ROWS`` is taken as 5). Writing 1 to ``COMMIT`` while it is already
+1 is answered OKAY and changes nothing.
 
 3.3 Access rules
 ----------------
@@ -502,15 +502,13 @@ Reset        Effect
 ============ ==================================================================
 ``rst_n``    Clears the ``clk`` domain and the sensor interface: streams wait
              for headers, windows and buffers are invalid, the result FIFO is
-             emptied, status and counters are 0. The
-             configuration registers and ``COMMIT`` keep their values. The
-             stream ``*_ready`` outputs, ``res_valid`` and ``thermal_alert``
-             are low from the third ``clk`` edge after ``rst_n`` falls, and
-             the ``s_axi_*`` readies and responses from the edge that section
-             3.3 gives.
-             Every ``*_ready``, ``res_valid`` and ``s_axi_*ready`` stays low
-             until the release has reached both halves of the sensor
-             interface
+             emptied, status and counters are 0. The configuration registers
+             and ``COMMIT`` keep their values. The stream ``*_ready`` outputs,
+             ``res_valid`` and ``thermal_alert`` are low from the third ``clk``
+             edge after ``rst_n`` falls, and the ``s_axi_*`` readies and
+             responses from the edge that section 3.3 gives. Every ``*_ready``,
+             ``res_valid`` and ``s_axi_*ready`` stays low until the release has
+             reached both halves of the sensor interface
 ``aresetn``  Clears the configuration registers and ``COMMIT`` to their reset
              values and ends any AXI4-Lite transfer. A picture in flight
              finishes with its shadow sets. No event is created or lost in
