@@ -388,11 +388,11 @@ endpoint list gives the same three figures.
 
 A sensor readout starts on a write to ``SENSOR_REQUEST`` or when the
 sampling interval of ``SENSOR_CONTROL``\ [31:16] expires, in units of 256
-``clk`` cycles, and it takes the sensor's conversion time plus at most four
-``sensor_clk`` periods and four ``clk`` cycles. How readouts, the alert
-enable and ``rst_n`` set and clear ``thermal_alert`` is given in the
-interface document, section 4, and the set and clear levels in section
-4.1. ``STATUS``\ [16] holds a copy of the alert.
+``clk`` cycles. How long a readout takes, also the first one after
+``rst_n``, and how readouts, the alert enable and ``rst_n`` set and clear
+``thermal_alert`` is given in the interface document, section 4, and the
+set and clear levels in section 4.1. ``STATUS``\ [16] holds a copy of the
+alert.
 
 8 Power
 =======
