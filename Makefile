@@ -753,42 +753,48 @@ eco1-spacing-probe:
 	  OUT=$(ECO1_SPACING)/probe.txt $(OPENROAD) -exit -no_init -no_splash $(ROOT)/flow/eco1_ndr_spacing.tcl
 	python3 $(ROOT)/flow/eco1_ndr_spacing.py $(ECO1_SPACING)/probe.txt $(ECO1_SPACING)/probe.rpt
 
-# Study of the coupling that the ECO's wires add to the clock tree: the
+# Study of the coupling that an ECO's wires add to the clock tree: the
 # coupling capacitors between a ruled net and an ECO net of the ECO build's
 # SPEF scaled by 0 or 2 on either side (an aggressor that switches with the
 # victim or against it), then timed in mode func at each corner. Sign-off
-# grounds them at 1. Not a step of the ECO.
-ECO1_COUPLING          = $(ECO1_CHECKS)/coupling
-ECO1_COUPLING_VARIANTS = base:1:1 slow:2:2 fast:0:0 clockslow:2:0 clockfast:0:2
+# grounds them at 1. Not a step of either ECO. Arguments: views folder,
+# results folder, list of the nets that the ECO routed, output folder, and
+# the target that writes the views.
+COUPLING_VARIANTS = base:1:1 slow:2:2 fast:0:0 clockslow:2:0 clockfast:0:2
+define COUPLING_BOUND
+@test -f $(1)/ashcroft_mdu.spef || { echo "no views of the ECO build: run make $(5)"; exit 1; }
+rm -rf $(4)
+@mkdir -p $(4)
+ODB=$(2)/6_final.odb OUT=$(4)/ruled.txt \
+  $(OPENROAD) -exit -no_init -no_splash $(ROOT)/flow/eco1_coupling_nets.tcl
+sed '0,/^[0-9]* \*[0-9]*:[0-9]* \*[0-9]*:[0-9]* /s//& 1.0 /' $(1)/ashcroft_mdu.spef > $(4)/bad.spef
+if python3 $(ROOT)/flow/eco1_coupling.py $(4)/bad.spef $(4)/ruled.txt \
+  $(3) 1 1 $(4)/bad_out.spef $(4)/bad.txt; then \
+  echo "the scaler took a capacitor line with five fields"; exit 1; fi
+rm -f $(4)/bad.spef $(4)/bad_out.spef
+for variant in $(COUPLING_VARIANTS); do name=$${variant%%:*}; factors=$${variant#*:}; \
+  python3 $(ROOT)/flow/eco1_coupling.py $(1)/ashcroft_mdu.spef $(4)/ruled.txt \
+    $(3) $${factors%:*} $${factors#*:} \
+    $(4)/$$name.spef $(4)/$$name.txt || exit 1; \
+done
+for corner in $(VIEW_CORNERS); do for variant in $(COUPLING_VARIANTS); do name=$${variant%%:*}; \
+  LIB_FILES="$$(cat $(1)/logs/$$corner.libs)" NETLIST=$(1)/ashcroft_mdu.v \
+    SDC=$(1)/ashcroft_mdu_func_$$corner.sdc SPEF=$(4)/$$name.spef VARIANT=$$name CORNER=$$corner \
+    RESULT=$(4)/slacks_$${name}_$$corner.txt \
+    $(VIEW_STA) $(ROOT)/flow/eco1_coupling.tcl > $(4)/sta_$${name}_$$corner.log 2>&1 & \
+done; wait; done
+for corner in $(VIEW_CORNERS); do for variant in $(COUPLING_VARIANTS); do name=$${variant%%:*}; \
+  test "$$(wc -l < $(4)/slacks_$${name}_$$corner.txt)" = 7 || { tail -3 $(4)/sta_$${name}_$$corner.log; exit 1; }; \
+  cat $(4)/slacks_$${name}_$$corner.txt; \
+done; done > $(4)/slacks.txt
+rm -f $(4)/*.spef
+cat $(4)/slow.txt $(4)/slacks.txt
+endef
+
+ECO1_COUPLING = $(ECO1_CHECKS)/coupling
 .PHONY: eco1-coupling-bound
 eco1-coupling-bound:
-	@test -f $(ECO1_VIEWS)/ashcroft_mdu.spef || { echo "no views of the ECO build: run make eco1-views"; exit 1; }
-	rm -rf $(ECO1_COUPLING)
-	@mkdir -p $(ECO1_COUPLING)
-	ODB=$(ECO1_RESULTS)/6_final.odb OUT=$(ECO1_COUPLING)/ruled.txt \
-	  $(OPENROAD) -exit -no_init -no_splash $(ROOT)/flow/eco1_coupling_nets.tcl
-	sed '0,/^[0-9]* \*[0-9]*:[0-9]* \*[0-9]*:[0-9]* /s//& 1.0 /' $(ECO1_VIEWS)/ashcroft_mdu.spef > $(ECO1_COUPLING)/bad.spef
-	if python3 $(ROOT)/flow/eco1_coupling.py $(ECO1_COUPLING)/bad.spef $(ECO1_COUPLING)/ruled.txt \
-	  $(ECO1_RESULTS)/$(basename $(ECO1_GRT))_nets.txt 1 1 $(ECO1_COUPLING)/bad_out.spef $(ECO1_COUPLING)/bad.txt; then \
-	  echo "the scaler took a capacitor line with five fields"; exit 1; fi
-	rm -f $(ECO1_COUPLING)/bad.spef $(ECO1_COUPLING)/bad_out.spef
-	for variant in $(ECO1_COUPLING_VARIANTS); do name=$${variant%%:*}; factors=$${variant#*:}; \
-	  python3 $(ROOT)/flow/eco1_coupling.py $(ECO1_VIEWS)/ashcroft_mdu.spef $(ECO1_COUPLING)/ruled.txt \
-	    $(ECO1_RESULTS)/$(basename $(ECO1_GRT))_nets.txt $${factors%:*} $${factors#*:} \
-	    $(ECO1_COUPLING)/$$name.spef $(ECO1_COUPLING)/$$name.txt || exit 1; \
-	done
-	for corner in $(VIEW_CORNERS); do for variant in $(ECO1_COUPLING_VARIANTS); do name=$${variant%%:*}; \
-	  LIB_FILES="$$(cat $(ECO1_VIEWS)/logs/$$corner.libs)" NETLIST=$(ECO1_VIEWS)/ashcroft_mdu.v \
-	    SDC=$(ECO1_VIEWS)/ashcroft_mdu_func_$$corner.sdc SPEF=$(ECO1_COUPLING)/$$name.spef VARIANT=$$name CORNER=$$corner \
-	    RESULT=$(ECO1_COUPLING)/slacks_$${name}_$$corner.txt \
-	    $(VIEW_STA) $(ROOT)/flow/eco1_coupling.tcl > $(ECO1_COUPLING)/sta_$${name}_$$corner.log 2>&1 & \
-	done; wait; done
-	for corner in $(VIEW_CORNERS); do for variant in $(ECO1_COUPLING_VARIANTS); do name=$${variant%%:*}; \
-	  test "$$(wc -l < $(ECO1_COUPLING)/slacks_$${name}_$$corner.txt)" = 7 || { tail -3 $(ECO1_COUPLING)/sta_$${name}_$$corner.log; exit 1; }; \
-	  cat $(ECO1_COUPLING)/slacks_$${name}_$$corner.txt; \
-	done; done > $(ECO1_COUPLING)/slacks.txt
-	rm -f $(ECO1_COUPLING)/*.spef
-	cat $(ECO1_COUPLING)/slow.txt $(ECO1_COUPLING)/slacks.txt
+	$(call COUPLING_BOUND,$(ECO1_VIEWS),$(ECO1_RESULTS),$(ECO1_RESULTS)/$(basename $(ECO1_GRT))_nets.txt,$(ECO1_COUPLING),eco1-views)
 
 # The timing sessions must fail on the routed database before the repair,
 # and the repair session on a hold list with a line it cannot read
@@ -1039,6 +1045,34 @@ eco2-ndr-spacing:
 	ODB=$(ECO2_RESULTS)/6_final.odb ECO_NETS=$(ECO2_RESULTS)/$(basename $(ECO2_GRT))_nets.txt \
 	  OUT=$(ECO2_SPACING)/eco.txt $(OPENROAD) -exit -no_init -no_splash $(ROOT)/flow/eco1_ndr_spacing.tcl
 	python3 $(ROOT)/flow/eco1_ndr_spacing.py $(ECO2_SPACING)/eco.txt $(ECO2_SPACING)/eco.rpt
+
+# Study of the shift-mode setup at SS, which fell from release 1.2 to 1.3:
+# the worst path of each release's routed netlist and wires, timed with its
+# delivered constraints, with the loads of every net on it. Release 1.2's
+# netlist and wires are ECO 1's final stage, its constraints those of
+# views_eco1/. Not a step of the ECO.
+ECO2_SHIFT_TRACE = $(ECO2_CHECKS)/shift_trace
+.PHONY: eco2-shift-trace
+eco2-shift-trace:
+	@test -f $(ECO2_VIEWS)/ashcroft_mdu.spef || { echo "no views of the ECO 2 build: run make eco2-views"; exit 1; }
+	@test -f $(ECO1_RESULTS)/6_final.spef || { echo "no final stage of ECO 1: run make eco1-final"; exit 1; }
+	rm -rf $(ECO2_SHIFT_TRACE)
+	@mkdir -p $(ECO2_SHIFT_TRACE)
+	LIB_FILES="$$(cat $(ECO2_VIEWS)/logs/slow.libs)" NETLIST=$(ECO1_RESULTS)/6_final.v SPEF=$(ECO1_RESULTS)/6_final.spef \
+	  SDC=$(ROOT)/views_eco1/ashcroft_mdu_shift_slow.sdc \
+	  $(VIEW_STA) $(ROOT)/flow/eco2_shift_trace.tcl > $(ECO2_SHIFT_TRACE)/release_1.2.txt 2>&1
+	LIB_FILES="$$(cat $(ECO2_VIEWS)/logs/slow.libs)" NETLIST=$(ECO2_VIEWS)/ashcroft_mdu.v SPEF=$(ECO2_VIEWS)/ashcroft_mdu.spef \
+	  SDC=$(ECO2_VIEWS)/ashcroft_mdu_shift_slow.sdc \
+	  $(VIEW_STA) $(ROOT)/flow/eco2_shift_trace.tcl > $(ECO2_SHIFT_TRACE)/release_1.3.txt 2>&1
+	diff $(ECO2_SHIFT_TRACE)/release_1.2.txt $(ECO2_SHIFT_TRACE)/release_1.3.txt > $(ECO2_SHIFT_TRACE)/diff.txt || test $$? = 1
+	grep -H "worst setup slack" $(ECO2_SHIFT_TRACE)/release_1.2.txt $(ECO2_SHIFT_TRACE)/release_1.3.txt
+
+ECO2_COUPLING = $(ECO2_CHECKS)/coupling
+.PHONY: eco2-coupling-bound
+eco2-coupling-bound:
+	@mkdir -p $(ECO2_CHECKS)
+	sort -u $(ECO1_RESULTS)/$(basename $(ECO1_GRT))_nets.txt $(ECO2_RESULTS)/$(basename $(ECO2_GRT))_nets.txt > $(ECO2_CHECKS)/coupling_nets.txt
+	$(call COUPLING_BOUND,$(ECO2_VIEWS),$(ECO2_RESULTS),$(ECO2_CHECKS)/coupling_nets.txt,$(ECO2_COUPLING),eco2-views)
 
 # ------------------------------------------------------------------------------
 # ECO 2 build and sign-off

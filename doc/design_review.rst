@@ -423,3 +423,14 @@ its status, in the terms of section 1.
      - passed on both databases, chain 15 traced at 25 flops and inverted,
        and the length check failed one flop short; the integration notes
        give the new polarity (``runs/eco2-route``)
+   * - E2-7
+     - ECO 2's route leaves 13 segment pairs of new wires inside the clock
+       tree's double spacing, beside the ``sensor_clk`` and ``aclk`` roots,
+       on top of ECO 1's 64, and sign-off times no crosstalk.
+     - ``make eco2-coupling-bound``: the coupling between the clock nets
+       and both ECOs' nets scaled by 0 and 2 and timed in mode ``func`` at
+       SS, TT and FF
+     - passed: no endpoint fails in any copy, the worst being the hold into
+       ``u_registers.commit`` at FF at +1.858 ps with the clock side
+       slowed; timing windows and noise were not analysed
+       (``runs/eco2-coupling-bound``)

@@ -56,8 +56,10 @@ The following items are open:
   ECO 1 (21 min) and ECO 2 (17 min) stay beside their own nets.
 * The ECOs' new wires keep only the layer spacing to kept clock wires, so
   64 segment pairs of ECO 1 and 13 of ECO 2 lie inside the clock tree's
-  double spacing (sections 13 and 14). Sign-off times no crosstalk, and
-  noise on the clock nets was not analysed.
+  double spacing (sections 13 and 14). Sign-off times no crosstalk. A
+  static bound of both ECOs' coupling to the clock nets, at 0 and twice
+  its value, fails no endpoint (``runs/eco2-coupling-bound``); noise on
+  the clock nets was not analysed.
 * The flush after ``rst_n`` relies on the sensor ignoring a start while it
   converts and ending every conversion with one ``done`` (specification,
   section 5.1). Only the project's sensor model has been run against it,
@@ -891,10 +893,15 @@ Timing
    had -46.1 ps at FF after the edit, and one a kept register beside the new
    merge loop cones. The shift mode's setup at SS, on the 941 ps bound of
    ``rst_n`` into ``u_sensor_interface.interval_due``, is +227.2 ps against
-   +242.3 ps. The path was not traced further. The ECO's route left 13
-   segment pairs of 10 new nets, 2.0 um side by side, inside the clock
-   tree's double spacing, beside the ``sensor_clk`` and ``aclk`` roots among
-   others. They were not bounded as ECO 1's were.
+   +242.3 ps: two new loads on ``rst_n``'s input buffer and a new wire on
+   ``sensor_released``'s net slow the path's first stages by 15.2 ps
+   (``runs/eco2-shift-trace``). The ECO's route left 13 segment pairs of 10
+   new nets, 2.0 um side by side, inside the clock tree's double spacing,
+   beside the ``sensor_clk`` and ``aclk`` roots among others. With the
+   coupling between clock nets and both ECOs' nets at 0 and twice its
+   value, no endpoint fails in mode ``func`` at any corner; the worst case
+   is the hold into ``u_registers.commit`` at FF, +1.858 ps with the clock
+   side slowed (``runs/eco2-coupling-bound``).
 
 Views
    The views of release 1.3 are in ``views_eco2/``. Its LEF and macro

@@ -536,6 +536,26 @@ not reach that stage or measure that figure.
      - 0
      - 0
      - 8,163.6 um2 of cells
+   * - ``eco2-coupling-bound``
+     - study: coupling between clock nets and both ECOs' nets on release
+       1.3 scaled by 0 and 2 and timed at each corner; no endpoint fails,
+       hold into ``u_registers.commit`` falls to +1.858 at FF
+     - +7.669 (SS, unchanged by the bound)
+     - 0
+     - +1.858 (FF, clock side slowed); +2.584 with the sign-off extraction
+     - -
+     - -
+     - -
+   * - ``eco2-shift-trace``
+     - study: the shift-mode SS setup path of releases 1.2 and 1.3
+       compared stage by stage; ECO 2's loads on ``rst_n``'s buffer and on
+       ``sensor_released``'s net cost 15.2 ps; no repair needed
+     - +227.158 (SS, shift; +242.331 in release 1.2)
+     - 0
+     - -
+     - -
+     - -
+     - -
 
 Releases are listed by commit in ``releases.rst``.
 

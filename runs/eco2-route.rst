@@ -243,4 +243,5 @@ The following table compares release 1.3 with release 1.2
 * ECO 2's 13 wire pairs inside the clock tree's double spacing were not
   bounded for coupling, as ECO 1's were, and noise was not analysed.
 * The cause of the lost first route's Tcl error was not found.
-* The shift setup's fall from +242.3 ps to +227.2 ps at SS was not traced.
+* The shift setup's fall from +242.3 ps to +227.2 ps at SS was not traced
+  in this run; ``runs/eco2-shift-trace`` traced it later.
