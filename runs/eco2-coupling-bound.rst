@@ -24,7 +24,9 @@ its views.
 ``runs/eco2-route``. It runs the same steps as ``eco1-coupling-bound``
 (``flow/eco1_coupling_nets.tcl``, ``flow/eco1_coupling.py``,
 ``flow/eco1_coupling.tcl``; both targets now share one recipe in the
-Makefile), with three differences:
+Makefile, and ``make -n eco1-coupling-bound`` printed the same commands
+before and after that change, but for line breaks; ECO 1's study was not
+run again), with three differences:
 
 * the database is release 1.3's final stage, and the SPEF, netlist and
   constraints are those of its views (``build/views_eco2``);
