@@ -1067,6 +1067,58 @@ eco2-shift-trace:
 	diff $(ECO2_SHIFT_TRACE)/release_1.2.txt $(ECO2_SHIFT_TRACE)/release_1.3.txt > $(ECO2_SHIFT_TRACE)/diff.txt || test $$? = 1
 	grep -H "worst setup slack" $(ECO2_SHIFT_TRACE)/release_1.2.txt $(ECO2_SHIFT_TRACE)/release_1.3.txt
 
+# Study of the transition that the chip may give the clock ports: release
+# 1.3's netlist and wires timed with each delivered constraint file, whose
+# driving cell on clk, aclk and sensor_clk is taken out and replaced by
+# each pair of transitions (ps) at clk and aclk of CLOCK_SLEWS; the window
+# of aclk's arrival against clk's that each pair leaves; and what the
+# delivered driving cell gives at the two ports. Not a step of the ECO.
+CLOCK_SLEW       = $(ECO2_CHECKS)/clock_slew
+CLOCK_SLEW_STEPS = 5 10 20 35 50 70 100 150
+CLOCK_SLEWS      = $(foreach c,$(CLOCK_SLEW_STEPS),$(foreach a,$(CLOCK_SLEW_STEPS),$(c):$(a)))
+CLOCK_SLEW_PORTS = set_driving_cell .*\[get_ports {\(clk\|aclk\|sensor_clk\)}\]$$
+.PHONY: eco2-clock-slew
+eco2-clock-slew:
+	@test -f $(ECO2_VIEWS)/ashcroft_mdu.spef || { echo "no views of the ECO 2 build: run make eco2-views"; exit 1; }
+	rm -rf $(CLOCK_SLEW)
+	@mkdir -p $(CLOCK_SLEW)
+	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	  sdc=$(ROOT)/views_eco2/ashcroft_mdu_$${mode}_$$corner.sdc; \
+	  test "$$(grep -c '$(CLOCK_SLEW_PORTS)' $$sdc)" = 3 || { echo "$$sdc: not three clock port driving cells"; exit 1; }; \
+	  grep -v '$(CLOCK_SLEW_PORTS)' $$sdc > $(CLOCK_SLEW)/$${mode}_$$corner.sdc; \
+	done; done
+	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	  LIB_FILES="$$(cat $(ECO2_VIEWS)/logs/$$corner.libs)" NETLIST=$(ECO2_VIEWS)/ashcroft_mdu.v SPEF=$(ECO2_VIEWS)/ashcroft_mdu.spef \
+	    SDC=$(CLOCK_SLEW)/$${mode}_$$corner.sdc MODE=$$mode CORNER=$$corner TRANSITIONS="$(CLOCK_SLEWS)" \
+	    RESULT=$(CLOCK_SLEW)/$${mode}_$$corner.txt \
+	    $(VIEW_STA) $(ROOT)/flow/clock_port_slew.tcl > $(CLOCK_SLEW)/$${mode}_$$corner.log 2>&1 & \
+	done; done; wait
+	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	  test "$$(wc -l < $(CLOCK_SLEW)/$${mode}_$$corner.txt)" = $$(( $(words $(CLOCK_SLEWS)) + 1 )) \
+	    || { tail -3 $(CLOCK_SLEW)/$${mode}_$$corner.log; exit 1; }; \
+	  cat $(CLOCK_SLEW)/$${mode}_$$corner.txt; \
+	done; done > $(CLOCK_SLEW)/slacks.txt
+	for corner in $(VIEW_CORNERS); do \
+	  LIB_FILES="$$(cat $(ECO2_VIEWS)/logs/$$corner.libs)" NETLIST=$(ECO2_VIEWS)/ashcroft_mdu.v SPEF=$(ECO2_VIEWS)/ashcroft_mdu.spef \
+	    SDC=$(ROOT)/views_eco2/ashcroft_mdu_func_$$corner.sdc CORNER=$$corner RESULT=$(CLOCK_SLEW)/drive_$$corner.txt \
+	    $(VIEW_STA) $(ROOT)/flow/clock_port_drive.tcl > $(CLOCK_SLEW)/drive_$$corner.log 2>&1 || { tail -3 $(CLOCK_SLEW)/drive_$$corner.log; exit 1; }; \
+	  cat $(CLOCK_SLEW)/drive_$$corner.txt; \
+	done > $(CLOCK_SLEW)/drive.txt
+	cat $(CLOCK_SLEW)/drive.txt
+	python3 $(ROOT)/flow/clock_slew_window.py $(CLOCK_SLEW)/slacks.txt 10 $(CLOCK_SLEW)/window.txt
+	cat $(CLOCK_SLEW)/window.txt
+	@# The window must stop on a row with a missing figure
+	sed '2s/ [-+0-9.]*$$/ -/' $(CLOCK_SLEW)/slacks.txt > $(CLOCK_SLEW)/bad_slacks.txt
+	if python3 $(ROOT)/flow/clock_slew_window.py $(CLOCK_SLEW)/bad_slacks.txt 10 $(CLOCK_SLEW)/bad_window.txt; then \
+	  echo "the window took a row with a missing figure"; exit 1; fi
+	@# The session must refuse a constraint file that still drives the clock ports
+	if LIB_FILES="$$(cat $(ECO2_VIEWS)/logs/fast.libs)" NETLIST=$(ECO2_VIEWS)/ashcroft_mdu.v SPEF=$(ECO2_VIEWS)/ashcroft_mdu.spef \
+	  SDC=$(ROOT)/views_eco2/ashcroft_mdu_func_fast.sdc MODE=func CORNER=fast TRANSITIONS="20:20" \
+	  RESULT=$(CLOCK_SLEW)/bad.txt $(VIEW_STA) $(ROOT)/flow/clock_port_slew.tcl > $(CLOCK_SLEW)/bad.log 2>&1; then \
+	  echo "the study took a constraint file with a driving cell on the clock ports"; exit 1; fi
+	grep "^FAIL clk port slew" $(CLOCK_SLEW)/bad.log
+	@echo "driven clock ports refused, as they should be"
+
 ECO2_COUPLING = $(ECO2_CHECKS)/coupling
 .PHONY: eco2-coupling-bound
 eco2-coupling-bound:

@@ -272,7 +272,13 @@ interface document or the specification and covered as shown.
        In release 1.0 TT hold passes (+4.9 ps) and the worst FF miss is again
        inside ``clk`` (``runs/release-1.0``). With the ECO's swaps, hold
        passed at every corner on the database of ``cfb6fe8``
-       (``runs/eco-vt-swap``)
+       (``runs/eco-vt-swap``). Weakness found later on release 1.3: the
+       constraints drive the clock ports by a ``BUFx2_ASAP7_75t_L``, which
+       puts ``clk`` 9.4 to 15.3 ps after ``aclk`` at the ports, so the
+       window that the chip may use depends on the ports' transitions and
+       is less than 10 ps late for ``aclk`` when both transitions are equal
+       and above about 18 ps; integration notes section 4.1 now gives the
+       window (``runs/eco2-clock-slew``)
    * - SR-6
      - serious
      - Asynchronous reset assertion reaches synchronous-reset flops inside

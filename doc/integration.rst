@@ -60,6 +60,10 @@ The following items are open:
   static bound of both ECOs' coupling to the clock nets, at 0 and twice
   its value, fails no endpoint (``runs/eco2-coupling-bound``); noise on
   the clock nets was not analysed.
+* The window in which the chip may deliver ``clk`` and ``aclk`` depends
+  on the transitions at their ports, and is less than 10 ps late for
+  ``aclk`` when both transitions are equal and above about 18 ps
+  (section 4.1, ``runs/eco2-clock-slew``).
 * The flush after ``rst_n`` relies on the sensor ignoring a start while it
   converts and ending every conversion with one ``done`` (specification,
   section 5.1). Only the project's sensor model has been run against it,
@@ -178,10 +182,43 @@ Clock          Period    Relation
 ============== ========= ================================================
 
 The chip must deliver ``clk`` and ``aclk`` to the block's ports from one
-source with at most 10 ps of arrival difference. Paths between the two
-clocks are timed as synchronous paths, and the constraints add the 10 ps
-to their uncertainty, which gives 38 ps for setup and 18 ps for hold
-against 28 ps and 8 ps on every other path. The two ports lie 79.4 um
+source. Paths between the two clocks are timed as synchronous paths, and
+the constraints add 10 ps to their uncertainty, which gives 38 ps for
+setup and 18 ps for hold against 28 ps and 8 ps on every other path. The
+constraints also drive each clock port, like every input, by a
+``BUFx2_ASAP7_75t_L``, which puts ``clk`` at its port 9.4 ps (FF) to
+15.3 ps (SS) after ``aclk``, since the ``clk`` port's net carries more
+load.
+
+How far apart the chip may deliver the two clocks therefore depends on
+the transitions at the two ports. ``aclk`` may arrive at its port at most
+24 ps before ``clk``, and at most the time given below after it; a
+negative figure means that ``aclk`` must arrive that much before ``clk``.
+The figures come from ``runs/eco2-clock-slew``, with both clocks' arrival
+at their ports taken as equal and the same transition at every corner.
+For transitions between the rows or columns, read the next larger
+``aclk`` row and the next smaller ``clk`` column.
+
+============ ====== ====== ====== ====== ====== ====== ======
+``aclk`` tr. ``clk`` transition (ps)
+------------ ------------------------------------------------
+(ps)         5      10     20     35     50     70     100
+============ ====== ====== ====== ====== ====== ====== ======
+5            12.1   12.5   13.2   13.9   14.7   15.4   16.2
+10           10.8   11.3   11.9   12.7   13.5   14.2   15.0
+20           8.7    9.1    9.8    10.6   11.3   12.0   12.8
+35           5.9    6.3    7.0    7.8    8.6    9.2    10.0
+50           4.0    4.4    5.1    5.9    6.7    7.3    8.1
+70           0.9    1.6    2.7    3.5    4.3    4.9    5.7
+100          -4.1   -3.4   -2.1   -0.7   0.8    2.1    3.2
+============ ====== ====== ====== ====== ====== ====== ======
+
+Up to about 70 ps on ``aclk`` the limit is the hold from
+``u_registers.commit_taken`` (``clk``) into ``u_registers.commit``
+(``aclk``) at FF, and beyond it mostly the setup from the ``aclk``
+registers into ``u_sensor_interface.thermal_alert`` at SS. The
+``aclk`` port's transition counts about three times as much as the
+``clk`` port's. The two ports lie 79.4 um
 apart on the south edge, ``clk`` at x = 98.028 um and ``aclk`` at
 x = 177.420 um in the abstract of ``runs/eco-window-repeater``. The
 crossings between ``sensor_clk`` and ``clk`` go through two-flop

@@ -111,9 +111,10 @@ Interface             Clock   External delay    Note
 ``thermal_alert``     clk     at most 1,882 ps  Level, no hold check
 ===================== ======= ================= ==========================
 
-The chip must deliver ``clk`` and ``aclk`` to the ports with at most 10 ps of
-arrival difference. The block's timing adds this to the uncertainty of every
-path between the two clocks.
+The chip must deliver ``clk`` and ``aclk`` to the ports from one source,
+within the arrival window that the integration notes, section 4.1, give for
+the transitions at the two ports. The block's timing adds 10 ps to the
+uncertainty of every path between the two clocks.
 
 2 Streams
 =========

@@ -371,12 +371,13 @@ Clock          Period    Drives                                     Relation
                          sensor through a clock gate
 ============== ========= ========================================== ========
 
-Paths between ``aclk`` and ``clk`` are timed as synchronous paths, with the
-10 ps port arrival difference added to their uncertainty. An event crosses
-from ``aclk`` to ``clk`` as a toggle that ``clk`` turns into a one-cycle
-pulse, so a one-``aclk`` strobe is never seen twice. The clear of ``COMMIT``
-at a picture start crosses back, and the ``clk`` side masks the set until
-the clear has been seen, so one set is never taken twice.
+Paths between ``aclk`` and ``clk`` are timed as synchronous paths, with 10
+ps for the ports' arrival difference added to their uncertainty (the window
+that the chip must meet is in the integration notes, section 4.1). An event
+crosses from ``aclk`` to ``clk`` as a toggle that ``clk`` turns into a
+one-cycle pulse, so a one-``aclk`` strobe is never seen twice. The clear of
+``COMMIT`` at a picture start crosses back, and the ``clk`` side masks the
+set until the clear has been seen, so one set is never taken twice.
 
 The crossings between ``sensor_clk`` and ``clk`` use a toggle handshake
 through two-flop synchronizers, and the 12-bit result is held stable until

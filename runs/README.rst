@@ -536,6 +536,16 @@ not reach that stage or measure that figure.
      - 0
      - 0
      - 8,163.6 um2 of cells
+   * - ``eco2-clock-slew``
+     - study: release 1.3 timed with 64 pairs of transitions at the
+       ``clk`` and ``aclk`` ports in place of the delivered driving cell;
+       window of ``aclk``'s arrival against ``clk``'s for each pair
+     - +7.757 (SS, 5 ps at both ports)
+     - -
+     - +2.050 (FF, 5 ps at both ports)
+     - -
+     - -
+     - -
    * - ``eco2-coupling-bound``
      - study: coupling between clock nets and both ECOs' nets on release
        1.3 scaled by 0 and 2 and timed at each corner; no endpoint fails,
