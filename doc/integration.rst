@@ -29,9 +29,10 @@ picture, each applied to the routed database before it. Its build gave
 SIGNOFF PASS with ``signoff/ashcroft_mdu_eco2.toml`` and passed every
 project check (``runs/eco2-route``). It passes setup (+7.7 ps at SS), hold
 (+2.6 ps at FF), the port window (44.3 ps at worst, at FF, against
-47.05 ps) and slew at every corner in both modes. A clean-checkout run of
-``make signoff`` for release 1.3 has not been made. Section 14 gives what
-ECO 2 changed.
+47.05 ps) and slew at every corner in both modes. A fresh clone of the
+release gave the same databases and SIGNOFF PASS in ``make signoff`` and
+under ``signoff run --release`` (``runs/release-1.3``). Section 14 gives
+what ECO 2 changed.
 
 Release 1.2 (commit ``fe21dd5``, ``runs/release-1.2``) is signed off from a
 clean checkout and superseded by release 1.3. Section 13 gives what ECO 1
@@ -892,8 +893,8 @@ Views
 
 Release 1.3 is a functional ECO on the routed database of release 1.2,
 built and signed off in one working checkout from an empty build folder
-(``runs/eco2-route``). The following list gives what changed from release
-1.2.
+(``runs/eco2-route``) and again from a fresh clone (``runs/release-1.3``).
+The following list gives what changed from release 1.2.
 
 Behaviour
    After ``rst_n`` the sensor interface raises the sensor's ``start`` at

@@ -566,6 +566,16 @@ not reach that stage or measure that figure.
      - -
      - -
      - -
+   * - ``release-1.3``
+     - clean-checkout ``make signoff`` of ``1c8582c`` (base, ECO 1, ECO 2)
+       and ``signoff run --release``: SIGNOFF PASS in both, every project
+       check passed, every database equal to the working build's
+     - +7.669 (sign-off, SS)
+     - 0
+     - +2.584 (FF), +12.088 (TT), +19.479 (SS)
+     - -
+     - 0 (router), 0 (sign-off drc)
+     - 8,163.6 um2 of cells
 
 Releases are listed by commit in ``releases.rst``.
 

@@ -92,7 +92,9 @@ the four-state reset run passed, its run without reset failing
 ================
 
 ``make eco2-route NUM_CORES=8`` took 17 min 15 s at a peak of 28.8 GB, with
-166, 9, 7 and 0 violations after its four passes:
+194, 9, 7 and 0 violations after its four passes (the router's count at
+the end of each pass; the first pass's progress line read 166 before that
+count):
 
 .. code-block:: text
 

@@ -11,7 +11,8 @@ Releases
 A release is one commit on ``main`` that holds the flow, the constraints
 and the committed views of one build. Releases are named by their commit,
 since the repository carries no tags. Commits after a release that change
-only documents and run records leave its build unchanged.
+only documents, run records and studies outside ``make signoff`` leave its
+build unchanged.
 
 The following table lists every release with its state and its run record.
 
@@ -47,12 +48,12 @@ The following table lists every release with its state and its run record.
        ``signoff run --release`` for both.
    * - 1.3
      - ``1c8582c``
-     - ``runs/eco2-route``
-     - Signed off on the build of ``runs/eco2-route``, for integration,
-       with the views in ``views_eco2/``. ECO 2 (the sensor interface's
-       flush after ``rst_n`` and the merge loops into row starts) on
-       release 1.2's routed database. SIGNOFF PASS with
-       ``signoff/ashcroft_mdu_eco2.toml`` (31 checks) and every project
-       check passed, on a build made from an empty build folder in the
-       working checkout. A clean-checkout ``make signoff`` has not been
-       run.
+     - ``runs/release-1.3``, ``runs/eco2-route``
+     - Signed off, for integration, with the views in ``views_eco2/``.
+       ECO 2 (the sensor interface's flush after ``rst_n`` and the merge
+       loops into row starts) on release 1.2's routed database. A clean
+       checkout gave SIGNOFF PASS in ``make signoff`` with
+       ``signoff/ashcroft_mdu_eco2.toml`` (31 checks, ``lock``,
+       ``frozen`` and ``record`` among them) and in ``signoff run
+       --release``, every project check passed, and every database
+       equalled that of the working build of ``runs/eco2-route``.
